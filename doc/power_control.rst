@@ -1,0 +1,186 @@
+Pichincha-FEC power control
+===========================
+
+Tiles 4 to 7 sit on ``VDD_SW``, which the package regulator switches off for
+short-reach links. The power sequencer ``fec_power_control``
+(``u_power_control``, in the always-on top) asks for the supply with
+``pwr_sw_req``, watches ``pwr_sw_good``, holds the switched tiles in reset while
+their supply is off or settling, closes the clamps on their outputs, and
+changes the decoder's mode only at frame starts. The clamps are four
+``fec_clamp`` instances in the top (``u_clamp_tile4`` to ``u_clamp_tile7``),
+AND gates in always-on rows next to the switched region, all enabled by
+``clamp_enable``. The power intent is in ``upf/pichincha_fec.upf``.
+
+The handshake with the regulator has four phases. To switch off, the
+controller drops ``pwr_sw_req`` and waits until ``pwr_sw_good`` has fallen and
+stayed low for the minimum off time. To switch on, it raises ``pwr_sw_req``,
+waits for ``pwr_sw_good``, and holds the tiles in reset for the minimum reset
+length before it opens the clamps.
+
+Ports
+-----
+
+==================== === ======================================================
+port                 dir function
+==================== === ======================================================
+clk                  in  ``core_clk``
+rst                  in  synchronous reset, active high
+test_mode            in  scan and test, opens the clamps and passes ``rst`` on
+pwr_sw_good          in  ``VDD_SW`` is good, asynchronous
+pwr_sw_req           out request for ``VDD_SW`` to be on
+lowpower_request     in  low-power mode wanted (MODE config word)
+frame_start          in  1 at the first edge of every frame
+full_windows_busy    in  a window accepted in full mode is still in flight
+lowpower_active      out mode of windows that start now (1: tiles 0 to 3 only)
+clamp_enable         out clamps closed, outputs of tiles 4 to 7 forced to 0
+switched_reset       out synchronous reset of tiles 4 to 7, active high
+power_fault          out one-cycle pulse when the supply falls while tiles 4
+                         to 7 are in use
+power_state          out state code, shown in the status word
+==================== === ======================================================
+
+``pwr_sw_good`` passes a two-flop synchronizer. Below, "good" means the
+synchronizer output, and ``Q`` names the edge after which it changes. If
+``pwr_sw_good`` settles before edge ``A``, then ``Q = A + 1``, or one edge later
+after metastability. The controller acts on the new value at ``Q + 1``.
+
+States
+------
+
+============ ==== ========== ============= ============== ===============
+state        code pwr_sw_req clamp_enable  switched_reset lowpower_active
+============ ==== ========== ============= ============== ===============
+ON_WAIT      0    1          1             1              1
+RESET_HOLD   1    1          1             1              1
+ARM          2    1          0             0              1
+FULL         3    1          0             0              0
+DRAIN        4    1          0             0              1
+OFF_WAIT     5    0          1             1              1
+OFF          6    0          1             1              1
+============ ==== ========== ============= ============== ===============
+
+Code 7 is not used. ``power_fault`` is 0 except for its pulse.
+
+``clamp_enable`` is the OR of the clamp register in the table and the inverted
+synchronizer output, gated by ``test_mode``. A fall of the supply therefore
+closes the clamps right after ``Q``, in the cycle in which it is seen, one
+cycle before the register follows. Both inputs of the OR are always-on
+registers and no edge changes them in opposite directions, so the enable
+cannot glitch open.
+
+Sequences
+---------
+
+Register outputs change just after the edge named in the tables.
+
+Power-up (ON_WAIT to FULL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ============================================================
+edge             change
+================ ============================================================
+Q (good rises)   none
+Q + 1            RESET_HOLD
+Q + 17           ARM, ``switched_reset`` falls, ``clamp_enable`` falls
+F                FULL, ``lowpower_active`` falls
+================ ============================================================
+
+``F`` is the first edge after Q + 17 with ``frame_start`` = 1. The switched
+reset is therefore asserted at 16 edges (Q + 1 to Q + 16) with the supply good,
+its minimum length, after all the edges spent in ON_WAIT.
+
+Entry into low-power mode (FULL to OFF)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ============================================================
+edge             change
+================ ============================================================
+F                DRAIN, ``lowpower_active`` rises
+W                OFF_WAIT, ``clamp_enable`` rises, ``switched_reset`` rises,
+                 ``pwr_sw_req`` falls
+Q (good falls)   none
+Q + 64           OFF
+================ ============================================================
+
+Here ``F`` is an edge in FULL with ``frame_start`` = 1 and
+``lowpower_request`` = 1, and ``W`` is the first edge after F with
+``full_windows_busy`` = 0.
+
+The minimum off time is 64 edges from the fall of the synchronizer output. If
+good rises again in OFF_WAIT, the count starts again at its next fall.
+
+Exit from low-power mode (OFF to ON_WAIT)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ============================================================
+edge             change
+================ ============================================================
+E                ON_WAIT, ``pwr_sw_req`` rises
+================ ============================================================
+
+``E`` is the first edge in OFF with ``lowpower_request`` = 0. The power-up
+sequence follows, and the first full-mode window starts at the first frame
+start 18 edges or more after good rises.
+
+Unexpected fall of the supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fall of good in FULL or DRAIN, while tiles 4 to 7 may hold work:
+
+================ ============================================================
+edge             change
+================ ============================================================
+Q (good falls)   ``clamp_enable`` rises
+Q + 1            OFF_WAIT, ``power_fault`` rises, ``switched_reset`` rises,
+                 ``pwr_sw_req`` falls, ``lowpower_active`` rises (if it was 0)
+Q + 2            ``power_fault`` falls
+Q + 64           OFF
+Q + 65           ON_WAIT and ``pwr_sw_req`` rises, if ``lowpower_request`` = 0
+================ ============================================================
+
+A fall in ARM takes the same steps without ``power_fault``. A fall in
+RESET_HOLD moves to OFF_WAIT at Q + 1 and drops ``pwr_sw_req``, while the
+clamps and the switched reset stay on. The controller then switches the supply
+back on by itself unless low power has been requested. The top counts the
+full-mode windows in flight at ``power_fault`` and reports them in the status
+word.
+
+What the top provides
+---------------------
+
+``frame_start`` is a register in the top that is 1 in the cycle after the edge
+``X`` that starts a frame (offset 0), so the controller sees it at ``X + 1``.
+The edge called ``F`` in the tables above is therefore ``X + 1`` of some frame.
+A window that starts at ``X`` takes ``lowpower_active`` as it stands after
+``X - 1``, which means that a change made at ``F = X + 1`` applies from the
+window of the next frame (``X + 32``) on. ``full_windows_busy`` is a register in
+the top: after edge ``e`` it is 1 exactly when some window accepted in full mode
+has ``X <= e < X + 190``.
+
+Test mode and resets
+--------------------
+
+``test_mode`` = 1 forces ``clamp_enable`` to 0 and makes ``switched_reset``
+follow ``rst``. Scan needs ``VDD_SW`` on, and the switched tiles' chains must
+not see clamped zeros. The clamp register itself is shifted like any other
+register, which is why the clamps may not depend on it in test mode. The state
+machine keeps running as in functional mode.
+
+``rst`` is synchronous and one edge is enough. At that edge the controller
+enters ON_WAIT with ``pwr_sw_req`` = 1, clamps closed, switched reset on,
+``lowpower_active`` = 1, no ``power_fault``, and the synchronizer cleared. With
+the supply good, the synchronizer output rises at R + 2 (``R`` is the last
+reset edge), so the controller passes RESET_HOLD from R + 3 and reaches ARM at
+R + 19. A reset of the top sets ``switched_reset``, so it resets tiles 4 to 7
+as well. A fall of the supply resets the switched domain alone and leaves the
+top decoding in low-power mode.
+
+Verification
+------------
+
+``tests/unit/fec_power_control_tb.sv`` checks every edge in the tables above,
+the outputs after a reset and the absence of unknown values, falls in
+RESET_HOLD, ARM, FULL and DRAIN, a short rise of good in OFF_WAIT, test mode,
+and a one-edge reset in FULL. It runs in the four-state simulator and in
+Verilator from a random start with random waits. With the reset length set to
+15 edges in a copy of the design, 10 of its 78 checks failed.

@@ -1,0 +1,20 @@
+// Two-flop synchronizer for independent bits or static buses
+module fec_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+  logic [WIDTH-1:0] first;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      first <= '0;
+      q <= '0;
+    end else begin
+      first <= d;
+      q <= first;
+    end
+endmodule
