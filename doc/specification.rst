@@ -117,7 +117,8 @@ modulo 768. A frame is 32 cycles, ``F = G div 32`` is the frame number modulo
 start only at ``o = 0``.
 
 The decoder is idle when it has accepted no frame (window or config word) at any
-of the previous 192 edges. It is idle after reset. When it is idle, the first
+of the previous 224 edges, so that the last word of the last window (at
+X + 221) has left before a new grid can start. It is idle after reset. When it is idle, the first
 word with ``in_valid = 1`` and exactly one of ``in_sow`` and ``in_cfg`` is
 accepted at once and sets the grid: that edge has ``G = 0``. While it is not
 idle, ``G`` advances by one at every edge and wraps from 767 to 0.
@@ -251,15 +252,23 @@ mirror registered at E3. In order:
 #. The decode is clean: commit without flips.
 #. The decode is uncorrectable: nothing.
 #. Veto: a flip whose crossing component is an anchor: nothing.
-#. Hold-back: a flip whose crossing component is decoded in the same turn and
-   is lower-numbered than ``k`` in an even iteration, or higher-numbered in an
-   odd iteration: nothing.
+#. Hold-back: a flip whose crossing component is scheduled in the same turn
+   (whether or not its read was skipped) and is lower-numbered than ``k`` in an
+   even pair of iterations (``(it div 2) mod 2 = 0``), or higher-numbered in an
+   odd pair: nothing.
 #. Admission (below) fails: withdrawn, counted.
 #. Otherwise commit with flips.
 
 The hold-back rule by component number makes sure that two lanes never flip one
 bit in one turn, and that in any set of same-turn components that cross one
-another the lowest (even iterations) or highest (odd iterations) can commit.
+another the lowest (even pairs) or highest (odd pairs) can commit. The
+priority changes every second iteration rather than every iteration, so that
+each owner gets two tries in consecutive iterations. In low-power mode an
+iteration is one frame, and the delta crossbar's slot moves by one edge per
+frame, so two consecutive tries never both meet the reserved fold-write
+offsets. With a change every iteration, the two tries of one owner were two
+frames apart and could meet offset 8 and then offset 6 (for example the single
+error ``A[16][17]``).
 Row and column priority, which an earlier version of the plan used, held back
 both owners of a pair such as ``A[0][32]`` and ``A[32][0]`` forever.
 
@@ -464,6 +473,17 @@ opcode name     action
 others          ignored
 ====== ======== ============================================================
 
+Threshold and peak workload
+---------------------------
+
+The decoder's threshold is the input BER at which 10% of full-mode windows
+fail with eight iterations. The reference model puts it at 0.00282 (95%
+interval 0.00278 to 0.00286, 16,000 windows a point; the run is in
+``Pichincha-FEC reference model``, section Threshold). The peak workload is full
+mode at BER 0.0028 with windows back to back. There a window sees 6.6
+withdrawals (14.3% of the decodes that reach admission) and 22.6 skipped lane
+reads out of 512.
+
 Latency and throughput
 ----------------------
 
@@ -520,3 +540,12 @@ the code's decoding rules rather than faults of the implementation.
 * Four errors at ``A[0][1]``, ``A[0][65]``, ``A[64][1]`` and ``A[64][65]`` make
   all four decodes need two words of one bank, and none of them is ever
   admitted.
+* A crossed pair ``A[a][b]`` and ``A[b][a]`` with ``a`` and ``b`` equal modulo
+  12 and in the same half (both below 64 or both from 64 up) lies in two words
+  of one codeword macro for both owners, so neither is ever admitted. A window
+  has 280 such pairs, so at the threshold BER about two windows in a thousand
+  hold one.
+* The failed-window counter is an upper bound. A correction in a window's last
+  iteration leaves its crossing component without an anchor, because that
+  component is not read again, so the window is counted although its data is
+  right (27 of 1,555 counted windows at the threshold in the model).

@@ -1,0 +1,335 @@
+"""One fec_tile: fold, four decode lanes, pending and flip registers."""
+
+from . import code
+from .schedule import DELTA_SEND, FLIP_SEND, ring_location
+
+LANES = 4
+ENTRY_MASK = (1 << 17) - 1
+
+
+def flip_table():
+    """[k][p]: crossing component, its position, bit row, bit column, delta."""
+    table = []
+    for k in range(code.COMPONENTS):
+        row = []
+        for p in range(code.POSITIONS):
+            crossing, position = code.crossing(k, p)
+            r, c = code.position_bit(k, p)
+            row.append((crossing, position, r, c, code.DELTA[position]))
+        table.append(row)
+    return table
+
+
+FLIP_INFO = flip_table()
+
+
+def turn_geometry(tile, turn, lowpower):
+    """Bank group, h, v and iteration of one tile in one turn."""
+    if lowpower:
+        iteration, step = divmod(turn, 8)
+        group = tile + 4 * (step // 4)
+        step = step % 4
+    else:
+        iteration, step = divmod(turn, 4)
+        group = tile
+    h = step % 2
+    v = step // 2
+    return group, h, v, iteration
+
+
+def same_turn_mask(turn, lowpower):
+    """Bit k set for every component scheduled in this turn."""
+    if lowpower:
+        step = turn % 8
+        high = step // 4
+        step = step % 4
+    else:
+        step = turn % 4
+        high = None
+    h = step % 2
+    v = step // 2
+    mask = 0
+    for k in range(code.COMPONENTS):
+        if (k >> 1) & 1 != h or (k >> 6) & 1 != v:
+            continue
+        if high is not None and (k >> 4) & 1 != high:
+            continue
+        mask |= 1 << k
+    return mask
+
+
+SAME_TURN = {(turn, lowpower): same_turn_mask(turn, lowpower)
+             for turn in range(32) for lowpower in (False, True)}
+
+# components with a lower (even iteration) or higher (odd) number that hold a lane back
+LOWER = [(1 << k) - 1 for k in range(code.COMPONENTS)]
+HIGHER = [((1 << code.COMPONENTS) - 1) ^ ((1 << (k + 1)) - 1) for k in range(code.COMPONENTS)]
+
+
+class Decision:
+    """One lane outcome at E4, kept when the model records decisions."""
+
+    __slots__ = ("edge", "window", "turn", "tile", "lane", "component", "outcome", "positions", "reason")
+
+    def __init__(self, edge, window, turn, tile, lane, component, outcome, positions, reason):
+        self.edge = edge
+        self.window = window
+        self.turn = turn
+        self.tile = tile
+        self.lane = lane
+        self.component = component
+        self.outcome = outcome
+        self.positions = positions
+        self.reason = reason
+
+    def __repr__(self):
+        return (f"Decision(edge={self.edge}, turn={self.turn}, tile={self.tile}, lane={self.lane}, "
+                f"k={self.component}, {self.outcome}, {self.positions}, {self.reason!r})")
+
+
+class Turn:
+    """Turn information as the tile registers it at E1."""
+
+    __slots__ = ("window", "index", "e0", "data", "valid")
+
+    def __init__(self, window, index, e0, data, valid):
+        self.window = window
+        self.index = index
+        self.e0 = e0
+        self.data = data
+        self.valid = valid
+
+
+# Pending and flip registers also keep E0, the component and the window, which only
+# the model's checks and trace use.
+
+class Pending:
+    __slots__ = ("address", "deltas", "send", "e0", "component", "window")
+
+    def __init__(self, address, send, e0, component, window):
+        self.address = address
+        self.deltas = [0, 0]
+        self.send = send
+        self.e0 = e0
+        self.component = component
+        self.window = window
+
+
+class FlipRecord:
+    __slots__ = ("address", "bits", "send", "e0", "component", "window")
+
+    def __init__(self, address, send, e0, component, window):
+        self.address = address
+        self.bits = []
+        self.send = send
+        self.e0 = e0
+        self.component = component
+        self.window = window
+
+
+class Pulses:
+    __slots__ = ("turn", "commit", "correct", "withdraw")
+
+    def __init__(self, turn):
+        self.turn = turn
+        self.commit = 0
+        self.correct = 0
+        self.withdraw = 0
+
+
+class Tile:
+    def __init__(self, index, decode_table):
+        self.index = index
+        self.decode_table = decode_table
+        self.fold = code.Fold(index) if index < 4 else None
+        self.reset()
+
+    def reset(self):
+        self.stages = [None, None, None]
+        self.mirror = 0
+        self.pending = [None] * 32
+        self.flips = [None] * 24
+        self.pulses = None
+        self.fold_input = None
+        self.fold_last = False
+        if self.fold is not None:
+            self.fold.accumulators[:] = 0
+            self.fold.shadow[:] = 0
+
+    # Fold
+
+    def clock_fold(self, fold_input):
+        if self.fold is None:
+            return
+        if self.fold_last:
+            self.fold.load_shadow()
+        current = self.fold_input
+        self.fold_last = False
+        if current is not None:
+            word, bits = current
+            self.fold.add(word, bits, restart=word == 0)
+            self.fold_last = word == 31
+        self.fold_input = fold_input
+
+    # Ports toward the top
+
+    def release_pending(self, edge):
+        """Registers whose send edge is this edge: returned and freed."""
+        sent = []
+        for bank, register in enumerate(self.pending):
+            if register is not None and register.send == edge:
+                sent.append((bank, register))
+                self.pending[bank] = None
+        return sent
+
+    def release_flips(self, edge):
+        sent = []
+        for slot, register in enumerate(self.flips):
+            if register is not None and register.send == edge:
+                sent.append((slot, register))
+                self.flips[slot] = None
+        return sent
+
+    # Lanes
+
+    def clock_lanes(self, edge, g, latch, broadcast, trace, decisions):
+        """E4 decisions from the E3 stage, then the pipeline moves on."""
+        turn = self.stages[2]
+        self.pulses = None
+        if turn is not None:
+            self.decide(turn, edge, g, trace, decisions)
+        self.stages[2] = self.stages[1]
+        self.stages[1] = self.stages[0]
+        self.stages[0] = latch
+        self.mirror = broadcast
+
+    def decide(self, turn, edge, g, trace, decisions):
+        window = turn.window
+        lowpower = window.lowpower
+        group, h, v, iteration = turn_geometry(self.index, turn.index, lowpower)
+        same_turn = SAME_TURN[(turn.index, lowpower)]
+        mirror = self.mirror
+        slot = window.slot
+        pulses = Pulses(turn)
+        taken_banks = set()
+        taken_flips = set()
+        delta_send = DELTA_SEND[g][self.index]
+        flip_send = FLIP_SEND[g][self.index]
+
+        def note(lane, k, outcome, positions=(), reason=""):
+            if decisions is not None:
+                decisions.append(Decision(edge, window, turn.index, self.index, lane, k,
+                                          outcome, tuple(positions), reason))
+            if trace is not None:
+                text = f"  E4 turn {turn.index} tile {self.index} lane {lane} k {k} {outcome}"
+                if positions:
+                    text += f" {tuple(positions)}"
+                if reason:
+                    text += f": {reason}"
+                trace(text)
+
+        for lane in range(LANES):
+            half, entry_index = divmod(lane, 2)
+            if not turn.valid[half]:
+                continue
+            k = 4 * group + 2 * h + half + 64 * v + 32 * entry_index
+            if mirror >> k & 1:
+                continue
+            entry = turn.data[half] >> (23 * entry_index) & ENTRY_MASK
+            outcome, positions = self.decode_table[entry]
+
+            if outcome == code.CLEAN:
+                pulses.commit |= 1 << lane
+                if trace is not None or decisions is not None:
+                    note(lane, k, "clean")
+                continue
+            if outcome == code.UNCORRECTABLE:
+                if trace is not None or decisions is not None:
+                    note(lane, k, "uncorrectable", reason=f"entry {entry:05x}")
+                continue
+
+            flips = [FLIP_INFO[k][p] for p in positions]
+            crossing = 0
+            for info in flips:
+                crossing |= 1 << info[0]
+            if crossing & mirror:
+                if trace is not None or decisions is not None:
+                    note(lane, k, "veto", positions)
+                continue
+            priority = LOWER[k] if (iteration >> 1) % 2 == 0 else HIGHER[k]
+            if crossing & same_turn & priority:
+                if trace is not None or decisions is not None:
+                    note(lane, k, "hold-back", positions)
+                continue
+
+            # admission
+            reason = None
+            updates = {}
+            for crossing_k, _, _, _, delta_value in flips:
+                bank = crossing_k % 32
+                address = 2 * slot + (crossing_k >> 6)
+                entry_slot = crossing_k >> 5 & 1
+                if bank in updates:
+                    if updates[bank][0] != address:
+                        reason = f"two words of bank {bank}"
+                        break
+                    updates[bank][1][entry_slot] ^= delta_value
+                else:
+                    deltas = [0, 0]
+                    deltas[entry_slot] = delta_value
+                    updates[bank] = (address, deltas)
+            if reason is None:
+                for bank in updates:
+                    if self.pending[bank] is not None or bank in taken_banks:
+                        reason = f"pending register of bank {bank} busy"
+                        break
+                    if delta_send[bank] == 0:
+                        reason = f"no send edge for bank {bank}"
+                        break
+            flip_updates = {}
+            if reason is None:
+                for _, _, r, c, _ in flips:
+                    stream = window.g0 + r // 4
+                    codeword_set, address = ring_location(stream)
+                    macro = 2 * (r % 4) + c // 64
+                    key = 8 * codeword_set + macro
+                    if key in flip_updates:
+                        if flip_updates[key][0] != address:
+                            reason = f"two words of macro {codeword_set}.{macro}"
+                            break
+                        flip_updates[key][1].append(c % 64)
+                    else:
+                        flip_updates[key] = (address, [c % 64])
+            if reason is None:
+                for key in flip_updates:
+                    if self.flips[key] is not None or key in taken_flips:
+                        reason = f"flip register {key // 8}.{key % 8} busy"
+                        break
+
+            if reason is not None:
+                pulses.withdraw |= 1 << lane
+                if trace is not None or decisions is not None:
+                    note(lane, k, "withdrawn", positions, reason)
+                continue
+
+            # commit with flips
+            pulses.commit |= 1 << lane
+            pulses.correct |= 1 << lane
+            for bank, (address, deltas) in updates.items():
+                register = Pending(address, edge + delta_send[bank], turn.e0, k, window)
+                register.deltas = deltas
+                self.pending[bank] = register
+                taken_banks.add(bank)
+            for key, (address, bits) in flip_updates.items():
+                register = FlipRecord(address, edge + flip_send[key], turn.e0, k, window)
+                register.bits = bits
+                self.flips[key] = register
+                taken_flips.add(key)
+            if trace is not None or decisions is not None:
+                sends = " ".join(f"bank {bank} at {edge + delta_send[bank]}" for bank in updates)
+                flip_text = " ".join(f"macro {key // 8}.{key % 8} at {edge + flip_send[key]}"
+                                     for key in flip_updates)
+                note(lane, k, "commit", positions, f"deltas {sends}, flips {flip_text}")
+
+        if pulses.commit or pulses.withdraw:
+            self.pulses = pulses
