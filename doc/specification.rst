@@ -521,6 +521,39 @@ while it is asserted. The TAP keeps its state.
 of tiles 4 to 7 comes from power control. Their details are in the test access
 and power control documents.
 
+Size
+----
+
+The first synthesis (slow corner, LVT and RVT cells, registers kept) gave
+these counts. They replace the plan's estimates of 26,000 cells a tile and
+20,000 for the top, and nothing was added or removed to move them.
+
+=============================== ======== ===========================================
+unit                            cells    note
+=============================== ======== ===========================================
+tile: fold                      17,016   2,176 accumulator, 2,176 shadow and 544
+                                         ship flops
+tile: pending registers         14,599   32 registers of 38 bits, each written
+                                         from any of four lanes
+tile: flip registers            6,648    24 registers of 20 bits
+tile: four lanes                7,918    decoder, locations, veto, hold-back
+tile: schedule and admission    4,295
+tile, total                     50,476   5,901 um2 of cell area
+top: own units                  40,485   syndrome store 9,430, codeword store 6,760,
+                                         delta crossbar 6,288, mirror 4,660,
+                                         fold combine 4,358, others 8,989
+top: macro wrappers             12,033   mostly the BIST input multiplexers
+top: test and power control     720
+top, total                      53,238   tiles excluded
+block                           457,000  eight tiles and the top
+=============================== ======== ===========================================
+
+The locked planned sizes (52,000 a tile and 40,000 for the top, twice the
+requirements' estimates) still hold these counts within the 1.5 times that a
+synthesized netlist may reach. At 56% starting utilization the tile needs about
+10,500 um2, a square of about 103 um rather than 85 um, and the die grows to
+about 370 x 450 um (see ``Pichincha-FEC floorplan``).
+
 LANES
 -----
 
