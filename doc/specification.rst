@@ -452,8 +452,11 @@ as described under Turns. Full and low-power windows can decode side by side
 while power control drains the switched tiles.
 
 Power control is described in ``Pichincha-FEC power control``. The signals it
-uses here are: ``full_windows_busy``, high from the first edge X of every
-accepted full-mode window up to X + 189; the clamp enable, which forces every
+uses here are: ``full_windows_busy``, a register that is 1 after every edge
+from X to X + 189 of an accepted full-mode window (so the sequencer, which
+samples it, sees it fall at X + 191 of the last one); ``frame_start``, a
+register that is 1 in the cycle after a frame's first edge, so that a mode
+change made there applies from the next frame's window on; the clamp enable, which forces every
 output of tiles 4 to 7 to zero at the top from the edge after it rises; and
 ``power_fault``, at which the number of accepted full-mode windows with
 X <= edge < X + 190 is added to the power-fault counter.

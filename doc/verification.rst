@@ -1,0 +1,295 @@
+Pichincha-FEC verification
+==========================
+
+The top-level testbench ``pichincha_fec_tb`` drives the decoder's ports with
+traffic written by the reference model and checks the east port, cycle by
+cycle, against the model's expected outputs. Independently of those files it
+keeps its own account of what ``Pichincha-FEC specification``,
+``Pichincha-FEC interface`` and ``Pichincha-FEC power control`` say must
+appear at the ports: which words are accepted, where each window and status
+word must leave, what the status word must hold, and when ``pwr_sw_req`` must
+change. It also runs the memory BIST through the TAP as ``Pichincha-FEC test
+access`` describes it. The design stands once, as instance ``dut``, and the
+bench never looks inside it, so the same bench serves the hardened tile where
+it stands (``dut.u_tile0``) and every netlist.
+
+One build runs once per plusarg ``+test=NAME``. Each run ends with the line
+``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
+
+Testbench
+---------
+
+================================ ===============================================
+file                             contents
+================================ ===============================================
+``tb/pichincha_fec_tb.sv``       clocks, the design, run selection, TAP
+                                 sequences, figures and the verdict
+``tb/fec_stimulus_player.sv``    plays ``stimulus.txt`` (or lines the bench
+                                 adds itself) into the west port, ``rst_n``
+                                 and ``pwr_sw_good``
+``tb/fec_expected_checker.sv``   compares the east port and ``pwr_sw_req``
+                                 with ``expected.txt``
+``tb/fec_port_monitor.sv``       the checks taken from the documents
+``tb/fec_power_reference.sv``    the power sequencer's table, stepped once per
+                                 edge
+``tb/fec_code_pkg.sv``           component syndromes of a window
+``tb/fec_tap_driver.sv``         IEEE 1149.1 master at 25 MHz
+``tb/pichincha_fec_tb.f``        bench files and the macro models, for the
+                                 simulator
+================================ ===============================================
+
+``core_clk`` runs at the period given by ``+period_ns`` (1 ns if absent). Line
+``n`` of a table is applied at the falling edge before rising edge ``n``, and
+the outputs after edge ``n`` are read a quarter period after that edge, so an
+asynchronous reset applied at a falling edge never races the comparison.
+``tck`` runs only during TAP sequences, at 40 ns, with its edges placed
+between those of ``core_clk``. ``scan_en``, ``test_mode`` and ``scan_in`` are
+held at zero.
+
+Nothing is judged until ``rst_n`` has been sampled low at three edges, so that
+runs from a random start state (gate-level simulation) only see outputs that
+reset has set. The bench sets all of its own state before it uses it.
+
+Vector files
+------------
+
+The model writes one folder per run, ``tests/cases/NAME``, with two files of
+one line per ``core_clk`` edge. Lines that start with ``#`` are comments.
+
+============== =================================================================
+file           line ``n``
+============== =================================================================
+stimulus.txt   ``rst_n in_valid in_sow in_cfg pwr_sw_good in_data``, the values
+               sampled at edge ``n``, with ``in_data`` as 128 hex digits, bit 511
+               first
+expected.txt   ``out_valid out_sow out_status pwr_sw_req out_data`` after edge
+               ``n``, or ``-`` where nothing is compared
+============== =================================================================
+
+A run lasts as long as the longer file, and longer if a window or status word
+is still due. Past the end of ``stimulus.txt`` the port is idle and ``rst_n``
+and ``pwr_sw_good`` keep their last values.
+
+Checks from the documents
+-------------------------
+
+The monitor follows the input framing rules edge by edge: the reset
+synchronizer (words taken from the second edge after ``rst_n`` is sampled
+high), the idle rule and the frame grid, windows, config words and every
+framing error. From that it predicts the east port after every edge.
+
+====================== =========================================================
+check                  rule
+====================== =========================================================
+east port              word ``w`` of a window accepted at ``X`` leaves after
+                       ``X + w + 190`` with ``out_valid``, ``out_sow`` on word 0;
+                       a STATUS word at ``C`` gives a status word after
+                       ``C + 190``; every other edge carries zeros
+latency                measured apart from the prediction, from each accepted
+                       word 0 to the next ``out_sow``; must be 190 in both modes
+codeword windows       when all 128 components of a window have zero syndromes
+                       (the bench computes them), every word leaves unchanged
+other windows          at most 256 bits change, one commit of at most two flips
+                       per component, so a word from the wrong window or out of
+                       order shows
+status word            windows accepted, framing errors, power-fault windows,
+                       power state, ``lowpower_active`` and ``lowpower_request``
+                       as the bench counts them, bits 511 to 261 zero
+decode counters        when every window that can touch them is a codeword:
+                       failed, corrections, withdrawals and skipped are zero, and commits follow E4 of turns 0 to 3 (32 each)
+                       in full mode or 0 to 7 (16 each) in low-power mode
+``pwr_sw_req``         after every edge, as the power sequencer's tables give it
+                       from ``pwr_sw_good``, MODE words, frame starts and the
+                       full-mode windows in flight
+reset                  outputs idle from the third edge of a reset;
+                       ``pwr_sw_req`` high
+TAP                    IDCODE ``0x00000001`` from the first ``tck`` cycle that
+                       the TAP answers after ``trst_n``; instruction capture
+                       ``0001``
+memory BIST            done and pass at the first status read after the run
+                       time that the test access document gives, fail map zero;
+                       the status reads zero before any run
+TAP paths              BYPASS and an unused code pass TDI on one cycle later;
+                       a shift through Pause and Exit2; Test-Logic-Reset by TMS
+                       leaves IDCODE current
+====================== =========================================================
+
+Counters are counted the way the specification states it: an event at edge
+``e`` is added at ``e + 2``, a CLEAR at ``X`` empties them after ``X + 2`` and
+loses the events due then, and the status word shows them as they stand after
+``C + 189``. A CLEAR in a later frame than the STATUS word is therefore seen as
+long as it comes by ``C + 187``.
+
+Internal rules that the ports cannot show are asserted in the RTL and checked
+in the model: deltas written by E14, fold writes on time, no bit flipped
+twice, every flip before its readout.
+
+Runs
+----
+
+============ ==================================================================
+run          traffic and what it covers
+============ ==================================================================
+clean        codeword windows, STATUS as the first frame, a window after two
+             empty frames, CLEAR then STATUS: the data path and the counters
+             with all decode counters checked
+errors_low   single, diagonal and double errors, ``A[0][32]`` with
+             ``A[32][0]``, random errors up to a BER of 0.003
+threshold    random errors at the decoder's threshold BER
+above        BER from 0.0042 to above the threshold: failed windows and
+             miscorrections leave the port as the model has them
+workload     back-to-back windows: ``FIGURE throughput_gbps`` and the activity
+             for power
+lowpower     MODE entry and exit in mid-traffic, STATUS in each mode, entry
+             again and exit while the switched tiles drain
+powerfault   ``pwr_sw_good`` falls while full-mode windows are in flight
+resets       ``rst_n`` at its minimum length in mid-input, mid-decoding and
+             mid-output, a frame at the first edge after each, STATUS at R + 2;
+             ``trst_n`` together with ``rst_n``, alone in mid-traffic, and an
+             IDCODE read from the first ``tck`` edge the TAP answers while the
+             next core reset goes by
+framing      every kind of framing error, while idle and on the grid, and an
+             unknown opcode
+review       the design review's cases (table below), the two known
+             limitations among them
+stuck        stuck input bits that send every delta to one bank, then a 5% BER
+             burst on one 64-bit column of every word
+mbist        no vector files: the bench's own codeword traffic, the BIST
+             status before a run and the other TAP paths, a run after traffic,
+             a run across a ``trst_n`` pulse, a run cut by a core reset and
+             restarted, then a core reset and traffic again; ``pwr_sw_good``
+             follows ``pwr_sw_req`` about 40 ns later
+============ ==================================================================
+
+Every vector run also pulses ``trst_n`` (40 ns, its minimum) at the start and
+in the middle of its traffic, each time followed by three ``tck`` cycles with
+TMS high so that the TAP leaves reset. The data checks then show that the
+decoder was not touched.
+
+The test access document offers no way to make the BIST fail from the pins,
+and the macros are taken away from the decoder during a run. The bench
+therefore checks passing runs only, and the BIST's own testbenches show the
+fail map against broken macros.
+
+A run fails, too, if its traffic cannot exercise what it is for: no cycle of
+``expected.txt`` compared, no window or status word out, no frame at the first
+edge after a reset (resets), no framing error (framing), no low-power window
+(lowpower) or no power fault (powerfault).
+
+Design review coverage
+----------------------
+
+=============== =============================== ===============================
+finding         run                             seen at the ports as
+=============== =============================== ===============================
+first round 1   workload, review                corrected data of four
+                                                consecutive windows with last
+                                                corrections in turn 31; latency
+                                                and ring order on every window
+first round 2   review                          errors at position 255 alone,
+                                                with one BCH error, and the
+                                                three-error case corrected
+first round 3   review                          the square and the k, k + 64
+                                                case corrected, withdrawals
+                                                counted in the status word
+first round 4   review, every run               commit then read in the next
+                                                turn; the model's no-double-
+                                                flip rule shows as exact data
+first round 5   stuck                           windows after the stuck bits
+                                                decode their own syndromes
+first round 6   stuck                           every flip lands before its
+                                                word leaves (exact data)
+first round 7   none here                       scan shift simulation
+first round 8   every run with errors           exact data and counters; the
+                                                E14 bound is an RTL assertion
+first round 12  lowpower                        low-power windows decoded as
+                                                the model has them with four
+                                                iterations, latency 190
+first round 13  lowpower, powerfault            exit soon after entry;
+                                                ``pwr_sw_good`` falling in
+                                                full mode, power-fault count
+second round 1  errors_low, review              ``A[0][32]`` and ``A[32][0]``
+                                                corrected
+second round 2  lowpower                        low-power windows at half the
+                                                threshold BER decoded as the
+                                                model has them (the model's
+                                                own test tries every single
+                                                error)
+second round 3  review                          the row that component 0
+                                                miscorrects leaves as the
+                                                model has it
+second round 4  review                          the square that is never
+                                                admitted leaves uncorrected,
+                                                withdrawals counted
+=============== =============================== ===============================
+
+Findings 9 to 11 and 14 of the first round are about layout, size and the
+model's measurements, and no run of this bench covers them.
+
+Running the testbench
+---------------------
+
+Sign-off builds the bench in Verilator and runs all twelve runs (``make bench``
+runs that check). By hand, from the project's root, with ``RTL`` standing for
+the design's files in the order of ``design.json`` and the kit's cell models
+for the clock gate:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module pichincha_fec_tb \
+     -Mdir build/bench/obj -o bench $RTL -f tb/pichincha_fec_tb.f
+   build/bench/obj/bench +test=clean +period_ns=1
+
+``make bench-sim TEST=clean`` runs one run in the four-state simulator, and
+``make bench-sim TEST=clean SEED=3`` starts the design from a random state.
+A run in the simulator exits with 1 when it fails.
+
+Figures
+~~~~~~~
+
+Every run prints ``FIGURE cycles`` (edges simulated) and, when a window came
+out, ``FIGURE latency_cycles`` (the longest latency measured). The workload run
+also prints ``FIGURE throughput_gbps``: payload bits out, divided by the time
+from the first payload word to the last, at the applied clock. At full rate
+that is 512 Gb/s at 1 ns.
+
+Results
+-------
+
+Run on the RTL in Verilator and in the four-state simulator, at 1 ns.
+
+============ ======= ===========================================================
+run          result  note
+============ ======= ===========================================================
+clean        pass    3 status words with every decode counter checked
+errors_low   pass
+threshold    pass
+above        pass
+workload     pass    throughput 512.0 Gb/s, latency 190
+lowpower     fail    ``pwr_sw_req`` falls 65 edges later than the power control
+                     tables give (below)
+powerfault   pass    one power fault, five full-mode windows in flight
+resets       pass    three frames at the first edge after a reset
+framing      pass    49 framing errors
+review       pass
+stuck        pass
+mbist        pass    three BIST runs, fail map zero
+============ ======= ===========================================================
+
+In the lowpower run the RTL and the model run the window that starts at the
+frame start of the change to DRAIN (edge 292) in full mode and drop
+``pwr_sw_req`` after edge 483. By the power control document the window that
+starts at that frame start takes the new mode, the last full-mode window starts
+at edge 228 and the request falls after edge 418. The bench keeps the
+document's reading until one of them changes.
+
+From a random start state the clean run fails in four of six seeds in the
+four-state simulator (first at cycle 386), and an RTL assertion fires before
+reset in Verilator.
+
+The bench itself was tried against a stand-in decoder with planted faults
+(wrong latency, lost or reordered words, miscounted framing errors and
+windows, late release from reset, a CLEAR one edge late, wrong IDCODE, a core
+reset from ``trst_n``, corrupted status fields). Each failed a run. An idle
+period one edge short goes unseen, because the new grid then falls on the old
+one and only the frame phase moves.
