@@ -516,7 +516,8 @@ Resets
 ``rst_n`` is sampled high at edge ``R`` and ``R + 1``, the internal reset is low
 from the edge after ``R + 1``, and ``R + 2`` is the first edge at which a word
 can be accepted. It must be held low for at least 4 cycles of ``core_clk``. It
-resets every ``core_clk`` register: in-flight windows are dropped, the outputs
+resets every control register of the ``core_clk`` domain (data registers that
+are always written before they are read have no reset): in-flight windows are dropped, the outputs
 return to zero, the counters clear and the decoder is idle. Words are ignored
 while it is asserted. The TAP keeps its state.
 

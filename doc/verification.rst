@@ -293,3 +293,224 @@ windows, late release from reset, a CLEAR one edge late, wrong IDCODE, a core
 reset from ``trst_n``, corrupted status fields). Each failed a run. An idle
 period one edge short goes unseen, because the new grid then falls on the old
 one and only the frame phase moves.
+
+Four-state checks
+-----------------
+
+Two short simulations of the whole top run in four states beside the
+testbench. The isolation check shows that the clamps keep the outputs of the
+switched tiles out of the always-on logic while ``VDD_SW`` is off, and the reset
+check shows that every output and every control register is known after a
+reset from power-up. Both live in ``tests/x_checks``:
+
+.. code-block:: sh
+
+   make -C tests/x_checks isolation
+   make -C tests/x_checks reset-x
+   make -C tests/x_checks selftest
+
+The last one runs both checks on broken copies of the RTL, which must fail.
+Results go to ``build/xchecks/work``, one folder per run, each with its log,
+VCD file and ``summary.json``.
+
+Finding the registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Nothing is listed by hand. ``design_registers.py`` elaborates the file list
+with Yosys (``read_slang``, then ``proc``) and writes a register map of the
+top: every register bit by its hierarchical name, every RTL array that is
+written, the sequential cells (the kit's clock gates in RTL, every flop in a
+netlist), the macros, the top-level ports and the output ports of the switched
+instances. The testbench dumps the design to a VCD file, and
+``xcheck.py scan`` looks up every entry of the map there and reports each bit
+that is unknown or high impedance while the testbench's window signal is 1.
+An entry that the VCD lacks stops the check, so a renamed register is never
+skipped silently.
+
+Macros are judged at their pins. At every rising edge of a port clock with the
+port enabled (enable not 0), the enable and the address must be known, and so
+must every data bit whose mask bit is not 0. The read data is checked like a
+register.
+
+The scripts take the file list, the top, the cell libraries and the names of
+the switched instances as arguments, so the gate-level run will use them
+unchanged. On the tile's synthesized netlist the map found 6,787 flops and
+clock gates, and a short run from reset found all of them in the VCD.
+
+Isolation
+~~~~~~~~~
+
+The run starts with every register and memory at 0, so that any unknown value
+seen later comes from the force. The testbench plays a vector file and watches
+the power sequencer. At the first falling edge after full mode at which the
+sequencer is in OFF_WAIT or OFF with ``clamp_enable`` = 1, it forces every output
+port of ``u_tile4`` to ``u_tile7`` to X. It releases them at the falling edge
+after the sequencer reaches RESET_HOLD, where the supply is good again and the
+tiles are held in reset. From the force to one edge after the release, no
+register, array word, clock gate output, macro output or top-level output of
+the always-on part may be unknown, and no enabled macro port may see an
+unknown enable, address or data bit. Tiles 0 to 3 count as always-on.
+
+RTL simulation takes the else branch of an ``if`` whose condition is unknown,
+so an X that leaks into a condition can leave no X behind. We therefore run
+the same vectors twice more, with the outputs forced to 1 and with no force at
+all, and compare every checked signal between the two runs at every time step
+of the window. With the clamps closed the two runs must be identical.
+
+The vectors in ``tests/cases/isolation`` come from the reference model
+(``python3 tests/x_checks/isolation_case.py --out tests/cases``). They carry
+three full-mode windows, ask for low-power mode at edge 260 in mid-traffic,
+then carry 16 more windows and two STATUS words and stay in low-power mode to
+the end. The lowpower run of the testbench leaves low-power mode twice, the
+second time while the switched tiles drain.
+
+================== ======================= ===== ======================= =========
+run                vectors                 edges checked edges           result
+================== ======================= ===== ======================= =========
+isolation          isolation, forced to X  1,370 484 to 1,369            no X
+isolation_lowpower lowpower, forced to X   2,330 484 to 853,             no X
+                                                 1,412 to 1,504
+isolation_ones     isolation, forced to 1  1,370 484 to 1,369            equal to
+                                                                         the run
+                                                                         without
+                                                                         force
+================== ======================= ===== ======================= =========
+
+Each run checks the items below. The comparison covers the same 2,813
+signals.
+
+============================================ ====== ======
+item                                         count  bits
+============================================ ====== ======
+registers                                    1,678  17,993
+RTL array words                              1,070  27,016
+clock gate outputs in tiles 0 to 3           8      8
+macro read data                              56     3,008
+macro ports, at every enabled edge           112
+top-level outputs                            7      533
+============================================ ====== ======
+
+The check was seen to fail on two broken runs.
+
+========================================= ======================================
+broken run                                result
+========================================= ======================================
+outputs forced to X in full mode          1,399 signals unknown, the first in the
+(after edge 164, clamps open)             delta and flip crossbars one edge later
+copy of the top with the enable of        1,294 signals unknown from edge 484, and
+``u_clamp_tile5`` tied to 0               954 signals differ between the run
+                                          forced to 1 and the run without force
+========================================= ======================================
+
+Reset
+~~~~~
+
+The reset run starts from power-up with every register unknown and every input
+defined. ``rst_n`` is low for the first four edges of ``core_clk`` and
+``trst_n`` for the first 40 ns, the minimum lengths given in
+``Pichincha-FEC specification`` (Resets) and ``Pichincha-FEC test access``
+(Resets). ``pwr_sw_good`` follows ``pwr_sw_req`` 20 ns later. A STATUS word goes
+in at the first edge that can take one, followed by two windows of the
+all-zero codeword with one bit in error, the first in low-power mode and the
+second in full mode. Meanwhile the TAP leaves Test-Logic-Reset by TMS and
+shifts out the instruction register and IDCODE.
+
+The testbench checks ``out_valid``, ``out_sow``, ``out_status``, ``pwr_sw_req``,
+``out_data`` and ``scan_out`` at every edge from edge 0, the first one with
+``rst_n`` low. ``tdo`` is checked at each bit that the TAP shifts out, the only
+time it drives the pin. The status word and 64 corrected window words must
+leave.
+
+The scan checks every control register of the top, all eight tiles included,
+from a quarter period after edge 3, the end of the minimum reset. Registers on
+``tck`` and the core-side request synchronizer, which samples a TAP register,
+are checked from the moment the TAP reaches Run-Test/Idle. The macro ports are
+checked as in the isolation run, so no enabled access after reset may carry an
+unknown address or data bit.
+
+Control means every register except the data registers named in
+``tests/x_checks/data_registers.txt``. A data register has no reset, is loaded
+before use, and is read only while a valid flag or a state that has a reset
+says so.
+
+===================================== =========================================
+data registers                        read only when
+===================================== =========================================
+input word and its ring position      ``word_valid`` is 1
+fold accumulators, shadow and combine the window was accepted (restart at
+                                      X + 34)
+anchor mirror and its broadcast       the slot was cleared at X + 40
+schedule fields of the pipeline       ``stage_active`` is 1
+turn fields and bank words in a tile  ``turn_valid_e1`` or ``active_e3`` is 1
+lane decode results                   ``active_e3`` is 1
+pending and flip register contents    the register is busy
+RMW forwarding data                   the previous edge wrote the same address
+readout set and address               ``readout_valid`` is 1
+BIST fail flags, pass and fail map    done is 1 (no reset by design, see
+                                      ``Pichincha-FEC test access``, Crossings)
+TAP shift registers                   loaded at Capture-IR and Capture-DR
+registers read only by assertions     never, by the design
+===================================== =========================================
+
+Everything else is control: the power sequencer, the TAP and BIST controllers,
+the valid, active and busy flags, the counters (``G``, the idle count, the
+status counters and the full-mode windows in flight), the frame records,
+requests and synchronizers. A register added later counts as control until it
+is named in the list, and the scan reports every name in the list that matches
+no register.
+
+================================= ============================================
+run                               result
+================================= ============================================
+reset                             outputs known at 2,162 edges, 36 TDO bits
+                                  known and as expected, 1,244 control
+                                  registers (13,888 bits), 5 array words,
+                                  16 clock gate outputs and 112 macro ports
+                                  known, with 1,139 data registers and arrays
+                                  (64,412 bits) left out
+copy without the reset of         the scan fails: ``full_windows`` unknown from
+``full_windows``                  edge 3 and ``full_windows_busy`` from edge 6,
+                                  while every output stays known
+copy without the reset of         the testbench fails with ``out_valid``
+``out_valid``                     unknown at edges 0 to 5, and the scan
+                                  reports ``u_output_stage.out_valid``
+================================= ============================================
+
+When a check cannot run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A check that cannot run fails. The scan exits with status 2 when the register
+map, the VCD file or the list of data registers is missing or cannot be read,
+when a name of the map is not in the VCD, when a window never opens, or when
+the VCD stops before the testbench's end signal. This was seen with a missing
+simulator, a truncated VCD, a line of garbage in a VCD, a missing window
+signal and a broken register map. A simulation that ends with an error fails
+the target as well. The broken runs of ``selftest`` pass only with status 1,
+unknown values found, so a broken run that cannot run does not count as a
+failure seen.
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+* Combinational nets are not checked, and a value is read at the end of each
+  time step, so an unknown value that lasts less than a step is not seen.
+* The simulation keeps the switched tiles' registers while their supply is off.
+  Their power-up with random contents is not modelled, which is why the
+  isolation window ends one edge after the release.
+* The isolation run starts from zero. Unknown contents after a reset belong to
+  the reset check.
+* The reset check starts from unknown values at one power-up with the minimum
+  reset lengths. Random start states and resets in mid-traffic belong to the
+  testbench.
+* Data registers are left out of the reset check by name.
+* The scan chains are not stitched in the RTL, so ``scan_out`` is a constant.
+* The gate-level runs on the synthesized top are still to come. On the tile's
+  netlist only the register map and its names in the VCD were tried.
+
+Running times
+~~~~~~~~~~~~~
+
+The register map takes 25 s. An isolation simulation takes 1.3 s for 1,370
+edges and writes a 53 MB VCD file, its scan 3.3 s and the comparison 7.3 s.
+The reset simulation takes 1.9 s for 2,162 edges (70 MB). ``make all`` with
+the broken runs takes 91 s at four threads.
