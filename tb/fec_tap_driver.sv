@@ -15,6 +15,10 @@ module fec_tap_driver (
     tck    = 1'b0;
     tms    = 1'b1;
     tdi    = 1'b0;
+    // A falling edge on trst_n at power-up, as a power-on reset gives, because the
+    // TAP's reset synchronizer clears only on that edge while tck is stopped.
+    trst_n = 1'b1;
+    #0.1ns;
     trst_n = 1'b0;
   end
 
