@@ -13,8 +13,6 @@ module fec_reset_sync (
     else
       released <= {released[0], 1'b1};
 
-  // The pin also asserts the output directly, so the reset holds from time
-  // zero even where a simulator sees no falling edge on a pin that starts low.
-  // Scan drives the reset pin directly.
-  assign rst = ~rst_n_async | (~test_mode & ~released[1]);
+  // Scan drives the reset pin directly
+  assign rst = test_mode ? ~rst_n_async : ~released[1];
 endmodule

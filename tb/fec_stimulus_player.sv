@@ -129,7 +129,11 @@ module fec_stimulus_player (
     return lines[lines.size() - 1].rst_n;
   endfunction
 
+  // A falling edge on rst_n at power-up, as a power-on reset gives, so that the
+  // reset synchronizer's asynchronous clear acts before the first clock edge.
   task automatic start();
+    rst_n = 1'b1;
+    #0.1ns;
     running = 1'b1;
     drive(0);
   endtask
