@@ -1,0 +1,2 @@
+# laypnr: time placement as sign-off will read it, on estimated wires
+set_signoff_aim -placed
