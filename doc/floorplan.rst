@@ -1,0 +1,190 @@
+Pichincha-FEC floorplan
+=======================
+
+The block is built in two levels. The tile (``fec_tile``) is laid out once
+and placed eight times, as ``u_tile0`` to ``u_tile7``. The top
+(``pichincha_fec``) holds the tiles in two columns, the 56 SRAM macros and
+the top's own logic in a centre column between them. Row ``t`` of the block
+(``t`` = 0 to 3, south to north) carries slice ``t`` of every word: its 128
+input and output pins, tile ``t`` and tile ``t + 4``, the six codeword macros
+of bits ``128t`` to ``128t + 127`` and bank groups ``t`` and ``t + 4``.
+
+The sizes below follow from the synthesized cell area by the rules in the
+scripts, so a new synthesis moves them without an edit. The figures are those
+of the first synthesis of the full RTL, with the SS libraries.
+
+Tile
+----
+
+The tile is square, at 56% starting utilization. The core is sized after the
+scan swap, because every flop then grows from ``DFFHQNx1`` (1.08 um wide) to
+``SDFHx1`` (1.35 um), which adds a quarter to the flops' area.
+
+=========================================== ===============
+item                                        value
+=========================================== ===============
+cells after synthesis                       51,025
+flip-flops                                  8,324
+cell area after synthesis                   6,984 um2
+cell area after the scan swap               7,591 um2
+core side, sqrt(7,591 / 0.56), in rows      116.64 um (432 rows of 0.27 um)
+margin for the pins                         1.08 um
+die                                         118.80 x 118.80 um
+=========================================== ===============
+
+The tile is about 40% larger than the 85 um of the plan, since synthesis gives
+twice the 26,000 cells that were estimated. The top follows from it.
+
+Signals route on M1 to M5. The grid has rails on M1 and M2 along the rows and
+a VDD and VSS pair of M5 straps (0.12 um wide) every 4.32 um, which are the
+tile's supply pins. A pair takes 6.5 M5 tracks of every 90, or 7% of the
+tile's top signal layer. The top's M6 straps cross them every 8.64 um, so
+the tile's own drop comes from its rails and vias. It has not been measured
+yet against the tile's 0.4% share.
+
+The tile has about 1,150 signal pins, more than one edge holds on M4 at a
+usable spacing. The 678 fold pins (``fold_data``, ``fold_valid``,
+``fold_word``, ``ship_data``) sit on the north edge, alternating between M3
+and M5 and clear of the M5 straps. They start at the corner next to the centre
+column, so the shortest wires go to the input stage and the fold combine. The
+other 476 pins sit on the east edge on M4, about four tracks apart, from the
+reset and scan pins in the south to the lane pulses in the north, with
+``clk`` near the middle. Every pin keeps 2 um from the corners. Tiles 4 to 7
+are mirrored (``MY``), so the same edge faces the centre column there.
+
+Each row has a tap every 80 um and at both ends, staggered by 40 um from the
+rows beside it. Neighbouring rows share their wells, so no cell is more than
+20 um from a tap along either well, against the kit's 30 um.
+
+Top
+---
+
+The height is that of the tile columns, and the width follows from the aspect
+ratio of 1.2. A tile's corner must sit on a multiple of 2.16 um up the die
+(rows of 0.27 um and M4 tracks of 0.048 um), so the pitch of the tiles is
+their height plus 12 um, rounded down to that grid.
+
+=========================================== ===============
+item                                        value
+=========================================== ===============
+tile pitch, (118.80 + 12) rounded down      129.60 um
+channel between tiles                       10.80 um
+core height, 3 x 129.60 + 118.80            507.60 um
+die height, with 2.16 um margins            511.92 um
+die width, 511.92 / 1.2 rounded up          427.68 um
+gap between a tile column and the centre    4.32 um
+centre column width                         177.12 um
+=========================================== ===============
+
+The channels are plain: the rows exist only in the centre column, so no cell
+is placed between the tiles. The top's wires cross the tiles on M6 and M7,
+above the layers that the tile abstract closes.
+
+Only the centre column holds cells. Its 90,000 um2 take the top's cells and
+the 8,900 um2 of SRAM at about one fifth of its area, so the column is sized
+by the tiles and the aspect ratio rather than by the top's logic, and its
+logic lanes have room for the crossbars and the hold buffers of the macros.
+
+Centre column
+~~~~~~~~~~~~~
+
+Each row of the centre column holds four columns of macros. From west to
+east:
+
+============================== =========== ================= ========================
+macros                         orientation pins face         holds
+============================== =========== ================= ========================
+bank group t (4 banks)         R0          west, to tile t   banks 4t to 4t+3
+codeword m = 2t, sets 0 to 2   MY          east              bits 128t to 128t+63
+codeword m = 2t+1, sets 0 to 2 R0          west              bits 128t+64 to 128t+127
+bank group t+4 (4 banks)       MY          east, to tile t+4 banks 4t+16 to 4t+19
+============================== =========== ================= ========================
+
+The bank columns stand 12.96 um in from the column's edges, which leaves room
+for each bank's RMW engine between its pins and its tile. The three logic
+lanes between the four macro columns are equal, about 40 um wide. They carry
+the crossbars north and south between the rows, and the middle one the
+codeword read and write logic that both codeword columns face. The macros of
+a column are stacked from the top of the row's band downward, one halo apart
+(2.16 um across, 1.08 um along the rows), with rows cut and a placement
+blockage over each halo. The south end of each band stays free of macros, and
+in row 0 that room lies next to the pins of the TAP, the BIST controller and
+power control.
+
+Power domains
+~~~~~~~~~~~~~
+
+Tiles 4 to 7 sit in the switched region, the east column from half a column
+gap east of the centre column's rows to the core's edge. It has no rows and
+holds nothing but those four tiles. The clamps of tile ``k``
+(``u_clamp_tile4`` to ``u_clamp_tile7``) are placed in a region 6.48 um wide
+at the east edge of the centre column, beside tile ``k``, so every output of
+the switched region enters always-on rows at once.
+
+Power grid
+----------
+
+Both domains have the same straps above M5, each rail on one lattice across
+the die, so that the bumps of both keep one pitch:
+
+===== ========== ======== ======================================================
+layer width (um) pitch    purpose
+===== ========== ======== ======================================================
+M5    0.12       4.32 um  centre column only, over every SRAM, whose M4 rails join it
+M6    0.288      8.64 um  crosses and feeds the tiles' M5 straps, 8% of M6 over a tile
+M7    0.544      21.6 um  joins M6 to M8
+M8    1.6        50 um    each rail once every 50 um, under its row of bumps
+M9    1.6        50 um    each rail once every 50 um, under its column of bumps
+===== ========== ======== ======================================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, because the default arrays break the kit's via spacing.
+The grids of the two domains leave VSS in two pieces, so each VSS strap on M8
+is carried across the switched region's edge to its twin. The power grid
+stage fails unless VDD, VDD_SW and VSS are each in one piece.
+
+Pins
+----
+
+Slice ``t`` of ``in_data`` enters on the west edge and slice ``t`` of
+``out_data`` leaves on the east edge, both within row ``t``'s band, on M6.
+The framing bits (``in_valid``, ``in_sow``, ``in_cfg`` and their outputs) sit
+in the channel at mid-height. The south edge holds ``core_clk`` at the middle
+of the centre column, where the clock trunk starts up the column, with scan
+chains 0 to 7, ``scan_en``, ``test_mode`` and ``rst_n`` to its west and the
+TAP, ``pwr_sw_req``, ``pwr_sw_good`` and scan chains 8 to 15 to its east.
+
+Scan
+----
+
+After the floorplan, each ``core_clk`` flop becomes its scan twin under its
+own name, with its enable on ``scan_en``. Synchronizers (``*_sync*``) and the
+TAP's ``tck`` flops stay plain. After a first placement by wire length the
+flops are cut into eight chains by location: each chain leaves its
+``scan_in`` pin, runs away from the pin's edge in one half of a band and comes
+back in the other. The tile has eight chains of about 1,040 flops. At the
+top, chains 0 to 7 run through the top's own flops and then into tile 0;
+chains 8 to 15 serve tiles 4 to 7 alone, so no chain crosses a domain.
+
+Placement
+---------
+
+The tile is placed at a target density of 0.64, eight points above its
+starting utilization, which leaves the room that repair and the clock tree
+take. The top is placed at 0.60 within the centre column. Both levels are
+placed twice, once by wire length for the scan stitch and once more for timing
+and routability, then repaired for slew and fanout and legalized.
+
+Checks
+------
+
+``make check`` runs ``scripts/check_floorplan.py`` on both placed levels
+against these rules and the flow's settings: the tile is square and starts at
+56% within one point; both levels keep their signals at or below their top
+layer; every cell is placed over a row and outside every macro's halo; the
+top's cells lie in the centre column alone; the tiles, banks and codeword
+macros stand in their rows, columns and orientations, with the mirrored
+tiles' M5 pins on the top's tracks; tiles 4 to 7 alone fill the switched
+region, on VDD_SW; the clamps lie in their regions beside it; every port is on
+its edge and layer; and every scan flop is on exactly one of the chains, whose
+lengths lie within 2%.

@@ -1,0 +1,44 @@
+# fec_tile settings, by stage
+
+export DESIGN_NAME = fec_tile
+export SDC_FILE    = constraints/fec_tile.sdc
+DESIGN_JSON        = designs/fec_tile.json
+STAGES             = floorplan tapcell pdn pins place
+
+# synthesis: the whole tile, flat
+export ADDITIONAL_LEFS =
+export ADDITIONAL_LIBS =
+export SYNTH_BLACKBOXES =
+export SYNTH_KEEP_MODULES =
+
+# floorplan
+export CORE_UTILIZATION = 56
+export CORE_MARGIN      = 1.08
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan: chains 0 to 7 of the tile, on core_clk only
+export SCAN_CHAINS  = 8
+export SCAN_CLOCK   = core_clk
+export SCAN_EXCLUDE =
+
+# taps
+export TAPCELL_DISTANCE = 40
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+
+# pins: fold ports north on vertical layers, the rest on the edge facing the centre column
+export PIN_HOR_LAYERS = M4
+export PIN_VER_LAYERS = M3 M5
+export PIN_NORTH = fold_valid fold_word fold_data ship_data
+export PIN_EAST  = rst scan_en test_mode scan_in scan_out tile_id fold_enable \
+                   cycle_count turn_valid turn_index turn_frame turn_lowpower anchor_mirror \
+                   read_valid_a read_data_a clk read_valid_b read_data_b \
+                   delta_valid delta_word delta_data \
+                   flip_valid flip_address flip_bit_a flip_bit_b flip_bit_b_valid \
+                   lane_commit lane_correct lane_withdraw
+
+# global placement
+export PLACE_DENSITY = 0.64
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0

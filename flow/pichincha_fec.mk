@@ -1,0 +1,51 @@
+# pichincha_fec settings, by stage
+
+export DESIGN_NAME = pichincha_fec
+export SDC_FILE    = constraints/pichincha_fec.sdc
+DESIGN_JSON        = design.json
+STAGES             = floorplan macros tapcell pdn pins place
+
+# the tile's views from its own run
+TILE_DIR = build/flow/fec_tile$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(TILE_DIR)/fec_tile.lef
+export ADDITIONAL_LIBS = $(TILE_DIR)/fec_tile_slow.lib $(MACRO_LIBS)
+SYNTH_DEPENDS = $(TILE_DIR)/fec_tile_slow.lib
+STAGE_DEPENDS = $(TILE_DIR)/fec_tile.lef
+
+# synthesis: the tile is hardened once and placed eight times
+export SYNTH_BLACKBOXES = fec_tile
+
+# The clamps stay modules of their own, so that no clamp gate merges into the
+# always-on logic behind it and the layout can find them by name.
+export SYNTH_KEEP_MODULES = fec_clamp
+
+# floorplan: tile columns west and east, the centre column between them
+export CORE_MARGIN   = 2.16
+export ASPECT_RATIO  = 1.2
+export TILE_CHANNEL  = 12
+export COLUMN_GAP    = 4.32
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan: chains 0 to 7 start in the top, without the synchronizers and the TAP
+export SCAN_CHAINS  = 8
+export SCAN_CLOCK   = core_clk
+export SCAN_EXCLUDE = *_sync*
+
+# macros: SRAMs and their keep-out
+export MACRO_INSET      = 12.96
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export CLAMP_WIDTH      = 6.48
+
+# taps
+export TAPCELL_DISTANCE = 40
+
+# pins: data west and east at their slice's row, test and power south
+export PIN_LAYERS_DATA  = M6
+export PIN_LAYERS_SOUTH = M5 M7
+
+# global placement
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0

@@ -1,0 +1,143 @@
+# pichincha_fec macros: tiles in their columns, SRAMs by row in the centre column, clamp regions
+
+source flow/open.tcl
+source flow/pichincha_fec/geometry.tcl
+
+# instances by kind, found by their masters and numbered by their names
+set tiles {}
+set banks {}
+set codewords {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] {
+        fec_tile {
+            regexp {u_tile(\d+)} $name -> tile
+            dict set tiles $tile $inst
+        }
+        fakeregfile_32x46 {
+            regexp {u_bank_(\d+)} $name -> bank
+            dict set banks $bank $inst
+        }
+        fakeregfile_64x64 {
+            regexp {u_codeword_(\d+)_(\d+)} $name -> set macro
+            dict set codewords $set,$macro $inst
+        }
+    }
+}
+if {[dict size $tiles] != 8 || [dict size $banks] != 32 || [dict size $codewords] != 24} {
+    error "macros: found [dict size $tiles] tiles, [dict size $banks] banks and [dict size $codewords] codeword macros"
+}
+
+# Tiles 0 to 3 go west and 4 to 7 east, mirrored so that their pin edge faces
+# the centre. A mirrored tile moves 0.024 um west, which puts its M5 pins back
+# on the M5 tracks (offset 0.012, pitch 0.048).
+for {set tile 0} {$tile < 8} {incr tile} {
+    set row [expr {$tile % 4}]
+    set name [[dict get $tiles $tile] getName]
+    if {$tile < 4} {
+        place_macro -macro_name $name -location [list $margin [band_bottom $row]] -orientation R0 -exact
+    } else {
+        set x [expr {$die_width - $margin - $tile_width - 0.024}]
+        place_macro -macro_name $name -location [list $x [band_bottom $row]] -orientation MY -exact
+    }
+}
+
+# Per row t, from west to east: bank group t with its pins to tile t, the
+# codeword macros of bits 128t to 128t+127 in two columns whose pins face the
+# logic between them, and bank group t + 4 with its pins to tile t + 4. Three
+# equal logic lanes lie between the four macro columns.
+set bank_master [[ord::get_db] findMaster fakeregfile_32x46]
+set word_master [[ord::get_db] findMaster fakeregfile_64x64]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set word_width [microns [$word_master getWidth]]
+set word_height [microns [$word_master getHeight]]
+set inset $::env(MACRO_INSET)
+set lane [expr {($centre_right - $centre_left - 2 * ($inset + $bank_width) - 2 * $word_width) / 3}]
+set column_x [list \
+    [expr {$centre_left + $inset}] \
+    [expr {$centre_left + $inset + $bank_width + $lane}] \
+    [expr {$centre_right - $inset - $bank_width - $lane - $word_width}] \
+    [expr {$centre_right - $inset - $bank_width}]]
+set column_x [lmap x $column_x {snap_down $x 0.432}]
+puts [format "macros: logic lanes of %.2f um between the SRAM columns" $lane]
+
+# stacked from the top of the band down, one row halo apart, on the 2.16 um grid
+set bank_step [snap_up [expr {$bank_height + 2 * $::env(MACRO_ROWS_HALO_Y)}] $grid]
+set word_step [snap_up [expr {$word_height + 2 * $::env(MACRO_ROWS_HALO_Y)}] $grid]
+proc slot_y {row slot step height} {
+    global tile_height grid
+    return [snap_down [expr {[band_bottom $row] + $tile_height - ($slot + 1) * $step + ($step - $height) / 2}] $grid]
+}
+
+dict for {bank inst} $banks {
+    set group [expr {$bank / 4}]
+    set row [expr {$group % 4}]
+    set y [slot_y $row [expr {$bank % 4}] $bank_step $bank_height]
+    if {$group < 4} {
+        place_macro -macro_name [$inst getName] -location [list [lindex $column_x 0] $y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list [lindex $column_x 3] $y] -orientation MY -exact
+    }
+}
+dict for {key inst} $codewords {
+    lassign [split $key ,] set macro
+    set row [expr {$macro / 2}]
+    set y [slot_y $row $set $word_step $word_height]
+    if {$macro % 2 == 0} {
+        place_macro -macro_name [$inst getName] -location [list [lindex $column_x 1] $y] -orientation MY -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list [lindex $column_x 2] $y] -orientation R0 -exact
+    }
+}
+
+# every macro inside the core and clear of the others
+set core [$block getCoreArea]
+set placed [concat [dict values $tiles] [dict values $banks] [dict values $codewords]]
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macros: [$inst getName] leaves the core"
+    }
+    foreach other $placed {
+        set second [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+            error "macros: [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# Keep-outs: the rows are cut around each SRAM by its halo at the taps, and
+# a placement blockage over the same ring keeps global placement out too.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach inst [concat [dict values $banks] [dict values $codewords]] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+}
+
+# The clamps of tile k sit in always-on rows at the east edge of the centre
+# column, beside tile k, where every output of the switched region enters.
+for {set tile 4} {$tile < 8} {incr tile} {
+    set bottom [band_bottom [expr {$tile - 4}]]
+    set region [odb::dbRegion_create $block clamp_tile$tile]
+    odb::dbBox_create $region \
+        [expr {round(($centre_right - $::env(CLAMP_WIDTH)) * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($centre_right * $dbu)}] [expr {round(($bottom + $tile_height) * $dbu)}]
+    set group [odb::dbGroup_create $region clamp_tile$tile]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_clamp_tile$tile*" [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "macros: no clamp cells of tile $tile"
+    }
+    puts "macros: $count clamp cells of tile $tile in region clamp_tile$tile"
+}
+
+save_stage
