@@ -116,8 +116,10 @@ run          edges  windows what it covers
 ============ ====== ======= =====================================================
 clean        808    6       error-free windows back to back and after a gap,
                             STATUS as the first frame, CLEAR
-errors_low   712    8       single, diagonal and double errors, random errors up
-                            to BER 0.003
+errors_low   808    11      single, diagonal and double errors, random errors up
+                            to BER 0.003, then three windows with two flips in
+                            one macro word of rows 16 and 48 and a diagonal bit
+                            as the second root of components 24 and 88
 threshold    808    10      windows at the threshold BER 0.0028, two STATUS words
 above        648    6       BER 1.5 to 7 times the threshold, failing windows
 workload     1224   24      24 windows back to back at BER 0.0028, then STATUS
@@ -138,7 +140,7 @@ stuck        1032   17      input bits 5, 133, 261 and 389 stuck at 1 (bank 5
                             bits 0 to 63 (all flips go to macro 0 of each set)
 ============ ====== ======= =====================================================
 
-The eleven runs have 11,460 edges and take 3.5 MB.
+The eleven runs have 11,556 edges and take 3.5 MB.
 
 Threshold
 ---------

@@ -108,7 +108,9 @@ TAP                    IDCODE ``0x00000001`` from the first ``tck`` cycle that
                        ``0001``
 memory BIST            done and pass at the first status read after the run
                        time that the test access document gives, fail map zero;
-                       the status reads zero before any run
+                       the status reads zero before any run, and at a capture
+                       13 ``tck`` edges after a start that follows a passing
+                       run (done has fallen and the run is not over)
 TAP paths              BYPASS and an unused code pass TDI on one cycle later;
                        a shift through Pause and Exit2; Test-Logic-Reset by TMS
                        leaves IDCODE current
@@ -134,7 +136,11 @@ clean        codeword windows, STATUS as the first frame, a window after two
              empty frames, CLEAR then STATUS: the data path and the counters
              with all decode counters checked
 errors_low   single, diagonal and double errors, ``A[0][32]`` with
-             ``A[32][0]``, random errors up to a BER of 0.003
+             ``A[32][0]``, random errors up to a BER of 0.003, then two errors
+             in one codeword macro word of a row that tile 4 corrects (both
+             bit indices in one flip register, which waits for its slot) and
+             the diagonal bit ``A[k-1][k-1]`` as the second root of a double
+             error of components 24 and 88
 threshold    random errors at the decoder's threshold BER
 above        BER from 0.0042 to above the threshold: failed windows and
              miscorrections leave the port as the model has them
@@ -156,7 +162,8 @@ stuck        stuck input bits that send every delta to one bank, then a 5% BER
              burst on one 64-bit column of every word
 mbist        no vector files: the bench's own codeword traffic, the BIST
              status before a run and the other TAP paths, a run after traffic,
-             a run across a ``trst_n`` pulse, a run cut by a core reset and
+             a run whose status is read straight after the start, a run
+             across a ``trst_n`` pulse, a run cut by a core reset and
              restarted, then a core reset and traffic again; ``pwr_sw_good``
              follows ``pwr_sw_req`` about 40 ns later
 ============ ==================================================================
@@ -273,7 +280,7 @@ resets       pass    three frames at the first edge after a reset
 framing      pass    49 framing errors
 review       pass
 stuck        pass
-mbist        pass    three BIST runs, fail map zero
+mbist        pass    four BIST runs, fail map zero
 ============ ======= ===========================================================
 
 In the lowpower run the RTL and the model run the window that starts at the
@@ -290,9 +297,58 @@ reset in Verilator.
 The bench itself was tried against a stand-in decoder with planted faults
 (wrong latency, lost or reordered words, miscounted framing errors and
 windows, late release from reset, a CLEAR one edge late, wrong IDCODE, a core
-reset from ``trst_n``, corrupted status fields). Each failed a run. An idle
-period one edge short goes unseen, because the new grid then falls on the old
-one and only the frame phase moves.
+reset from ``trst_n``, corrupted status fields). Each failed a run. A copy of
+the BIST controller that leaves done high when a run starts failed the mbist
+run at the early status read alone. An idle period one edge short goes unseen,
+because the new grid then falls on the old one and only the frame phase moves.
+
+Sign-off mutants
+~~~~~~~~~~~~~~~~
+
+The mutant check of sign-off leaves the survivors below, which change no output
+under any input. Its own proof does not finish on the whole top, so they are
+still counted as survivors. The other mutants of its last run were caught.
+
+====================== ========================== ==============================
+module                 mutant                     why no port shows it
+====================== ========================== ==============================
+``fec_tile_fold``      bit 202 of ``shadow[0]``   that read takes one of slots 0
+                       stuck in the read for ship to 3 (slot 3 XOR t), and bit
+                       slot 3 of tile 2           202 lies in slot 11
+``fec_schedule``       ``mirror_clear`` set       slot 7 of the mirror is
+                       during reset               cleared while reset holds, and
+                                                  every slot is cleared again at
+                                                  X + 40 before its window reads
+                                                  it
+``fec_schedule``       ``broadcast_load`` stuck   the broadcast register also
+                       at 1                       loads between turns, and a
+                                                  tile uses it only at E3 of its
+                                                  own turns, after the load at
+                                                  E2
+``fec_mbist``          ``position[2]`` inverted   640 is a multiple of 8, so the
+                       in the compare with        compare with 639 does not
+                       ``LAST_COMMAND``           depend on bit 2
+``fec_bank_engine``    the anchor flag of entry 1 the flag is written and never
+                       of bank 23 taken from the  read, and BIST writes every
+                       wrong component            word before it reads it
+``fec_delta_crossbar`` tile 0 port 3 inverted in  that select keeps only port 0
+                       the select of bank 2       of the tile's four valid bits
+``fec_tile_fold``      ``valid`` stuck at 1 in    the extra terms fall in frames
+                       tile 3                     without a window, which
+                                                  restart at word 0 and whose
+                                                  shipment no combine load takes
+``fec_sram_64x64``     read enable stuck at 1     read data is used only at the
+                       outside BIST               edge after a requested read,
+                                                  and the macro holds it
+                                                  otherwise
+``fec_tile``           ``tile[1]`` stuck at 0 in  ``tile_id[1]`` is 0 in both
+                       tiles 4 and 5
+``fec_sram_32x46``     ``address[5]`` inverted in the bank walks the same 32
+                       ``in_range`` of bank 26    words in the same order, 32
+                                                  commands later in each
+                                                  element, so a working macro
+                                                  passes the same way
+====================== ========================== ==============================
 
 Four-state checks
 -----------------

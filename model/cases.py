@@ -23,6 +23,16 @@ THRESHOLD_BER = 0.0028
 # Components decoded in step 3 of a full-mode iteration (bits 1 and 6 set)
 STEP3 = [k for k in range(128) if k & 0b1000010 == 0b1000010]
 
+# Two errors in the low half of rows 16 and 48. Tile 4 corrects both rows in
+# turn 0, and each row's two bit indices share one flip register. Over three
+# frames each row lands in every codeword set, and most of the registers wait
+# for their send slot rather than going straight to the port.
+SHARED_WORD_ERRORS = [(16, 2), (16, 7), (48, 10), (48, 15)]
+
+# Components 24 and 88 (tile 6, lane 0) decode a double error whose second root
+# is position 128 + k, the diagonal bit of component k - 1.
+DIAGONAL_PAIR_ERRORS = [(23, 23), (24, 6), (87, 87), (88, 67)]
+
 
 class Case:
     def __init__(self, name, seed, summary):
@@ -178,6 +188,9 @@ def errors_low():
     case.error_window([(0, 32), (32, 0)], "A[0][32] and A[32][0]")
     for ber in (0.0005, 0.001, 0.002, 0.003):
         case.random_window(ber, f"random errors at BER {ber}")
+    for _ in range(3):
+        case.error_window(SHARED_WORD_ERRORS + DIAGONAL_PAIR_ERRORS,
+                          "two flips in one macro word (rows 16 and 48), diagonal bits as the second root")
     case.config(STATUS)
     case.drain()
     return case

@@ -15,6 +15,9 @@ module pichincha_fec_tb;
   localparam logic [31:0] IDCODE_VALUE   = 32'h0000_0001;
   localparam int          STATUS_LENGTH  = 58;
   localparam realtime     TAP_RESET_TIME = 40.0ns;
+  localparam realtime     TCK_PERIOD     = 40.0ns;
+  localparam int          BIST_CYCLES    = 645;
+  localparam int          STATUS_CAPTURE = 13;
   localparam int          CORE_RESET     = 4;
 
   real   period_ns;
@@ -419,6 +422,20 @@ module pichincha_fec_tb;
     check_bist(status, when);
   endtask
 
+  // A status read straight after the start captures 13 TCK edges later. While that is
+  // shorter than the run, done is low and the register reads zero, also when the run
+  // before left done high.
+  task automatic run_bist_read_early(string when);
+    logic [57:0] status;
+    load_instruction(MBIST_START);
+    read_bist_status(status);
+    if (STATUS_CAPTURE * TCK_PERIOD < BIST_CYCLES * period_ns * 1ns && status !== '0)
+      fail($sformatf("BIST %s: status %h at a capture %0d TCK edges after the start, wanted zero",
+                     when, status, STATUS_CAPTURE));
+    read_bist_status(status);
+    check_bist(status, when);
+  endtask
+
   function automatic void check_bist(logic [57:0] status, string when);
     if (status[0] !== 1'b1)
       fail($sformatf("BIST %s: not done at the first status read", when));
@@ -484,6 +501,7 @@ module pichincha_fec_tb;
     wait_traffic_done();
 
     run_bist("after traffic");
+    run_bist_read_early("read early");
 
     // A TAP reset in mid-run lets the run finish
     load_instruction(MBIST_START);
