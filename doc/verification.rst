@@ -570,3 +570,153 @@ The register map takes 25 s. An isolation simulation takes 1.3 s for 1,370
 edges and writes a 53 MB VCD file, its scan 3.3 s and the comparison 7.3 s.
 The reset simulation takes 1.9 s for 2,162 edges (70 MB). ``make all`` with
 the broken runs takes 91 s at four threads.
+
+Scan shift
+----------
+
+Sign-off does not follow the scan chains, so we shift every chain of a placed
+level ourselves. ``scripts/scan_shift/scan_shift.py`` reads the level's placed
+netlist, traces each chain from ``scan_in[i]`` to ``scan_out[i]``, and then
+shifts a pattern through all chains at once in a four-state gate-level
+simulation with the kit's cell models. At the top each tile is the tile's own
+placed netlist, placed eight times. A chain that reaches a tile's ``scan_in``
+pin continues inside the tile's chain and leaves at the ``scan_out`` pin where
+that chain ends.
+
+Tracing
+~~~~~~~
+
+From a scan input the trace follows buffers and inverters, and at the top the
+gates of ``u_clamp_tile4`` to ``u_clamp_tile7``, to the next ``SI`` pin, tile
+scan input or scan output. Any other gate ends the path. The trace fails when
+a chain
+
+* is cut, forks, loops or ends on another ``scan_out`` bit,
+* holds a synchronizer stage (``*_sync.*``), or ends on the first stage of one,
+* runs from a flop of the top or of tiles 0 to 3 into a flop of tiles 4 to 7,
+  or the other way.
+
+It also fails when a scan flop or a tile chain lies on no chain, and when the
+``SE`` pin of a scan flop (or the ``scan_en`` pin of a tile) is not driven from
+``scan_en`` through buffers, or is inverted.
+
+The scan flops (``SDFHx1`` to ``SDFHx3``) have only a ``QN`` output, and the
+stitch connects each ``SI`` to the previous ``QN`` without an inverter. Every
+flop therefore inverts the bit it passes on. Repair adds inverters on some scan
+nets, so far always in pairs. A chain of ``L`` flops with ``n`` inverting cells
+delivers its input after ``L`` edges, inverted when ``L + n`` is odd.
+
+Shift run
+~~~~~~~~~
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and runs ``core_clk``
+at 100 MHz. Every register starts unknown. Resets stay released, as shift
+needs nothing else: ``rst`` is 0 in the tile, ``rst_n`` is 1 at the top (test
+mode passes it around the reset synchronizer) and ``trst_n`` is 0, which holds
+the TAP in reset.
+
+Every ``scan_in`` bit gets 0011 sixteen times over with a marker in the middle
+(1110, the chain number in five bits, 0111), 45 bits in all, and 0011 again
+after it. From edge ``L - 1`` on, ``scan_out[i]`` must show those 45 bits of
+its own chain with the chain's polarity, and every one of them must be known.
+The marker tells a chain of the wrong length, a wrong polarity and two
+exchanged chains of equal length apart.
+
+Review finding 7 (``Pichincha-FEC design review``) asks that shifting must not
+close the clamps. The clamp register ``u_power_control.clamp_closed`` lies on a
+chain (flop 873 of chain 5 in the run below), so the pattern toggles it every
+second edge while chains 8 to 15 shift through the clamps of tiles 4 to 7.
+``pwr_sw_good`` is inverted every 37 edges as well, so the synchronized good
+changes too. The run counts the toggles of the clamp register and fails with
+fewer than two.
+
+Results
+~~~~~~~
+
+===================== ====== ======= ============ ====== ========= =======
+level                 chains flops   longest      edges  inversion result
+===================== ====== ======= ============ ====== ========= =======
+``fec_tile``          8      8,324   1,041        1,090  odd       pass
+``pichincha_fec``     16     76,305  5,379        5,428  see below pass
+===================== ====== ======= ============ ====== ========= =======
+
+In the tile, chains 0 to 6 hold 1,041 flops and chain 7 holds 1,037, with 0 to
+104 inverting repair cells each. At the top:
+
+=========== ========== ====================== ================ ======
+chains      flops      of which               inverting cells  parity
+=========== ========== ====================== ================ ======
+0 to 6      5,379      1,215 in the top, then 86 to 532        odd
+                       tiles 0 to 3
+7           5,356      1,208 in the top, then 198              even
+                       tiles 0 to 3
+8 to 14     4,164      tiles 4 to 7           4 to 426         even
+15          4,148      tiles 4 to 7           122              even
+=========== ========== ====================== ================ ======
+
+The clamp register toggled 2,279 times, and chains 8 to 15 passed. The
+synchronizers and the TAP's ``tck`` flops are the only flops off the chains
+(84 at the top). The routed tile netlist (``6_final.v``) passes as well.
+
+Broken copies
+~~~~~~~~~~~~~
+
+``make scan-shift-selftest`` first runs the netlist itself and then copies of
+it with one fault each. Every copy must fail the check, with status 1.
+
+================== ============================================ ================================
+copy               fault                                        result
+================== ============================================ ================================
+swapped            the ``SI`` nets of two flops on chains 0     trace: chain 0 ends on
+                   and 7 exchanged                              ``scan_out[7]`` and chain 7 on
+                                                                ``scan_out[0]``
+stopped            the clock pin of one flop tied low           chain 4: all 45 bits unknown,
+                                                                the other chains pass
+synchronizer       the chain leaves a flop of chain 0 for the   trace: chain 0 is cut there,
+(top)              ``D`` pin of ``u_good_sync.first``           at the synchronizer
+crossing (top)     the first scan inputs of ``u_tile3`` and     trace: chain 7 crosses into
+                   ``u_tile4`` exchanged                        the switched domain at
+                                                                ``u_tile4``
+without_test_mode  the gate that forms the clamp enable sees    chains 8 to 15: 27 to 30 bits
+(top)              ``test_mode`` at 0                           wrong, zeros where the clamps
+                                                                close; chains 0 to 7 pass
+================== ============================================ ================================
+
+The last copy is finding 7 in the netlist: with the clamps following the
+shifted register, chains 8 to 15 lose about half their ones.
+
+When the check cannot run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check exits with status 2, and fails, when a netlist or model file is
+missing or ends early, a cell has no model, a port that the bench drives is
+missing, no simulator is given or it cannot start, the simulation exits with
+an error or runs past 15 minutes, or the sample file is missing, incomplete or
+holds a line it does not expect. This was seen with a missing netlist, a
+truncated one, a simulator that does not exist, one that writes nothing and
+one that writes garbage.
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+* The run has no delays, so hold on the scan paths is left to the timing
+  check in shift mode.
+* Only shift is run. Capture (``scan_en`` low for one edge) is not.
+* The trace does not look at clock pins. A flop without a clock is found by
+  the shift run, as in the stopped copy.
+* Verilator cannot stand in for this run. With the kit's cell models and no
+  delays it lets data pass several flops at one edge: a chain of four
+  ``SDFHx1`` flops passed its input through all four, and the tile's chains
+  showed about half their length. The four-state simulator shifts one flop an
+  edge.
+
+Running
+~~~~~~~
+
+``make scan-shift LEVEL=fec_tile`` and ``make scan-shift LEVEL=pichincha_fec``
+check the placed netlists, with the top using the tile's placed netlist.
+``SCAN_SHIFT_NETLIST`` picks another netlist of the level (a routed one, say).
+Results go to ``build/scanshift/LEVEL``: the traced chains (``chains.txt``),
+the bench, the simulation log and the table of results (``result.txt``). The
+tile takes about 4 s and the top about 12 s. The self tests take 10 s and
+1 minute.
