@@ -123,10 +123,15 @@ module fec_input_stage (
     end
   end
 
-  // Input register
+  // Input register. The word is sampled at every edge and word_valid or
+  // config_valid qualifies it, so in_valid reaches a few control flops and
+  // not 512 enables.
+  always_ff @(posedge clk) begin
+    word_data <= in_data;
+  end
+
   always_ff @(posedge clk) begin
     if (accept || taking) begin
-      word_data <= in_data;
       word_set <= ring_set_now;
       word_address <= ring_address_now;
     end

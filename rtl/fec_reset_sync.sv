@@ -13,6 +13,9 @@ module fec_reset_sync (
     else
       released <= {released[0], 1'b1};
 
-  // Scan drives the reset pin directly
-  assign rst = test_mode ? ~rst_n_async : ~released[1];
+  // In test mode the reset follows rst_n. released[1] is low whenever
+  // rst_n_async is, so gating the synchronizer's output gives ~rst_n_async
+  // there. A mux is avoided because synthesis maps it hazard-free, with a term
+  // that keeps rst_n sensitized while test_mode is low.
+  assign rst = ~released[1] & ~(test_mode & rst_n_async);
 endmodule

@@ -1,4 +1,9 @@
 // Status counters. Every event is added two edges after the edge it belongs to.
+//
+// The first edge counts the four lane pulses of each tile, and the skipped
+// reads, and the second adds the eight tile counts to the 32-bit counters.
+// A tile count depends on one tile alone and can stand beside it, so the
+// wires across the die fall to the second edge with the short sum.
 module fec_status (
   input  logic            clk,
   input  logic            rst,
@@ -17,9 +22,9 @@ module fec_status (
   output logic [255:0]    counters
 );
 
-  logic [31:0] commit_seen;
-  logic [31:0] correct_seen;
-  logic [31:0] withdraw_seen;
+  logic [7:0][2:0] commit_count;
+  logic [7:0][2:0] correct_count;
+  logic [7:0][2:0] withdraw_count;
   logic [5:0]  skipped_count;
   logic        window_seen;
   logic        fail_seen;
@@ -44,21 +49,36 @@ module fec_status (
     ones = sum;
   endfunction
 
+  function automatic logic [2:0] tile_ones(input logic [3:0] pulses);
+    tile_ones = {2'd0, pulses[0]} + {2'd0, pulses[1]} + {2'd0, pulses[2]} + {2'd0, pulses[3]};
+  endfunction
+
+  function automatic logic [5:0] tile_sum(input logic [7:0][2:0] counts);
+    logic [5:0] sum;
+    sum = 6'd0;
+    for (int tile = 0; tile < 8; tile++) begin
+      sum = sum + {3'd0, counts[tile]};
+    end
+    tile_sum = sum;
+  endfunction
+
   // First edge after the event
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_seen <= 32'd0;
-      correct_seen <= 32'd0;
-      withdraw_seen <= 32'd0;
+      commit_count <= '0;
+      correct_count <= '0;
+      withdraw_count <= '0;
       skipped_count <= 6'd0;
       window_seen <= 1'b0;
       fail_seen <= 1'b0;
       framing_seen <= 1'b0;
       fault_windows <= 3'd0;
     end else begin
-      commit_seen <= lane_commit;
-      correct_seen <= lane_correct;
-      withdraw_seen <= lane_withdraw;
+      for (int tile = 0; tile < 8; tile++) begin
+        commit_count[tile] <= tile_ones(lane_commit[tile]);
+        correct_count[tile] <= tile_ones(lane_correct[tile]);
+        withdraw_count[tile] <= tile_ones(lane_withdraw[tile]);
+      end
       skipped_count <= ones(skipped);
       window_seen <= window_event;
       fail_seen <= fail_event;
@@ -81,9 +101,9 @@ module fec_status (
     end else begin
       windows <= windows + {31'd0, window_seen};
       failed <= failed + {31'd0, fail_seen};
-      corrections <= corrections + {26'd0, ones(correct_seen)};
-      commits <= commits + {26'd0, ones(commit_seen)};
-      withdrawals <= withdrawals + {26'd0, ones(withdraw_seen)};
+      corrections <= corrections + {26'd0, tile_sum(correct_count)};
+      commits <= commits + {26'd0, tile_sum(commit_count)};
+      withdrawals <= withdrawals + {26'd0, tile_sum(withdraw_count)};
       skips <= skips + {26'd0, skipped_count};
       framing_errors <= framing_errors + {31'd0, framing_seen};
       fault_count <= fault_count + {29'd0, fault_windows};

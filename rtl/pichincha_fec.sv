@@ -24,10 +24,7 @@ module pichincha_fec (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  // Scan inputs are connected when the chains are stitched.
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]  scan_in,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
 );
 
@@ -109,8 +106,8 @@ module pichincha_fec (
   logic [7:0][TILE_OUTPUTS-1:0] tile_outputs;
   logic [7:0][TILE_OUTPUTS-1:0] seen_outputs;
 
-  // Tile outputs after the clamps. Tiles 4 to 7 ship nothing, and the scan
-  // outputs stay open until the chains are stitched.
+  // Tile outputs after the clamps. Tiles 4 to 7 ship nothing, and chains 0
+  // to 7 take the scan outputs of tiles 0 to 3 straight from the tiles.
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0][543:0]  ship_data;
   logic [7:0][7:0]    scan_chain_out;
@@ -294,7 +291,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(scan_in[7:0]),
     .scan_out(tile_scan_out[0])
   );
 
@@ -330,7 +327,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[0]),
     .scan_out(tile_scan_out[1])
   );
 
@@ -366,7 +363,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[1]),
     .scan_out(tile_scan_out[2])
   );
 
@@ -402,7 +399,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(tile_scan_out[2]),
     .scan_out(tile_scan_out[3])
   );
 
@@ -439,7 +436,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(scan_in[15:8]),
     .scan_out(tile_scan_out[4])
   );
 
@@ -475,7 +472,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(scan_chain_out[4]),
     .scan_out(tile_scan_out[5])
   );
 
@@ -511,7 +508,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(scan_chain_out[5]),
     .scan_out(tile_scan_out[6])
   );
 
@@ -547,7 +544,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(8'd0),
+    .scan_in(scan_chain_out[6]),
     .scan_out(tile_scan_out[7])
   );
 
@@ -1591,7 +1588,10 @@ module pichincha_fec (
     .bist_fail(bist_fail)
   );
 
-  // Scan chains are stitched after synthesis.
-  assign scan_out = 16'd0;
+  // Scan chains 0 to 7 run through the top's own flops (stitched in layout)
+  // and tiles 0 to 3. Chains 8 to 15 run through tiles 4 to 7 alone and leave
+  // each switched tile through its clamp, which test_mode holds open.
+  assign scan_out[7:0] = tile_scan_out[3];
+  assign scan_out[15:8] = scan_chain_out[7];
 
 endmodule
