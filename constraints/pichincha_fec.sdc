@@ -107,10 +107,6 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
 } else {
     set asynchronous [get_ports {rst_n trst_n pwr_sw_good}]
-    # With test_mode low the reset synchronizer's bypass is closed, but synthesis
-    # folds the bypass into gates that the case analysis cannot cut, so its
-    # path from rst_n on to the tiles' reset pins is cut here by name.
-    set_false_path -from [get_ports rst_n] -to [get_pins {u_tile*/rst}]
 }
 # rst_n, trst_n and pwr_sw_good reach only synchronizers and reset pins, and
 # are bounded to one core_clk period to keep their wires short.

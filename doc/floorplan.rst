@@ -111,15 +111,28 @@ blockage over each halo. The south end of each band stays free of macros, and
 in row 0 that room lies next to the pins of the TAP, the BIST controller and
 power control.
 
+The fold combine registers (``u_fold_combine.combine``) XOR the ship data of
+tiles 0 to 3, whose pins lie along the tiles' north edges, 121 um to 510 um up
+the die. Left to themselves they follow their loads, the banks of every row,
+and a register beside row 0 got a 400 um wire from tile 3. They are therefore
+placed in a region 10.8 um wide (the bank inset less the halo) and 43.2 um
+tall at the west edge of the centre column, centred 315 um up, halfway between
+the north edges of tiles 0 and 3. The longest of the four wires is then about
+195 um plus the run along the edge.
+
 Power domains
 ~~~~~~~~~~~~~
 
 Tiles 4 to 7 sit in the switched region, the east column from half a column
 gap east of the centre column's rows to the core's edge. It has no rows and
-holds nothing but those four tiles. The clamps of tile ``k``
+holds nothing but those four tiles. The clamp gates of tile ``k``
 (``u_clamp_tile4`` to ``u_clamp_tile7``) are placed in a region 6.48 um wide
 at the east edge of the centre column, beside tile ``k``, so every output of
-the switched region enters always-on rows at once.
+the switched region enters always-on rows at once. The wires from a tile to its
+clamp gates are marked not to be touched. A buffer on one of them would sit on
+VDD with its input floating while VDD_SW is off, and timing repair could
+otherwise fold a clamp gate into the logic behind it. The inverters of the
+clamp enable are left out of the regions, since repair rebuilds that tree.
 
 Power grid
 ----------
@@ -153,6 +166,12 @@ in the channel at mid-height. The south edge holds ``core_clk`` at the middle
 of the centre column, where the clock trunk starts up the column, with scan
 chains 0 to 7, ``scan_en``, ``test_mode`` and ``rst_n`` to its west and the
 TAP, ``pwr_sw_req``, ``pwr_sw_good`` and scan chains 8 to 15 to its east.
+From west to east the first group runs ``scan_out[0:7]``, ``scan_in[0:7]``,
+``scan_en``, ``test_mode`` and ``rst_n``. Chains 0 to 7 leave tile 3, 390 um
+to the north, and their outputs must still meet the output budget of 40% of
+the period in the functional modes, so they take the end nearest to that
+tile. The second group ends with ``scan_out[8:15]`` at its east end, below the
+clamps of tile 7.
 
 Scan
 ----
@@ -163,8 +182,13 @@ TAP's ``tck`` flops stay plain. After a first placement by wire length the
 flops are cut into eight chains by location: each chain leaves its
 ``scan_in`` pin, runs away from the pin's edge in one half of a band and comes
 back in the other. The tile has eight chains of about 1,040 flops. At the
-top, chains 0 to 7 run through the top's own flops and then into tile 0;
-chains 8 to 15 serve tiles 4 to 7 alone, so no chain crosses a domain.
+top, chain ``c`` (0 to 7) runs from ``scan_in[c]`` through about 1,210 of the
+top's own flops, which the stitch puts ahead of tile 0, and then through
+tiles 0, 1, 2 and 3 to ``scan_out[c]``. Chain ``8 + c`` runs from
+``scan_in[8 + c]`` through tiles 4 to 7 alone. Each switched tile's
+``scan_out`` passes its clamp, which ``test_mode`` holds open, before the next
+tile or the port, so no chain crosses a domain and no always-on flop sits on
+chains 8 to 15.
 
 Placement
 ---------
@@ -173,7 +197,18 @@ The tile is placed at a target density of 0.64, eight points above its
 starting utilization, which leaves the room that repair and the clock tree
 take. The top is placed at 0.60 within the centre column. Both levels are
 placed twice, once by wire length for the scan stitch and once more for timing
-and routability, then repaired for slew and fanout and legalized.
+and routability, then repaired for slew and fanout, repaired for setup on the
+placed wires and legalized. The repairs put a new buffer into the group of
+the cell that it drives or is driven by, so after each of them the groups are
+cut back to the cells that the floorplan put there. Otherwise legalization
+pulls those buffers into the clamp or combine regions, up to 300 um from their
+loads.
+
+The top's wires between the tile columns, the centre column and the pins run
+150 to 450 um. Before the timing-driven pass, each net of at most eight pins
+whose bounding box exceeds 100 um is given M6 and M7, which the tiles leave
+open above them. The mean estimate takes 32 ohm/um, M6 and M7 have 12, and a
+buffered wire across the die then costs about 470 ps/mm instead of 690.
 
 Checks
 ------
@@ -186,5 +221,8 @@ top's cells lie in the centre column alone; the tiles, banks and codeword
 macros stand in their rows, columns and orientations, with the mirrored
 tiles' M5 pins on the top's tracks; tiles 4 to 7 alone fill the switched
 region, on VDD_SW; the clamps lie in their regions beside it; every port is on
-its edge and layer; and every scan flop is on exactly one of the chains, whose
-lengths lie within 2%.
+its edge and layer; every scan flop is on exactly one of the chains, whose
+lengths lie within 2%; at the top, chains 0 to 7 go on from tile 0 through
+tiles 1 to 3 to their ports; and chains 8 to 15 reach tile 4 from their ports
+and pass only repeaters and each tile's own clamp gates on the way to the next
+tile and the port.

@@ -16,8 +16,11 @@ STAGE_DEPENDS = $(TILE_DIR)/fec_tile.lef
 export SYNTH_BLACKBOXES = fec_tile
 
 # The clamps stay modules of their own, so that no clamp gate merges into the
-# always-on logic behind it and the layout can find them by name.
-export SYNTH_KEEP_MODULES = fec_clamp
+# always-on logic behind it and the layout can find them by name. The reset
+# synchronizers stay whole too, so that the gates behind them cannot take in
+# the test bypass. Merged there, it leaves paths from rst_n into the
+# synchronous resets that case analysis on test_mode cannot cut.
+export SYNTH_KEEP_MODULES = fec_clamp fec_reset_sync
 
 # floorplan: tile columns west and east, the centre column between them
 export CORE_MARGIN   = 2.16
@@ -38,6 +41,8 @@ export MACRO_INSET      = 12.96
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export CLAMP_WIDTH      = 6.48
+# fold combine registers: 544 scan flops of 0.36 um2 at about 40%
+export COMBINE_HEIGHT   = 43.2
 
 # taps
 export TAPCELL_DISTANCE = 40
@@ -49,3 +54,9 @@ export PIN_LAYERS_SOUTH = M5 M7
 # global placement
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+
+# Wires between the tile columns, the centre column and the pins run 150 to
+# 450 um. Those of over 100 um go on M6 and M7 (12 ohm/um, against the 32 of
+# the mean estimate), which the tiles leave open above them.
+export UPPER_LAYERS       = M6-M7
+export UPPER_LAYER_LENGTH = 100

@@ -10,15 +10,44 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# Repairs put a new buffer into the group of the cell that it buffers, and
+# legalization then pulls it into that group's region, far from its loads.
+# Only the cells that the floorplan grouped stay in the groups.
+set grouped {}
+foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+        dict set grouped $inst 1
+    }
+}
+proc release_groups {} {
+    global grouped
+    foreach group [[ord::get_db_block] getGroups] {
+        foreach inst [$group getInsts] {
+            if {![dict exists $grouped $inst]} {
+                $group removeInst $inst
+            }
+        }
+    }
+}
+
 # a quick pass by wire length gives the flops places to chain by
 global_placement -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
-global_placement -density $::env(PLACE_DENSITY) -incremental -timing_driven -routability_driven
+# the router's layers for the long wires, before the timed pass buffers them
+if {[info exists ::env(PRE_TIMING_PLACE_TCL)]} {
+    source $::env(PRE_TIMING_PLACE_TCL)
+}
 
-# electrical repair, which also gives scan_en and the resets their buffer trees, then rows
+global_placement -density $::env(PLACE_DENSITY) -incremental -timing_driven -routability_driven
+release_groups
+
+# electrical repair, which also gives scan_en and the resets their buffer trees,
+# then setup repair on the placed wires, then rows
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
+release_groups
 detailed_placement
 check_placement
 

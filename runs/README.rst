@@ -11,4 +11,8 @@ run                           level        stage reached  WNS (ps) TNS (ns)  hol
 first-synthesis               fec_tile     synthesis      n/a      n/a       n/a       n/a       n/a        5,901 cell area, 49,797
 first-synthesis               pichincha_fec synthesis     n/a      n/a       n/a       n/a       n/a        52,427 (tiles excluded)
 first-placement               fec_tile     global place   +10      0         -4.5      0.099     n/a        7,904 (58% of core)
+top-placement-causes          pichincha_fec global place  -171     -33.1     +45.6     0.097     n/a        n/a (first top, 873e84d)
+top-placement-causes          pichincha_fec global place  -14.2    -0.014    -6.0      0.098     n/a        n/a (placed tile's view)
+top-placement-long-wires      pichincha_fec global place  -6.3     -0.007    +36.3     0.096     n/a        11,752 movable, 62% with SRAMs
+top-placement-causes          fec_tile     global place   +47.3    0         -4.5      0.098     n/a        7,907 (58.7% of core)
 ============================= ============ ============== ======== ========= ========= ========= ========== =========================

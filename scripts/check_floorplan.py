@@ -168,6 +168,41 @@ def bits(design, base):
     return [name for _, name in sorted(found)]
 
 
+def repeater(design, inst):
+    """A buffer or an inverter, which repair puts on any net (CKINVDC is an inverter too)."""
+    return re.match(r"(BUF|INV|CKINVDC)x", design["components"][inst]["master"]) is not None
+
+
+def connections(design):
+    """Net of each instance pin, and the loads of each net."""
+    nets_of = defaultdict(dict)
+    loads = defaultdict(list)
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            nets_of[inst][pin] = net
+            if inst != "PIN" and pin not in ("Y", "QN", "Q", "GCLK", "H", "L"):
+                loads[net].append((inst, pin))
+    return nets_of, loads
+
+
+def reached_through(design, nets_of, loads, net, crossed):
+    """Pins that a net reaches through repeaters and the cells that crossed(inst) lets pass, and those cells."""
+    ends, cells, pending, seen = set(), set(), [net], set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        ends |= {end for end in design["nets"].get(net, []) if end[0] == "PIN"}
+        for inst, pin in loads[net]:
+            if inst in design["components"] and (repeater(design, inst) or crossed(inst)) and "Y" in nets_of[inst]:
+                cells.add(inst)
+                pending.append(nets_of[inst]["Y"])
+            else:
+                ends.add((inst, pin))
+    return ends, cells
+
+
 # rules for every level
 
 def check_layers(report, design, level):
@@ -237,7 +272,7 @@ def check_chains(report, design, masters, chains, first_sinks):
     # Repair may buffer a chain net, with buffers or inverter pairs, so the
     # next scan input is searched through the whole tree of single-input cells.
     def passes(inst):
-        return re.match(r"(BUF|INV)x", design["components"][inst]["master"]) is not None
+        return repeater(design, inst)
 
     def tree(net):
         nets, pending = set(), [net]
@@ -449,6 +484,37 @@ def check_top(report, design, masters, layers, floorplan):
     def sinks(k):
         return {("PIN", f"scan_out[{k}]"), ("u_tile0", f"scan_in[{k}]")}
     check_chains(report, design, masters, int(setting("SCAN_CHAINS")), sinks)
+    check_tile_chains(report, design)
+
+
+def check_tile_chains(report, design):
+    """Chains 0 to 7 go on from the top's flops through tiles 0 to 3, chains 8 to 15 run through tiles 4 to 7 alone."""
+    nets_of, loads = connections(design)
+    always_on, switched = [], []
+    for first, last, faults in ((0, 3, always_on), (4, 7, switched)):
+        for bit in range(8):
+            chain = bit if first == 0 else 8 + bit
+            if first == 4:
+                ends, cells = reached_through(design, nets_of, loads, nets_of["PIN"].get(f"scan_in[{chain}]"), lambda inst: False)
+                ends.discard(("PIN", f"scan_in[{chain}]"))
+                wanted = ("u_tile4", f"scan_in[{bit}]")
+                if wanted not in ends:
+                    faults.append(f"scan_in[{chain}] does not reach u_tile4")
+                faults += [f"scan_in[{chain}] also reaches {end[0]} {end[1]}" for end in sorted(ends - {wanted})]
+            for tile in range(first, last + 1):
+                wanted = ("PIN", f"scan_out[{chain}]") if tile == last else (f"u_tile{tile + 1}", f"scan_in[{bit}]")
+                clamp = f"u_clamp_tile{tile}." if tile >= 4 else None
+                source = (f"u_tile{tile}", f"scan_out[{bit}]")
+                ends, cells = reached_through(design, nets_of, loads, nets_of[source[0]].get(source[1]),
+                                              lambda inst: clamp is not None and inst.startswith(clamp))
+                ends.discard(source)
+                if wanted not in ends:
+                    faults.append(f"chain {chain} leaves u_tile{tile} without reaching {wanted[0]} {wanted[1]}")
+                if clamp and not any(cell.startswith(clamp) for cell in cells):
+                    faults.append(f"chain {chain} leaves u_tile{tile} without passing its clamp")
+                faults += [f"chain {chain} after u_tile{tile} also reaches {end[0]} {end[1]}" for end in sorted(ends - {wanted})]
+    report.rule("chains: 0 to 7 go on through tiles 0 to 3 to scan_out", always_on)
+    report.rule("chains: 8 to 15 stay in tiles 4 to 7, each leaving through its clamp", switched)
 
 
 def main():

@@ -118,8 +118,12 @@ foreach inst [concat [dict values $banks] [dict values $codewords]] {
         [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
 }
 
-# The clamps of tile k sit in always-on rows at the east edge of the centre
-# column, beside tile k, where every output of the switched region enters.
+# The clamp gates of tile k sit in always-on rows at the east edge of the
+# centre column, beside tile k, where every output of the switched region
+# enters. The wires from the tiles into the gates are not to be touched: a
+# buffer there would sit on VDD with a floating input while VDD_SW is off, and
+# repair could not fold a clamp gate into the logic behind it. The inverters
+# of the clamp enable stay free, because repair rebuilds the enable's tree.
 for {set tile 4} {$tile < 8} {incr tile} {
     set bottom [band_bottom [expr {$tile - 4}]]
     set region [odb::dbRegion_create $block clamp_tile$tile]
@@ -128,16 +132,55 @@ for {set tile 4} {$tile < 8} {incr tile} {
         [expr {round($centre_right * $dbu)}] [expr {round(($bottom + $tile_height) * $dbu)}]
     set group [odb::dbGroup_create $region clamp_tile$tile]
     set count 0
+    set guarded 0
     foreach inst [$block getInsts] {
-        if {[string match "u_clamp_tile$tile*" [$inst getName]]} {
-            $group addInst $inst
-            incr count
+        if {![string match "u_clamp_tile$tile*" [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach source [$net getITerms] {
+                if {[$source isOutputSignal] && [[$source getInst] getName] eq "u_tile$tile"} {
+                    $net setDoNotTouch 1
+                    incr guarded
+                    if {[$inst getGroup] eq "NULL"} {
+                        $group addInst $inst
+                        incr count
+                    }
+                }
+            }
         }
     }
     if {$count == 0} {
         error "macros: no clamp cells of tile $tile"
     }
-    puts "macros: $count clamp cells of tile $tile in region clamp_tile$tile"
+    puts "macros: $count clamp gates of tile $tile in region clamp_tile$tile, on $guarded wires from the tile kept as they are"
 }
+
+# The combine registers take the ship data of tiles 0 to 3, whose pins lie
+# along the tiles' north edges. They stand at the west edge of the centre
+# column, between its edge and the bank halos, halfway up from tile 0's north
+# edge to tile 3's, where the longest of the four wires is shortest.
+set middle [expr {([band_bottom 0] + [band_bottom 3]) / 2 + $tile_height}]
+set half [expr {$::env(COMBINE_HEIGHT) / 2}]
+set region [odb::dbRegion_create $block combine]
+odb::dbBox_create $region \
+    [expr {round($centre_left * $dbu)}] [expr {round(($middle - $half) * $dbu)}] \
+    [expr {round(($centre_left + $inset - $::env(MACRO_ROWS_HALO_X)) * $dbu)}] [expr {round(($middle + $half) * $dbu)}]
+set group [odb::dbGroup_create $region combine]
+set count 0
+foreach inst [$block getInsts] {
+    if {[string match u_fold_combine.combine* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+    }
+}
+if {$count == 0} {
+    error "macros: no combine registers"
+}
+puts [format "macros: %d combine registers in region combine, %.2f um up" $count $middle]
 
 save_stage

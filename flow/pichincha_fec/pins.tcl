@@ -30,9 +30,11 @@ lay_edge east {out_valid out_sow out_status} $::env(PIN_LAYERS_DATA) south $low 
 # South, under the centre column: the clock in the middle, where its trunk
 # starts up the column. Chains 0 to 7 start in the top and go on to the west
 # tiles, chains 8 to 15 serve the east tiles, so each group sits on its side.
+# Chains 0 to 7 leave tile 3, at the north end of the west column, so their
+# outputs take the west end, nearest to it.
 set middle [expr {($centre_left + $centre_right) / 2}]
 lay_edge south {core_clk} $::env(PIN_LAYERS_SOUTH) west [expr {$middle - 0.5}] [expr {$middle + 0.5}]
-lay_edge south [concat [bus_slice scan_in 0 8] [bus_slice scan_out 0 8] scan_en test_mode rst_n] \
+lay_edge south [concat [bus_slice scan_out 0 8] [bus_slice scan_in 0 8] scan_en test_mode rst_n] \
     $::env(PIN_LAYERS_SOUTH) west $centre_left [expr {$middle - 2}]
 lay_edge south [concat tck tms tdi tdo trst_n pwr_sw_req pwr_sw_good [bus_slice scan_in 8 8] [bus_slice scan_out 8 8]] \
     $::env(PIN_LAYERS_SOUTH) west [expr {$middle + 2}] $centre_right
