@@ -201,12 +201,17 @@ module fec_tile #(
   logic [12*LANES-1:0] flip_record_bit_b;
   logic [2*LANES-1:0]  flip_record_bit_b_valid;
 
-  // Flip registers by (w mod 3, m) for the turn at E3: set (2 F + w) mod 3
+  // Flip registers by (w mod 3, m) for the turn at E3: set (2 F + w) mod 3.
+  // The 2-bit set reads a copy padded to four sets, so that no read passes its end.
+  logic [31:0] flip_ok_by_set;
+
+  assign flip_ok_by_set = {8'b0, flip_ok};
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       logic [1:0] flip_set;
       flip_set = 2'((int'(frame_mod3_e3) + j) % 3);
-      flip_ok_by_word[8 * j +: 8] = flip_ok[8 * flip_set +: 8];
+      flip_ok_by_word[8 * j +: 8] = flip_ok_by_set[8 * flip_set +: 8];
     end
   end
 

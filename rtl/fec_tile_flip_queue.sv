@@ -115,11 +115,16 @@ module fec_tile_flip_queue #(
 
   // Port registers; commits for the next edge go straight to the port
   logic [23:0]      next_flip [2];
+  logic [31:0]      next_flip_by_key [2];
   logic [1:0]       lane_hit [LANES];
   logic [WIDTH-1:0] lane_data [LANES][2];
 
   assign next_flip[0] = next_flip_0;
   assign next_flip[1] = next_flip_1;
+
+  // A 5-bit key reads a 32-entry copy, so that keys 24 to 31 give 0
+  assign next_flip_by_key[0] = {8'b0, next_flip_0};
+  assign next_flip_by_key[1] = {8'b0, next_flip_1};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -151,7 +156,7 @@ module fec_tile_flip_queue #(
       end
       for (int n = 0; n < RECORDS; n++) begin
         logic copied;
-        copied = copy_taken[n] & next_flip[q][copy_key[n]];
+        copied = copy_taken[n] & next_flip_by_key[q][copy_key[n]];
         port_data[q] = port_data[q] | (copied ? copy[n] : '0);
       end
       for (int l = 0; l < LANES; l++) begin
