@@ -16,7 +16,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 json_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 export VERILOG_FILES := $(call json_files,$(DESIGN_JSON))
 
-.PHONY: all tile top synth counts abstract check check-level early equiv session bench ci clean $(STAGES)
+.PHONY: all tile top synth counts abstract gds picture check check-level early equiv session bench ci mutants-top clean $(STAGES)
 .DELETE_ON_ERROR:
 
 all: top
@@ -65,13 +65,35 @@ $(eval $(call first_stage,$(firstword $(STAGES))))
 $(call chain,$(STAGES))
 $(foreach stage,$(STAGES),$(eval $(stage): $(OUT)/2_$(stage).odb))
 
-# views of the placed tile for the top, without the drivers that write_timing_model would count in
+# Views of the tile for the top, without the drivers that write_timing_model would
+# count in. A level that names ABSTRACT_STAGE and ABSTRACT_SPEF takes them from that
+# stage's database and its extracted wires.
+ABSTRACT_STAGE ?= place
 VIEWS = $(foreach corner,slow typical fast,$(OUT)/$(DESIGN_NAME)_$(corner).lib)
 view_libs = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(TYP_LIB_FILES)))
 abstract: $(VIEWS)
-$(VIEWS): $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/2_place.odb flow/abstract.tcl
+$(VIEWS): $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/2_$(ABSTRACT_STAGE).odb flow/abstract.tcl
 	IN_DB=$< VIEW_DIR=$(OUT) VIEW_CORNER=$* LIB_FILES="$(call view_libs,$*)" VIEWS_WITHOUT_DRIVERS=1 \
+	    $(if $(ABSTRACT_SPEF),VIEW_SPEF=$(ABSTRACT_SPEF)) \
 	    $(PNR) flow/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || (tail -30 $(OUT)/logs/abstract_$*.log; exit 1)
+
+# GDS of the last stage's layout: the kit's cells stay instances, and the port
+# shapes are copied onto drawn metal for DRC and for the parent's wires.
+gds: $(OUT)/6_final.gds
+$(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb scripts/gds_pin_metal.py
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	    --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(OUT)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_FILES)" \
+	    -rd seal_file="" -rd out_file=$(basename $@)_stream.gds -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 || (tail -30 $(OUT)/logs/gds.log; exit 1)
+	klayout -zz -rd gds=$(basename $@)_stream.gds -rd datatypes=$(GDS_PIN_DATATYPES) -r scripts/gds_pin_metal.py >> $(OUT)/logs/gds.log 2>&1
+	mv $(basename $@)_stream.gds $@
+
+# picture of the routed layout
+picture: doc/images/$(DESIGN_NAME)_route.png
+doc/images/$(DESIGN_NAME)_route.png: $(OUT)/6_final.gds scripts/layout_image.tcl
+	IMAGE_DEF=$(OUT)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_image.tcl > $(OUT)/logs/picture.log 2>&1 || (tail -30 $(OUT)/logs/picture.log; exit 1)
 
 # the level's placed netlist against its RTL
 equiv: $(OUT)/2_place.odb $(EQUIVALENCE_JOB)
@@ -93,14 +115,22 @@ bench:
 	signoff run signoff/pichincha_fec.toml --only lock,design,bench
 
 # what CI runs on every landing
+# The top's mutant check stays out of CI: its survivor proof needs more memory
+# than the machine has (see signoff/pending). The tile's runs in CI.
 ci:
-	python3 -m pytest -q tests
-	signoff run signoff/pichincha_fec.toml --only lock,design,bench
-	signoff run signoff/fec_tile.toml --only lock,design
+	python3 -m pytest -q tests -p no:cacheprovider
+	signoff run signoff/pichincha_fec.toml -j 4 --only lock,design,bench,coverage
+	signoff run signoff/fec_tile.toml -j 4 --only lock,design,bench,coverage,mutants
 	$(MAKE) top
 	$(MAKE) check
 	$(MAKE) early
 	$(MAKE) LEVEL=fec_tile equiv
+	$(MAKE) LEVEL=fec_tile scan-shift
+	$(MAKE) LEVEL=pichincha_fec scan-shift
+	$(MAKE) -C tests/x_checks isolation reset-x
+
+mutants-top:
+	signoff run signoff/pichincha_fec.toml -j 4 --only bench,mutants --out build/signoff/pichincha_fec.mutants
 
 # own checks
 check:
@@ -112,3 +142,22 @@ check-level: $(OUT)/2_place.odb
 
 clean:
 	rm -rf build/flow/fec_tile* build/flow/pichincha_fec*
+
+
+# Scan shift through every chain of the level's placed netlist; scan-shift-selftest adds broken copies
+SCAN_SHIFT_NETLIST ?= $(OUT)/2_place.v
+SCAN_SHIFT_TILE_NETLIST ?= $(TILE_DIR)/2_place.v
+SCAN_SHIFT_fec_tile = --clock clk --hold rst=0
+SCAN_SHIFT_pichincha_fec = --clock core_clk --hold rst_n=1 --hold trst_n=0 --toggle pwr_sw_good:37 \
+    --block fec_tile=$(SCAN_SHIFT_TILE_NETLIST) --models 'tb/macros/*.sv' --switched 'u_tile[4-7]' \
+    --through 'u_clamp_tile*' --watch 'u_power_control.clamp_closed*'
+SCAN_SHIFT = python3 scripts/scan_shift/scan_shift.py --top $(DESIGN_NAME) --netlist $(SCAN_SHIFT_NETLIST) \
+    --cells '$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v' --cells $(PLATFORM_DIR)/verilog/stdcell/empty.v \
+    --simulate "$(SIMULATE) $(SIM_THREADS) $(NUM_CORES)" --work build/scanshift/$(LEVEL) $(SCAN_SHIFT_$(DESIGN_NAME))
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift:
+	$(SCAN_SHIFT)
+
+scan-shift-selftest:
+	$(SCAN_SHIFT) --selftest

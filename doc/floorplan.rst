@@ -210,6 +210,36 @@ whose bounding box exceeds 100 um is given M6 and M7, which the tiles leave
 open above them. The mean estimate takes 32 ohm/um, M6 and M7 have 12, and a
 buffered wire across the die then costs about 470 ps/mm instead of 690.
 
+Tile clock tree and routing
+---------------------------
+
+From the clock tree on, every stage of the tile times the slow and the fast
+corner together and repairs hold in the full and the shift mode, because only
+shift times the scan paths from one flop's ``QN`` to the next ``SI``. Before
+the tree each switching port gets a buffer of its own, and after it the
+constraints are read again, so the port budgets count from the tree's mean
+arrival as sign-off counts them.
+
+=============================== ========= =====================================================
+setting                         value     reason
+=============================== ========= =====================================================
+tree cells                      BUFx12    strong enough for leaves of 64 flops on M4 and M5
+skew limit                      30 ps     sign-off holds the port registers to 30 ps of the mean
+slew aim at SS                  70 ps     keeps the clock pins under 60 ps at TT
+setup margin                    10 ps     1% of the period for the wires still to come
+hold margin                     10 ps     final extraction and flat timing can read hold some ps worse
+=============================== ========= =====================================================
+
+The tree has seven levels of 192 buffers and reaches the 8,324 registers in
+246 to 277 ps at SS, and repair adds about 2,900 hold buffers in all. The
+global route runs on M2 to M5 with the stock capacities and ends with no
+overflow, and its tightest gcells (113%) lie by the east pin edge. The fillers
+and decaps of both flavours go into the rows before the detailed route, so the
+router sees them and no later cell can break spacing to a wire. The final
+database and DEF are written before the extraction. The tile abstract (LEF and
+the three Liberty views) is written from that database and its extracted
+wires, one corner a session, without the driving cells of the constraints.
+
 Checks
 ------
 

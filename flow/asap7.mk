@@ -35,7 +35,8 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_$(PRIMARY_VT_TAG) H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L
 export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
-export FILL_CELLS = $(foreach c,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(c)_ASAP7_75t_$(PRIMARY_VT_TAG))
+# Each flavour's rows take fill of their own implant.
+export FILL_CELLS = $(foreach vt,$(ASAP7_USE_VT),$(foreach c,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(c)_ASAP7_75t_$(call vt_tag,$(vt))))
 
 # Synthesis keeps off DFFHQx4, which has no scan twin, and off the scan flops,
 # which the scan swap puts in after the floorplan.
@@ -48,3 +49,8 @@ export SCAN_CELL_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# stream: the cells' layouts, the KLayout technology and the datatype of port shapes
+export GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_PIN_DATATYPES = 251:0

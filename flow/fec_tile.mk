@@ -3,7 +3,7 @@
 export DESIGN_NAME = fec_tile
 export SDC_FILE    = constraints/fec_tile.sdc
 DESIGN_JSON        = designs/fec_tile.json
-STAGES             = floorplan tapcell pdn pins place
+STAGES             = floorplan tapcell pdn pins place cts grt route finish
 
 # synthesis: the whole tile, flat
 export ADDITIONAL_LEFS =
@@ -42,3 +42,19 @@ export PIN_EAST  = rst scan_en test_mode scan_in scan_out tile_id fold_enable \
 # global placement
 export PLACE_DENSITY = 0.64
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+
+# Stages from the clock tree on time the slow and fast corners together.
+%/2_cts.odb %/2_grt.odb %/2_route.odb %/2_finish.odb: export STAGE_CORNERS = slow fast
+
+# clock tree: BUFx12 on M4 and M5
+export CTS_BUFFER   = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 70
+
+# repair margins, in ps
+export SETUP_MARGIN = 10
+export HOLD_MARGIN  = 10
+
+# abstract: from the finished tile and its extracted wires
+ABSTRACT_STAGE = finish
+ABSTRACT_SPEF  = $(OUT)/6_final.spef

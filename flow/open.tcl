@@ -11,8 +11,18 @@ if {[info exists ::env(IN_DB)]} {
     }
 }
 
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
+# Stages that repair hold time the slow and the fast corner together.
+if {[info exists ::env(STAGE_CORNERS)]} {
+    define_corners {*}$::env(STAGE_CORNERS)
+    foreach corner $::env(STAGE_CORNERS) {
+        foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 if {![info exists ::env(IN_DB)]} {

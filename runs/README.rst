@@ -15,4 +15,6 @@ top-placement-causes          pichincha_fec global place  -171     -33.1     +45
 top-placement-causes          pichincha_fec global place  -14.2    -0.014    -6.0      0.098     n/a        n/a (placed tile's view)
 top-placement-long-wires      pichincha_fec global place  -6.3     -0.007    +36.3     0.096     n/a        11,752 movable, 62% with SRAMs
 top-placement-causes          fec_tile     global place   +47.3    0         -4.5      0.098     n/a        7,907 (58.7% of core)
+tile-route                    fec_tile     GDS            +21.8    0         +10.2 FF  0         0 router   8,310 (61% of core), 58,473
+tile-signoff                  fec_tile     sign-off PASS  +49.7    0         +9.4 FF   n/a       0          8,272 (61.4% of core), 58,473
 ============================= ============ ============== ======== ========= ========= ========= ========== =========================

@@ -9,6 +9,31 @@ synth = "$results/1_synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
+# Each 46-bit bank word holds two entries of a 17-bit syndrome, the anchor flag
+# and five spare bits. Decoding reads only the syndromes and takes anchors from
+# the mirror (specification, section Syndrome store).
+[[allow]]
+what = "unread_input"
+names = ["read_data_a[17]", "read_data_a[18]", "read_data_a[19]", "read_data_a[20]", "read_data_a[21]", "read_data_a[22]",
+         "read_data_a[40]", "read_data_a[41]", "read_data_a[42]", "read_data_a[43]", "read_data_a[44]", "read_data_a[45]",
+         "read_data_b[17]", "read_data_b[18]", "read_data_b[19]", "read_data_b[20]", "read_data_b[21]", "read_data_b[22]",
+         "read_data_b[40]", "read_data_b[41]", "read_data_b[42]", "read_data_b[43]", "read_data_b[44]", "read_data_b[45]"]
+reason = "anchor flags and spare bits of the bank entries, which decoding never reads"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates take scan_en as their test enable, so test_mode has no load inside the tile"
+
+# The bench is the top's, so it holds the kit's SRAMs, with our own models of their pins.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "full"
 sdc = ["constraints/fec_tile.sdc"]
