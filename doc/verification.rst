@@ -559,7 +559,9 @@ What is left out
   reset lengths. Random start states and resets in mid-traffic belong to the
   testbench.
 * Data registers are left out of the reset check by name.
-* The scan chains are not stitched in the RTL, so ``scan_out`` is a constant.
+* The RTL connects the tiles' scan ports, but the flops of a chain are only
+  stitched in the layout, so ``scan_out`` is a constant in these RTL runs. The
+  chains are checked on the placed netlists (see Scan shift below).
 * The gate-level runs on the synthesized top are still to come. On the tile's
   netlist only the register map and its names in the VCD were tried.
 

@@ -16,39 +16,54 @@ to 7 off, four iterations).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`; the commit is given with each.
-Nothing is signed off yet: the design has reached placement at both levels,
-and routing, GDS and the full sign-off are open (see Status).
+Figures come from the runs recorded in `runs/`, at commit 1a4a8e9 unless a row
+says otherwise. The tile (`fec_tile`) is signed off: one whole run of the
+sign-off command gave SIGNOFF PASS with 26 checks. The top (`pichincha_fec`)
+has reached global placement and is not signed off (see Status).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, sustained | 512 Gb/s | 512.0 Gb/s | testbench run workload, RTL |
-| latency, port to port | at most 200 cycles | 190 in both modes | testbench runs workload and lowpower, RTL |
-| decoder threshold (10% windows failing, 8 iterations) | defines the peak workload | BER 0.00282 | reference model, 16,000 windows a point |
-| tile size (planned 26,000, locked 52,000) | synthesized at most 1.5 x 52,000 | 49,797 cells | first synthesis |
-| top size (planned 20,000, locked 40,000) | synthesized at most 1.5 x 40,000 | 53,238 cells | first synthesis, tiles excluded |
-| core_clk setup at SS, placed tile | WNS no worse than -50 ps | +36 ps | tile global placement, ideal clocks |
-| memory BIST, every macro, RTL | pass | pass, fail map zero | testbench run mbist |
-| isolation, four-state | no X into always-on logic | none (1,678 registers, 56 macros, 7 outputs) | `make -C tests/x_checks isolation` |
+| throughput, sustained | 512 Gb/s | 512 Gb/s | testbench run workload on the RTL, and the tile's gate-level runs |
+| latency, port to port | at most 200 cycles | 190 in both modes | testbench runs workload and lowpower |
+| decoder threshold (10% of windows failing, 8 iterations) | sets the peak workload | BER 0.00282 | reference model, 16,000 windows a point |
+| tile size (planned 26,000, locked 52,000) | synthesized at most 1.5 x 52,000 | 50,568 synthesized, 58,473 placed | tile sign-off, check size |
+| top size (planned 20,000, locked 40,000) | synthesized at most 1.5 x 40,000 | 52,427, tiles excluded | first synthesis (commit f92e67e) |
+| core_clk setup, SS, extracted, tile | met | +49.7 ps | tile sign-off, check slack |
+| core_clk hold, SS and FF, tile (full and shift) | met | +25.4 ps SS, +9.4 ps FF | tile sign-off, check slack |
+| core_clk setup, SS, top | met | -6.3 ps at global placement, ideal clocks (commit 3ebe42d) | `runs/top-placement-long-wires.rst` |
+| clock skew and insertion, tile | within the sign-off bars | 27.4 ps, 246 ps at SS | tile sign-off, check clocks |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis and placed netlists of both levels |
+| static IR, tile share at 1.25 x peak | at most 0.4% | 0.30% on VDD (17.7 mW) | tile sign-off, check ir |
+| static IR, top share, VDD and VDD_SW | at most 2.0% | not run | open |
+| DRC and LVS, tile | no class beyond a stock block's | pass | tile sign-off, checks drc and lvs |
+| DRC and LVS, top | as above | not run | open |
+| memory BIST, every macro | pass | pass on the RTL, fail map zero | testbench run mbist |
+| isolation, four-state | no X into always-on flops or ports | none (1,678 registers, 56 macros, 7 outputs checked) | `make -C tests/x_checks isolation` |
 | reset, four-state | no unknown control output | none | `make -C tests/x_checks reset-x` |
-| setup/hold in every mode, SS and FF, extracted | met | not run | open |
-| SLVT share | at most 25% | no SLVT cells used | synthesis uses LVT and RVT only |
-| static IR, VDD and VDD_SW, 1.25 x peak | at most 3% (top 2.0 + tile 0.4) | not run | open |
-| DRC, LVS | clean | not run | open |
+| scan shift, every chain | all 16 chains at 100 MHz | pass (placed netlists of both levels) | `make scan-shift LEVEL=...` |
+| mutants, top and tile | 26 of 30 and 14 of 20 caught | tile pass; top 25 of 30 and 14 of 20 | sign-off, check mutants; `signoff/pending` |
 
 ## Status
 
-Closed: specification, reference model and vectors, RTL of every unit at full
-size, the self-checking testbench (twelve runs, all passing on the RTL from
-zero and random starts), the four-state isolation and reset checks, synthesis
-of both levels, the tile's floorplan and global placement, and the top's
-floorplan with its macros.
+Closed: the specification with its review table, the reference model and its
+vectors, the RTL of every unit at full size, the self-checking testbench
+(twelve runs, passing on the RTL from zero and random starts and on the tile's
+netlists), coverage, the four-state isolation and reset checks, the scan shift
+simulation, synthesis and placement of both levels within 50 ps of 1.0 GHz,
+and the tile to GDS with its abstract and its sign-off.
 
-Open: clock trees, routing, GDS, the tile abstract from a routed tile, the full
-sign-off run at both levels in every mode, the IR maps, flat timing across the
-hierarchy, the scan shift simulation, and equivalence of the tile netlist (the
-proof did not finish within its budget; see `runs/`). Each open item is listed
-in `signoff/pending` with its figure and reason.
+Open, each listed in `signoff/pending` or below:
+
+- The top's clock tree, routing, GDS and whole sign-off in every mode, its IR
+  maps on VDD and VDD_SW with the bumps as sources, and flat timing across the
+  hierarchy.
+- The top's mutant check: 25 of 30 caught. The five survivors change no output,
+  and the command's proof that would replace them runs out of memory, so the
+  row in `signoff/pending` starts with `tool:` and the check runs outside CI
+  (`make mutants-top`).
+- Memory BIST on the final netlist of the top (it passes on the RTL).
+- Known decoding limitations, kept as expected failures in the model tests:
+  see the specification, section Known limitations.
 
 ## Use
 
@@ -56,10 +71,11 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench` at both levels,
-synthesis and global placement of the tile with the floorplan check,
-equivalence of that netlist against the RTL, and `signoff run --early` on both
-levels. It needs the installed EDA tools described in `tools/README.rst` and
+It runs the model tests, `signoff run --only lock,design,bench,coverage` at both
+levels with the tile's mutants, the tile to GDS and the top to global placement
+with the floorplan check, equivalence of the tile's netlist against the RTL,
+`signoff run --early` on both levels, the scan shift simulation of both levels
+and the four-state checks. It needs the installed EDA tools described in `tools/README.rst` and
 the sign-off command `signoff`, which judges every result; `.ci/run` installs
 the Python packages it uses.
 
