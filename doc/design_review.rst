@@ -156,7 +156,10 @@ Second round
        single error A[22][54] stays.
      - serious
      - The frame number is added to the delta crossbar's slot function, so the
-       blocked slot moves every frame.
+       blocked slot moves every frame, and the hold-back priority changes every
+       second iteration, so each owner's two tries are one frame apart. With
+       the frame term alone, six single errors such as A[16][17] still failed,
+       because two tries two frames apart met offset 8 and then offset 6.
      - model test: every single-bit error corrected in both modes; run lowpower
    * - 3
      - Four errors in row 0 that miscorrect in the first turn make component 0
@@ -167,6 +170,14 @@ Second round
    * - 4
      - Errors A[0][1], A[0][65], A[64][1] and A[64][65]: every one of the four
        decodes needs two words of one bank and is withdrawn forever.
+     - moderate
+     - None yet: listed in the specification as a known limitation.
+     - model test kept as an expected failure with the reason
+   * - 5
+     - Found by the reference model while checking case 4: a crossed pair
+       A[a][b] and A[b][a] with a and b equal modulo 12 in one half needs two
+       words of one codeword macro for both owners, so neither is admitted
+       (A[0][12] and A[12][0]; 280 such pairs a window).
      - moderate
      - None yet: listed in the specification as a known limitation.
      - model test kept as an expected failure with the reason
