@@ -39,8 +39,9 @@ Signals route on M1 to M5. The grid has rails on M1 and M2 along the rows and
 a VDD and VSS pair of M5 straps (0.12 um wide) every 4.32 um, which are the
 tile's supply pins. A pair takes 6.5 M5 tracks of every 90, or 7% of the
 tile's top signal layer. The top's M6 straps cross them every 8.64 um, so
-the tile's own drop comes from its rails and vias. It has not been measured
-yet against the tile's 0.4% share.
+the tile's own drop comes from its rails and vias. The tile's sign-off run
+measured 0.30% at the workload's power (17.7 mW), against the tile's 0.4%
+share.
 
 The tile has about 1,150 signal pins, more than one edge holds on M4 at a
 usable spacing. The 678 fold pins (``fold_data``, ``fold_valid``,
