@@ -17,8 +17,9 @@ signal      what the chip provides
 =========== =================================================================
 core_clk    1.0 GHz (100 MHz in scan shift), entering at the south edge
 tck         up to 25 MHz, asynchronous to ``core_clk``
-rst_n       asynchronous, low for at least 4 cycles of ``core_clk``; words are
-            accepted from the second edge after it has been seen high twice
+rst_n       asynchronous, low for at least 4 cycles of ``core_clk``; once it
+            has been sampled high at edges R and R + 1, a word can be
+            accepted at R + 2
 trst_n      asynchronous, asserted at power-up (the TAP has no power-on reset
             of its own) and whenever the TAP must be reset
 =========== =================================================================

@@ -93,6 +93,7 @@ the testbench vectors from the model).
 | `doc/power_control.rst` | the low-power sequence and its cycle counts |
 | `doc/test_access.rst` | TAP instructions and memory BIST |
 | `doc/floorplan.rst` | floorplan, pins, power grid and their sizes |
+| `doc/integration.rst` | what the chip provides, and the state of the hand-off views |
 | `doc/model.rst` | the reference model, threshold run |
 | `doc/verification.rst` | testbench runs, four-state checks, coverage of the review findings |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
