@@ -16,7 +16,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 json_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 export VERILOG_FILES := $(call json_files,$(DESIGN_JSON))
 
-.PHONY: all tile top synth counts abstract gds picture check check-level early equiv session bench ci mutants-top clean $(STAGES)
+.PHONY: all tile top synth counts abstract gds picture check check-level early equiv session bench ci mutants-top vt-share clean $(STAGES)
 .DELETE_ON_ERROR:
 
 all: top
@@ -128,9 +128,16 @@ ci:
 	$(MAKE) LEVEL=fec_tile scan-shift
 	$(MAKE) LEVEL=pichincha_fec scan-shift
 	$(MAKE) -C tests/x_checks isolation reset-x
+	$(MAKE) vt-share
 
 mutants-top:
 	signoff run signoff/pichincha_fec.toml -j 4 --only bench,mutants --out build/signoff/pichincha_fec.mutants
+
+# SLVT share over all levels: the top's own cells and eight copies of the tile's
+TOP_NETLIST ?= $(firstword $(wildcard build/flow/pichincha_fec/6_final.v) build/flow/pichincha_fec/2_place.v)
+vt-share:
+	python3 scripts/vt_share.py --top $(TOP_NETLIST) --block fec_tile=build/flow/fec_tile/6_final.v \
+	    --macro fakeregfile_32x46 --macro fakeregfile_64x64
 
 # own checks
 check:
