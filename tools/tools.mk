@@ -16,6 +16,7 @@ PNR = $(LAYPNR) -exit
 # laypnr's own settings, sourced by the stage scripts through the flow's hook variables
 export PRE_GLOBAL_PLACE_TCL = tools/hooks/pre_global_place.tcl
 export PRE_TIMING_PLACE_TCL = tools/hooks/pre_timing_place.tcl
+export PRE_REPAIR_TCL       = tools/hooks/pre_repair.tcl
 
 # equivalence: a reference from the RTL, then a proof of the netlist against it
 REFERENCE = $(GATESYN) ref
