@@ -241,6 +241,27 @@ database and DEF are written before the extraction. The tile abstract (LEF and
 the three Liberty views) is written from that database and its extracted
 wires, one corner a session, without the driving cells of the constraints.
 
+Top clock tree and routing
+--------------------------
+
+The top's clock tree and global route follow the tile's stages, with the same
+cells, limits and margins, and time the tile by its slow view at the slow
+corner and its fast view at the fast one. The eight tiles are sinks of the
+tree with their own insertion delay (245 to 277 ps at SS), so their clock
+pins are reached 190 to 365 ps after the root, well ahead of the top's
+registers. The SRAMs are kept out of the build,
+because the tree builder would put them on the tiles' tree. Afterwards each
+SRAM gets a BUFx12 beside its clock pins, fed from the input of the nearest
+leaf buffer, so it is clocked with the registers around it (627 to 663 ps
+at SS, against 587 to 643 ps for the registers).
+
+The global route runs on M2 to M7. Tile 3's fold pins lie on its north edge,
+2.2 um below the die's, so its 678 fold wires climb over the tile on M6 and
+M7 and turn round its north-east corner into the centre column. That corner
+takes up to 164% of its tracks once repair has added cells, and the detours
+cost the fold combine's paths from tile 3 up to 200 ps. The top is therefore
+not routed yet (see ``runs/top-clock-tree.rst``).
+
 Checks
 ------
 

@@ -11,11 +11,17 @@ if {[info exists ::env(IN_DB)]} {
     }
 }
 
-# Stages that repair hold time the slow and the fast corner together.
+# Stages that repair hold time the slow and the fast corner together. A
+# level whose blocks have a view for each corner names them in
+# SLOW_ADDITIONAL_LIBS and FAST_ADDITIONAL_LIBS.
 if {[info exists ::env(STAGE_CORNERS)]} {
     define_corners {*}$::env(STAGE_CORNERS)
     foreach corner $::env(STAGE_CORNERS) {
-        foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        set extra $::env(ADDITIONAL_LIBS)
+        if {[info exists ::env([string toupper $corner]_ADDITIONAL_LIBS)]} {
+            set extra $::env([string toupper $corner]_ADDITIONAL_LIBS)
+        }
+        foreach lib [concat $::env([string toupper $corner]_LIB_FILES) $extra] {
             read_liberty -corner $corner $lib
         }
     }

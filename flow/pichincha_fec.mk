@@ -3,7 +3,7 @@
 export DESIGN_NAME = pichincha_fec
 export SDC_FILE    = constraints/pichincha_fec.sdc
 DESIGN_JSON        = design.json
-STAGES             = floorplan macros tapcell pdn pins place
+STAGES             = floorplan macros tapcell pdn pins place cts grt
 
 # the tile's views from its own run
 TILE_DIR = build/flow/fec_tile$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
@@ -60,3 +60,22 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 # the mean estimate), which the tiles leave open above them.
 export UPPER_LAYERS       = M6-M7
 export UPPER_LAYER_LENGTH = 100
+
+# Stages from the clock tree on time the slow and fast corners together,
+# with the tile's fast view at the fast corner, since its slow one hides hold
+# misses into the top. The stage scripts set STAGE_CORNERS from
+# ROUTE_CORNERS themselves: make would hand a stage's own setting down to
+# the earlier stages that it builds, placement included.
+export ROUTE_CORNERS = slow fast
+export SLOW_ADDITIONAL_LIBS = $(TILE_DIR)/fec_tile_slow.lib $(MACRO_LIBS)
+export FAST_ADDITIONAL_LIBS = $(TILE_DIR)/fec_tile_fast.lib $(MACRO_LIBS)
+
+# clock tree: BUFx12 on M4 and M5, as in the tile
+export CTS_BUFFER   = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 70
+
+# Repair margins, in ps. Repair reads SETUP_MARGIN and HOLD_MARGIN from the
+# environment at every stage, placement included, so the top names its own.
+export REPAIR_SETUP_MARGIN = 10
+export REPAIR_HOLD_MARGIN  = 10

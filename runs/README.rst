@@ -17,4 +17,6 @@ top-placement-long-wires      pichincha_fec global place  -6.3     -0.007    +36
 top-placement-causes          fec_tile     global place   +47.3    0         -4.5      0.098     n/a        7,907 (58.7% of core)
 tile-route                    fec_tile     GDS            +21.8    0         +10.2 FF  0         0 router   8,310 (61% of core), 58,473
 tile-signoff                  fec_tile     sign-off PASS  +49.7    0         +9.4 FF   n/a       0          8,272 (61.4% of core), 58,473
+top-clock-tree                pichincha_fec clock tree    -62.2    -1.71     +10.2 FF  n/a       n/a        131,852 with macros
+top-clock-tree                pichincha_fec global route  -202.3   -6.32     +11.2 FF  0         n/a        131,982 with macros, 85,216
 ============================= ============ ============== ======== ========= ========= ========= ========== =========================
