@@ -19,7 +19,7 @@ to 7 off, four iterations).
 Figures come from the runs recorded in `runs/`, at commit 1a4a8e9 unless a row
 says otherwise. The tile (`fec_tile`) is signed off: one whole run of the
 sign-off command gave SIGNOFF PASS with 26 checks. The top (`pichincha_fec`)
-has reached global placement and is not signed off (see Status).
+has reached global route and is not signed off (see Status).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -31,6 +31,7 @@ has reached global placement and is not signed off (see Status).
 | core_clk setup, SS, extracted, tile | met | +49.7 ps | tile sign-off, check slack |
 | core_clk hold, SS and FF, tile (full and shift) | met | +25.4 ps SS, +9.4 ps FF | tile sign-off, check slack |
 | core_clk setup, SS, top | met | -6.3 ps at global placement, ideal clocks (commit 3ebe42d) | `runs/top-placement-long-wires.rst` |
+| core_clk setup, SS, top after the clock tree and global route | met | -62 ps after the tree, -202 ps at global route (commit 23dc62d) | `runs/top-clock-tree.rst` |
 | clock skew and insertion, tile | within the sign-off bars | 27.4 ps, 246 ps at SS | tile sign-off, check clocks |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis and placed netlists of both levels |
 | static IR, tile share at 1.25 x peak | at most 0.4% | 0.30% on VDD (17.7 mW) | tile sign-off, check ir |
@@ -54,9 +55,12 @@ and the tile to GDS with its abstract and its sign-off.
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's clock tree, routing, GDS and whole sign-off in every mode, its IR
-  maps on VDD and VDD_SW with the bumps as sources, and flat timing across the
-  hierarchy.
+- The top's detailed routing, GDS and whole sign-off in every mode, and its IR
+  maps on VDD and VDD_SW with the bumps as sources. The top has a clock tree
+  and a global route with no overflow, but setup is 202 ps short: the fold
+  wires of tile 3 must climb over the tile and turn its north-east corner,
+  which needs a channel above tile 3 in the floorplan.
+- Flat timing across the hierarchy on the routed top.
 - The top's mutant check: 25 of 30 caught. The five survivors change no output,
   and the command's proof that would replace them runs out of memory, so the
   row in `signoff/pending` starts with `tool:` and the check runs outside CI
