@@ -16,7 +16,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 json_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 export VERILOG_FILES := $(call json_files,$(DESIGN_JSON))
 
-.PHONY: all tile top synth counts abstract gds picture check check-level early equiv session bench ci mutants-top vt-share clean $(STAGES)
+.PHONY: all tile top synth counts abstract gds picture check check-level early equiv session bench ci mutants-top vt-share flat-timing clean $(STAGES)
 .DELETE_ON_ERROR:
 
 all: top
@@ -129,6 +129,33 @@ ci:
 	$(MAKE) LEVEL=pichincha_fec scan-shift
 	$(MAKE) -C tests/x_checks isolation reset-x
 	$(MAKE) vt-share
+
+# flat timing of the top with the tiles as netlists, every mode at both corners
+FLAT_DIR   = build/flat
+FLAT_TILE  = build/flow/fec_tile$(SUFFIX)
+FLAT_TOP   = build/flow/pichincha_fec$(SUFFIX)
+FLAT_MODES = full lowpower shift mbist
+FLAT_FINAL = $(wildcard $(FLAT_TOP)/6_final.v)
+FLAT_TILE_SPEF ?= $(FLAT_TILE)/6_final.spef
+FLAT_ENV = FLAT_DIR=$(FLAT_DIR) FLAT_SDC=constraints/pichincha_fec.sdc \
+    FLAT_TILE_NETLIST=$(FLAT_TILE)/6_final.v FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+    FLAT_TOP_NETLIST=$(FLAT_TOP)/$(if $(FLAT_FINAL),6_final.v,2_place.v) \
+    FLAT_TOP_SPEF=$(if $(FLAT_FINAL),$(FLAT_TOP)/6_final.spef,$(FLAT_DIR)/top_wires.spef) \
+    FLAT_TOP_TREE=$(if $(FLAT_FINAL),1,0)
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)/logs
+	rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/top_wires.spef
+	$(if $(FLAT_FINAL),,FLAT_DIR=$(FLAT_DIR) FLAT_TOP_DB=$(FLAT_TOP)/2_place.odb FLAT_TILE_LIB=$(FLAT_TILE)/fec_tile_slow.lib \
+	    FLAT_TOP_SPEF_OUT=$(FLAT_DIR)/top_wires.spef $(PNR) scripts/flat_top_wires.tcl > $(FLAT_DIR)/logs/top_wires.log 2>&1 \
+	    || (tail -20 $(FLAT_DIR)/logs/top_wires.log; exit 1))
+	@status=0; for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	    echo "flat timing: $$mode at $$corner"; \
+	    TIMING_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) $(PNR) scripts/flat_timing.tcl \
+	        > $(FLAT_DIR)/logs/$${mode}_$$corner.log 2>&1 || { tail -5 $(FLAT_DIR)/logs/$${mode}_$$corner.log; status=1; }; \
+	done; done; \
+	python3 scripts/flat_timing_summary.py $(FLAT_DIR) --modes $(FLAT_MODES) || status=1; exit $$status
 
 mutants-top:
 	signoff run signoff/pichincha_fec.toml -j 4 --only bench,mutants --out build/signoff/pichincha_fec.mutants

@@ -722,3 +722,86 @@ Results go to ``build/scanshift/LEVEL``: the traced chains (``chains.txt``),
 the bench, the simulation log and the table of results (``result.txt``). The
 tile takes about 4 s and the top about 12 s. The self tests take 10 s and
 1 minute.
+
+Flat timing
+-----------
+
+Sign-off times the top against the tile's Liberty view, so it never sees a
+path inside a tile, nor an error of the view itself. ``make flat-timing``
+times the whole block flat instead. The tile's final netlist
+(``6_final.v``) and the top's netlist are linked as one design with the tiles
+kept as modules, the tile's extracted wires (``6_final.spef``) are read once
+for each of ``u_tile0`` to ``u_tile7``, and the top's own wires come from its
+SPEF. The run is made in each of the four modes of ``TIMING_MODE`` (full,
+lowpower, shift, mbist), with setup and hold at SS and hold at FF, one corner
+a session. The SRAMs keep their typical view with the 10% derate of the
+constraints.
+
+Until the top is routed, its netlist is the placed one (``2_place.v``) and
+its wires are estimated from the placement of ``2_place.odb``. The top then
+has no clock tree either. Its clock nets are taken as ideal, and every clock
+pin of the top is given the mean insertion delay of the tiles' trees at that
+corner (231.5 ps at SS, 140.2 ps at FF), since the top's tree will be
+balanced to it. The constraints are read again with that arrival, so the port
+budgets count from it as they will after the tree. The tiles' trees are
+propagated from their clock pins on. Once ``6_final.v`` and ``6_final.spef``
+of the top exist, the target reads them and propagates the whole tree.
+
+Each run writes ``build/flat/MODE_CORNER.rpt`` (for example
+``full_slow.rpt``) with the worst slack and the TNS of the whole block, the
+worst slack of paths from and to tile registers, of paths from a tile to the
+top and from the top to a tile, and the worst endpoints of each kind.
+``scripts/flat_timing_summary.py`` then prints one table. The target fails
+when:
+
+- a slack is negative in any mode and corner,
+- more than 1% of the nets lack parasitics or have them only in part,
+- an input file is missing, or a run stops,
+- a report is missing or cannot be read.
+
+Results on the placed top and the signed-off tile, slacks in ps. The tile
+columns compare with the tile's sign-off (+49.7 setup at SS, +9.4 hold at FF).
+
+======== ====== ========= ========= ======== ======== ============ ============ ===========
+mode     corner setup WNS setup TNS hold WNS hold TNS tile setup   tile hold    across edge
+======== ====== ========= ========= ======== ======== ============ ============ ===========
+full     SS     -52.5     -252.3    7.0      0.0      33.9 (-15.8) 24.6         8.6
+full     FF     \-        \-        -2.8     -2.8     \-           10.2 (+0.8)  66.4
+lowpower SS     -52.5     -199.8    7.0      0.0      33.9 (-15.8) 24.6         8.6
+lowpower FF     \-        \-        -2.8     -2.8     \-           10.2 (+0.8)  66.4
+shift    SS     467.3     0.0       5.4      0.0      9033.9       24.6         152.8
+shift    FF     \-        \-        -3.6     -12.1    \-           10.2 (+0.8)  67.2
+mbist    SS     -52.5     -252.3    7.0      0.0      33.9 (-15.8) 24.6         8.6
+mbist    FF     \-        \-        -3.6     -11.2    \-           10.2 (+0.8)  66.4
+======== ====== ========= ========= ======== ======== ============ ============ ===========
+
+The block fails flat at placement, on the top's own paths. Setup misses at
+``scan_out[7]`` (-52.5 ps), ``scan_out[1]`` and ``scan_out[13]``, whose chains
+leave tile 3 and tile 7 about 390 um north of their pins. Hold misses by up to
+3.6 ps at FF on the top's scan inputs (``u_input_stage.word_data[0]`` ``SI``),
+which hold repair after the top's tree has still to cover. Every path that
+crosses a tile's edge meets, with 8.6 ps to spare at SS.
+
+Inside the tiles, flat timing agrees with the tile timed alone by the same
+timer: 33.9 ps on the same register pair (``root_q[7]`` to
+``crossing_e3[1][0]`` of lane 2), so flattening costs nothing there. The
+15.8 ps against the sign-off figure comes from sign-off's own timer and
+extraction, not from the hierarchy. Hold inside the tiles at FF reads 0.8 ps
+better than sign-off, not the 4 to 6 ps worse seen on other blocks.
+
+The check was seen to fail on bad inputs:
+
+=================================================== ======================================
+input                                               result
+=================================================== ======================================
+tile SPEF of another design (the top's estimate)    the SPEF read stops, no report
+tile SPEF of another run of the tile                4.90% of the nets lack parasitics
+top SPEF from an earlier placement of the top       2.4% of the nets lack parasitics
+tile SPEF missing                                   the run stops, no report
+report cut short                                    the report cannot be read
+=================================================== ======================================
+
+Not covered yet: the routed top with its own tree, for which the target has
+a branch that has not been run, and paths between a tile and a port of the
+top that pass no top register (they count in the block's worst slack, not in
+the crossing columns).
