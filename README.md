@@ -60,7 +60,9 @@ Open, each listed in `signoff/pending` or below:
   and a global route with no overflow, but setup is 202 ps short: the fold
   wires of tile 3 must climb over the tile and turn its north-east corner,
   which needs a channel above tile 3 in the floorplan.
-- Flat timing across the hierarchy on the routed top.
+- Flat timing across the hierarchy: `make flat-timing` runs on the placed top and
+  misses by 52.5 ps on two scan outputs (the tiles' own paths and every path
+  across a tile edge meet); the routed top is still to come.
 - The top's mutant check: 25 of 30 caught. The five survivors change no output,
   and the command's proof that would replace them runs out of memory, so the
   row in `signoff/pending` starts with `tool:` and the check runs outside CI
