@@ -16,7 +16,15 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 json_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 export VERILOG_FILES := $(call json_files,$(DESIGN_JSON))
 
-.PHONY: all tile top synth counts abstract gds picture check check-level early equiv session bench ci mutants-top vt-share flat-timing clean $(STAGES)
+# Rules read committed files through content stamps (build/stamps/FILE.sha256),
+# which the end of this file refreshes whenever make reads it, dry runs
+# included. A stamp is rewritten only when its file's hash changes, so a new
+# date alone redoes nothing. Results inside build/ stay date prerequisites,
+# since the rules that write them are themselves driven by stamps.
+STAMP_DIR := build/stamps
+stamps = $(eval STAMPED += $(1))$(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+.PHONY: all tile top synth counts abstract gds picture check check-level early equiv session bench ci mutants-top vt-share flat-timing signoff x-checks clean $(STAGES)
 .DELETE_ON_ERROR:
 
 all: top
@@ -28,9 +36,10 @@ tile:
 top: tile
 	$(MAKE) LEVEL=pichincha_fec place
 
-# synthesis
+# synthesis, which also reads the level's settings and design file
+SYNTH_SETTINGS = tools/tools.mk flow/asap7.mk flow/$(LEVEL).mk $(DESIGN_JSON)
 synth: $(OUT)/1_synth.v
-$(OUT)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(SYNTH_DEPENDS)
+$(OUT)/1_synth.v: $(call stamps,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(SYNTH_SETTINGS)) $(SYNTH_DEPENDS)
 	@mkdir -p $(OUT)/logs $(OUT)/synth
 	RESULTS_DIR=$(OUT)/synth $(SYNTHESIZE) > $(OUT)/logs/1_synth.log 2>&1 || (tail -30 $(OUT)/logs/1_synth.log; exit 1)
 	cp $(OUT)/synth/synth.v $@
@@ -38,7 +47,7 @@ $(OUT)/1_synth.v: $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(SYNTH_DEPENDS)
 # cell counts by unit, from a second synthesis that keeps every module
 counts: $(OUT)/cell_counts.rst
 $(OUT)/cell_counts.rst: SYNTH_RECORD = $(OUT)/units/run.json
-$(OUT)/cell_counts.rst: $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl scripts/cell_counts.py $(SYNTH_DEPENDS)
+$(OUT)/cell_counts.rst: $(call stamps,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl scripts/cell_counts.py) $(SYNTH_DEPENDS)
 	@mkdir -p $(OUT)/logs $(OUT)/units
 	RESULTS_DIR=$(OUT)/units SYNTH_COUNT_BY_UNIT=1 $(SYNTHESIZE) > $(OUT)/logs/counts.log 2>&1 || (tail -30 $(OUT)/logs/counts.log; exit 1)
 	python3 scripts/cell_counts.py $(OUT)/units/units.v --top $(DESIGN_NAME) > $@
@@ -46,17 +55,21 @@ $(OUT)/cell_counts.rst: $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl scripts/cel
 
 # Layout stages in the order of STAGES: the first reads the netlist, each
 # later one the database of the stage before. A level's own script wins over
-# the shared one of the same name.
+# the shared one of the same name. Every stage takes the settings, the
+# constraints and the scripts that stages source, but of the stage scripts
+# only its own, so that an edit to one redoes that stage and those after it.
 stage_script = $(or $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl flow/$(1).tcl)),flow/$(LEVEL)/$(1).tcl)
-FLOW_SHARED = $(wildcard flow/*.tcl flow/$(LEVEL)/*.tcl tools/hooks/*.tcl) flow/asap7.mk flow/$(LEVEL).mk $(SDC_FILE)
+STAGE_SCRIPTS = $(foreach stage,$(STAGES),$(call stage_script,$(stage)))
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/abstract.tcl,$(wildcard flow/*.tcl flow/$(LEVEL)/*.tcl tools/hooks/*.tcl)) \
+    tools/tools.mk flow/asap7.mk flow/$(LEVEL).mk $(SDC_FILE)
 
 define first_stage
-$(OUT)/2_$(1).odb: $(OUT)/1_synth.v $(call stage_script,$(1)) $(FLOW_SHARED) $(STAGE_DEPENDS)
+$(OUT)/2_$(1).odb: $(OUT)/1_synth.v $(call stamps,$(call stage_script,$(1)) $(FLOW_SHARED)) $(STAGE_DEPENDS)
 	NETLIST=$$< OUT_DB=$$@ $$(PNR) $(call stage_script,$(1)) > $(OUT)/logs/2_$(1).log 2>&1 || (tail -30 $(OUT)/logs/2_$(1).log; exit 1)
 endef
 
 define next_stage
-$(OUT)/2_$(2).odb: $(OUT)/2_$(1).odb $(call stage_script,$(2)) $(FLOW_SHARED)
+$(OUT)/2_$(2).odb: $(OUT)/2_$(1).odb $(call stamps,$(call stage_script,$(2)) $(FLOW_SHARED))
 	IN_DB=$$< OUT_DB=$$@ $$(PNR) $(call stage_script,$(2)) > $(OUT)/logs/2_$(2).log 2>&1 || (tail -30 $(OUT)/logs/2_$(2).log; exit 1)
 endef
 
@@ -72,7 +85,7 @@ ABSTRACT_STAGE ?= place
 VIEWS = $(foreach corner,slow typical fast,$(OUT)/$(DESIGN_NAME)_$(corner).lib)
 view_libs = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(TYP_LIB_FILES)))
 abstract: $(VIEWS)
-$(VIEWS): $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/2_$(ABSTRACT_STAGE).odb flow/abstract.tcl
+$(VIEWS): $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/2_$(ABSTRACT_STAGE).odb $(call stamps,flow/abstract.tcl $(FLOW_SHARED))
 	IN_DB=$< VIEW_DIR=$(OUT) VIEW_CORNER=$* LIB_FILES="$(call view_libs,$*)" VIEWS_WITHOUT_DRIVERS=1 \
 	    $(if $(ABSTRACT_SPEF),VIEW_SPEF=$(ABSTRACT_SPEF)) \
 	    $(PNR) flow/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || (tail -30 $(OUT)/logs/abstract_$*.log; exit 1)
@@ -80,7 +93,7 @@ $(VIEWS): $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/2_$(ABSTRACT_STAGE).odb flow/abstr
 # GDS of the last stage's layout: the kit's cells stay instances, and the port
 # shapes are copied onto drawn metal for DRC and for the parent's wires.
 gds: $(OUT)/6_final.gds
-$(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb scripts/gds_pin_metal.py
+$(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb $(call stamps,scripts/gds_pin_metal.py)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
 	    --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(OUT)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_FILES)" \
@@ -91,7 +104,7 @@ $(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb scripts/gds_pin_metal.py
 
 # picture of the routed layout
 picture: doc/images/$(DESIGN_NAME)_route.png
-doc/images/$(DESIGN_NAME)_route.png: $(OUT)/6_final.gds scripts/layout_image.tcl
+doc/images/$(DESIGN_NAME)_route.png: $(OUT)/6_final.gds $(call stamps,scripts/layout_image.tcl)
 	IMAGE_DEF=$(OUT)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_image.tcl > $(OUT)/logs/picture.log 2>&1 || (tail -30 $(OUT)/logs/picture.log; exit 1)
 
@@ -129,6 +142,52 @@ ci:
 	$(MAKE) LEVEL=pichincha_fec scan-shift
 	$(MAKE) -C tests/x_checks isolation reset-x
 	$(MAKE) vt-share
+
+# sign-off of both levels from the committed files, then the own checks
+# Every step runs even when one before it failed, and a summary line gives
+# each step's result. An own check is a goal of this file, or LEVEL:goal for
+# one level's, one line each. The steps call make through SUBMAKE, since make
+# runs a recipe line that names MAKE even in a dry run.
+OWN_CHECKS  = check
+OWN_CHECKS += fec_tile:scan-shift
+OWN_CHECKS += pichincha_fec:scan-shift
+OWN_CHECKS += x-checks
+OWN_CHECKS += flat-timing
+OWN_CHECKS += vt-share
+OWN_CHECKS += ir-sum
+OWN_CHECKS += bist-netlist
+
+SUBMAKE = $(MAKE)
+own_check = $(SUBMAKE) $(if $(findstring :,$(1)),LEVEL=$(subst :, ,$(1)),$(1))
+signoff:
+	@failed=0; summary=; \
+	step() { name=$$1; shift; echo "signoff: $$name"; \
+	    if "$$@"; then result=pass; else result=FAIL; failed=1; fi; \
+	    summary="$$summary$$name: $$result\n"; }; \
+	step tile $(SUBMAKE) LEVEL=fec_tile gds abstract; \
+	step top $(SUBMAKE) LEVEL=pichincha_fec gds; \
+	step signoff-fec_tile signoff run signoff/fec_tile.toml -j 4; \
+	step bumps python3 scripts/bumps.py; \
+	step signoff-pichincha_fec signoff run signoff/pichincha_fec.toml -j 4; \
+	$(foreach check,$(OWN_CHECKS),step $(check) $(call own_check,$(check)); \
+	) printf "\nsignoff summary\n$$summary"; exit $$failed
+
+x-checks:
+	$(MAKE) -C tests/x_checks isolation reset-x
+
+# summed static drop of both levels on VDD and VDD_SW, from their sign-off runs
+.PHONY: ir-sum
+ir-sum:
+	python3 scripts/ir_sum.py
+
+# memory BIST of every macro on the top's final netlist, and its self test with one broken macro
+BIST_NETLISTS = TOP_NETLIST=build/flow/pichincha_fec/6_final.v TILE_NETLIST=build/flow/fec_tile/6_final.v
+.PHONY: bist-netlist bist-netlist-selftest
+bist-netlist:
+	$(MAKE) -C tests/gate_bist run $(BIST_NETLISTS)
+
+bist-netlist-selftest:
+	$(MAKE) -C tests/gate_bist selftest $(BIST_NETLISTS)
 
 # flat timing of the top with the tiles as netlists, every mode at both corners
 FLAT_DIR   = build/flat
@@ -195,3 +254,13 @@ scan-shift:
 
 scan-shift-selftest:
 	$(SCAN_SHIFT) --selftest
+
+# Content stamps of what this level's rules read. The refresh stays at the
+# end of the file, after every rule that names a stamp.
+$(STAMP_DIR)/%.sha256:
+	python3 scripts/content_stamp.py $(STAMP_DIR) $*
+
+stamp_errors := $(shell python3 scripts/content_stamp.py $(STAMP_DIR) $(sort $(wildcard $(STAMPED))) 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+$(error content stamps: $(stamp_errors))
+endif

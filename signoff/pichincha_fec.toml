@@ -1,4 +1,4 @@
-include = "signoff/pichincha_fec.limits.toml"
+include = ["signoff/pichincha_fec.limits.toml", "signoff/pichincha_fec.power.toml"]
 design = "design.json"
 
 [vars]
@@ -45,6 +45,11 @@ vars = { TIMING_MODE = "shift" }
 name = "mbist"
 sdc = ["constraints/pichincha_fec.sdc"]
 vars = { TIMING_MODE = "mbist" }
+
+# Power and IR at the peak workload, with the bumps of signoff/pichincha_fec.power.toml
+# as sources (python3 scripts/bumps.py after the power grid stage).
+[power]
+mode = "full"
 
 # Budgets of the ports and modes that the specification leaves open, as the
 # constraints give them: scan ports outside shift, data ports in shift, the

@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+"""Bump sites of the top's supply rails and their pads' source points for the IR analysis."""
+
+import argparse
+import math
+import pathlib
+import re
+import sys
+from collections import defaultdict
+
+RAILS = ["VDD", "VDD_SW"]
+ROW_LAYER = "M8"
+COLUMN_LAYER = "M9"
+
+
+def fail(message):
+    sys.exit(f"bumps: {message}")
+
+
+# DEF: units, die and the special nets' wires on M8 and M9
+
+def read_def(path):
+    units = None
+    die = None
+    statements = []
+    inside = False
+    current = []
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(word) for word in re.findall(r"-?\d+", line)]
+                    die = numbers[:4]
+                elif words[0] == "SPECIALNETS":
+                    inside = True
+                continue
+            if words[:2] == ["END", "SPECIALNETS"]:
+                break
+            current.extend(words)
+            if words[-1] == ";":
+                statements.append(current)
+                current = []
+    if units is None or die is None:
+        fail(f"{path} has no UNITS or DIEAREA")
+    if not inside:
+        fail(f"{path} has no SPECIALNETS")
+    if current:
+        fail(f"{path}: the last special net is not closed")
+
+    boxes = defaultdict(list)
+    for words in statements:
+        if words[0] != "-":
+            fail(f"unexpected statement in SPECIALNETS: {' '.join(words[:6])}")
+        net = words[1]
+        for layer, box in wires(words):
+            if layer in (ROW_LAYER, COLUMN_LAYER):
+                boxes[net].append((layer, box))
+    return units, die, boxes
+
+
+# A path's ends are flush with its points, as the power grid writes them.
+def wires(words):
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 2 < len(words):
+            layer = words[index + 1]
+            width = int(words[index + 2])
+            index += 3
+            points, via, index = path(words, index)
+            if via or width == 0:
+                continue
+            half = width // 2
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                if y1 == y2:
+                    yield layer, (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                elif x1 == x2:
+                    yield layer, (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                else:
+                    fail(f"diagonal wire on {layer} at ({x1}, {y1})")
+        elif word == "RECT" and index + 9 < len(words):
+            layer = words[index + 1]
+            x1, y1, x2, y2 = (int(value) for value in words[index + 2:index + 10] if value not in ("(", ")"))
+            yield layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+            index += 10
+        else:
+            index += 1
+
+
+def path(words, index):
+    points = []
+    via = None
+    while index < len(words):
+        word = words[index]
+        if word == "+" and index + 1 < len(words) and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+            index += 3
+        elif word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            x = points[-1][0] if values[0] == "*" else int(values[0])
+            y = points[-1][1] if values[1] == "*" else int(values[1])
+            points.append((x, y))
+            index = close + 1
+        elif word in ("NEW", "+", ";"):
+            break
+        else:
+            via = word
+            index += 1
+    return points, via, index
+
+
+# Straps: long boxes, merged by their centre line
+
+def straps(boxes, layer):
+    lines = defaultdict(list)
+    for box_layer, (x1, y1, x2, y2) in boxes:
+        if box_layer != layer:
+            continue
+        if x2 - x1 > y2 - y1:
+            lines[("horizontal", (y1 + y2) // 2)].append((x1, x2))
+        else:
+            lines[("vertical", (x1 + x2) // 2)].append((y1, y2))
+    return {key: merge(spans) for key, spans in lines.items()}
+
+
+def merge(spans):
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return merged
+
+
+def covers(spans, value):
+    return any(low <= value <= high for low, high in spans)
+
+
+# bumps: each crossing of a rail's own row and column straps
+
+def bump_sites(boxes):
+    rows = straps(boxes, ROW_LAYER)
+    columns = straps(boxes, COLUMN_LAYER)
+    sites = []
+    for (column_direction, column_centre), column_spans in columns.items():
+        for (row_direction, row_centre), row_spans in rows.items():
+            if row_direction == column_direction:
+                continue
+            if covers(column_spans, row_centre) and covers(row_spans, column_centre):
+                if column_direction == "vertical":
+                    sites.append((column_centre, row_centre, column_direction, column_spans))
+                else:
+                    sites.append((row_centre, column_centre, column_direction, column_spans))
+    return sorted(sites, key=lambda site: (site[0], site[1]))
+
+
+# pad: points along the column strap within half a pad of the crossing, on its metal
+def pad_points(site, pad, step):
+    x, y, direction, spans = site
+    count = int(round(pad / step)) // 2
+    points = []
+    for index in range(-count, count + 1):
+        offset = index * step
+        if direction == "vertical" and covers(spans, y + offset):
+            points.append((x, y + offset))
+        elif direction == "horizontal" and covers(spans, x + offset):
+            points.append((x + offset, y))
+    return points
+
+
+def closest_pair(sites):
+    closest = math.inf
+    for index, (x1, y1, *_) in enumerate(sites):
+        for x2, y2, *_ in sites[index + 1:]:
+            closest = min(closest, math.hypot(x2 - x1, y2 - y1))
+    return closest
+
+
+def um(value, units):
+    return f"{value / units:.3f}".rstrip("0").rstrip(".")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", type=pathlib.Path, nargs="?",
+                        default=pathlib.Path("build/flow/pichincha_fec/2_pdn.def"))
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("signoff/pichincha_fec.power.toml"))
+    parser.add_argument("--pad", type=float, default=16.0, help="pad side, um")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the source points, um")
+    parser.add_argument("--pitch", type=float, default=50.0, help="least distance between one rail's bumps, um")
+    args = parser.parse_args()
+
+    if not args.def_file.is_file():
+        fail(f"no DEF at {args.def_file}")
+    units, die, boxes = read_def(args.def_file)
+    pad = round(args.pad * units)
+    step = round(args.step * units)
+
+    lines = []
+    summary = []
+    for rail in RAILS:
+        sites = bump_sites(boxes.get(rail, []))
+        if not sites:
+            fail(f"{rail} has no crossing of its {ROW_LAYER} and {COLUMN_LAYER} straps")
+        closest = closest_pair(sites)
+        if closest < args.pitch * units - 1:
+            fail(f"two {rail} bumps are {closest / units:.2f} um apart, less than {args.pitch:g} um")
+        points = []
+        for site in sites:
+            site_points = pad_points(site, pad, step)
+            if not site_points:
+                fail(f"{rail} bump at ({um(site[0], units)}, {um(site[1], units)}) has no metal under its pad")
+            points.extend(site_points)
+        columns = len({site[0] for site in sites})
+        rows = len({site[1] for site in sites})
+        summary.append(f"{rail} {len(sites)} bumps ({columns} x {rows}), {len(points)} points")
+        lines.append(f"sources.{rail} = [")
+        lines.extend(f'    ["{COLUMN_LAYER}", {um(x, units)}, {um(y, units)}],' for x, y in points)
+        lines.append("]")
+
+    width = um(die[2] - die[0], units)
+    height = um(die[3] - die[1], units)
+    header = [
+        f"# generated by scripts/bumps.py from the power grid's {args.def_file.name} (die {width} x {height} um)",
+        f"# bumps at the crossings of each rail's {ROW_LAYER} and {COLUMN_LAYER} straps, "
+        f"{args.pad:g} um pads fed every {args.step:g} um along {COLUMN_LAYER}",
+        "# " + "; ".join(summary),
+        "",
+        "[power]",
+    ]
+    args.out.write_text("\n".join(header + lines) + "\n")
+    print(f"bumps: {args.out}: " + "; ".join(summary))
+
+
+if __name__ == "__main__":
+    main()
