@@ -89,8 +89,9 @@ First round
    * - 9
      - About 1,100 tile pins do not fit one 85 um edge on M4.
      - serious
-     - Fold pins on the tile's north edge, the rest on the edge facing the
-       centre.
+     - All 1,154 pins on the edge facing the centre, on M4, one on every
+       second free track, since the tile grew to 118.5 um. The fold pins first
+       stood on the north edge, where the top's detailed route did not close.
      - floorplan check script (pin edges, layers and counts)
    * - 10
      - The top's units count to 25,000 to 35,000 cells before hold buffers

@@ -43,15 +43,24 @@ the tile's own drop comes from its rails and vias. The tile's sign-off run
 measured 0.30% at the workload's power (17.7 mW), against the tile's 0.4%
 share.
 
-The tile has about 1,150 signal pins, more than one edge holds on M4 at a
-usable spacing. The 678 fold pins (``fold_data``, ``fold_valid``,
-``fold_word``, ``ship_data``) sit on the north edge, alternating between M3
-and M5 and clear of the M5 straps. They start at the corner next to the centre
-column, so the shortest wires go to the input stage and the fold combine. The
-other 476 pins sit on the east edge on M4, about four tracks apart, from the
-reset and scan pins in the south to the lane pulses in the north, with
-``clk`` near the middle. Every pin keeps 2 um from the corners. Tiles 4 to 7
-are mirrored (``MY``), so the same edge faces the centre column there.
+The tile has 1,154 signal pins, all on the east edge on M4, one on every
+second free track, from the reset and scan pins in the south through ``clk``
+to the fold ports (``fold_valid``, ``fold_word``, ``fold_data``,
+``ship_data``), which take the edge from 49 um up to its north end. Every pin keeps 2 um from the
+corners. Tiles 4 to 7 are mirrored (``MY``), so the same edge faces the centre
+column there, and a horizontal pin stays on the top's tracks in either
+orientation.
+
+The plan put the 678 fold pins on the north edge. Routed that way, the top
+did not close. Each tile's fold wires had to leave the channel above it
+through its east end, 11 um wide, or climb over the tile on M6 and M7 and
+turn its north-east corner, and the first detailed route left 263,000
+violations there, mostly shorts on M6 and M7. Those pins also could not stay
+on the top's tracks in the mirrored tiles once they used both M3 and M5,
+because the two lattices (0.036 um from 0.009, 0.048 um from 0.012) never
+agree after a mirror. On the east edge the fold wires enter the centre column
+directly, next to the input stage that drives ``fold_data`` and the fold
+combine that takes ``ship_data``.
 
 Each row has a tap every 80 um and at both ends, staggered by 40 um from the
 rows beside it. Neighbouring rows share their wells, so no cell is more than
@@ -63,18 +72,24 @@ Top
 The height is that of the tile columns, and the width follows from the aspect
 ratio of 1.2. A tile's corner must sit on a multiple of 2.16 um up the die
 (rows of 0.27 um and M4 tracks of 0.048 um), so the pitch of the tiles is
-their height plus 12 um, rounded down to that grid.
+their height plus 12 um, rounded down to that grid. The column holds four
+pitches, so tiles 3 and 7 also have a channel above them. It was added while
+the tiles' fold pins still faced north, when every fold wire of tile 3 had to
+climb over the tile and turn its north-east corner (run record
+top-clock-tree). The fold pins have since moved to the east edge (section
+Tile), and the channel stays because the routed top was built with it.
+Closing the top without it has not been tried.
 
 =========================================== ===============
 item                                        value
 =========================================== ===============
 tile pitch, (118.80 + 12) rounded down      129.60 um
-channel between tiles                       10.80 um
-core height, 3 x 129.60 + 118.80            507.60 um
-die height, with 2.16 um margins            511.92 um
-die width, 511.92 / 1.2 rounded up          427.68 um
+channel between and above the tiles         10.80 um
+core height, 4 x 129.60                     518.40 um
+die height, with 2.16 um margins            522.72 um
+die width, 522.72 / 1.2 rounded up          436.32 um
 gap between a tile column and the centre    4.32 um
-centre column width                         177.12 um
+centre column width                         186.30 um
 =========================================== ===============
 
 The channels are plain: the rows exist only in the centre column, so no cell
@@ -103,7 +118,7 @@ bank group t+4 (4 banks)       MY          east, to tile t+4 banks 4t+16 to 4t+1
 
 The bank columns stand 12.96 um in from the column's edges, which leaves room
 for each bank's RMW engine between its pins and its tile. The three logic
-lanes between the four macro columns are equal, about 40 um wide. They carry
+lanes between the four macro columns are equal, about 44 um wide. They carry
 the crossbars north and south between the rows, and the middle one the
 codeword read and write logic that both codeword columns face. The macros of
 a column are stacked from the top of the row's band downward, one halo apart
@@ -113,13 +128,15 @@ in row 0 that room lies next to the pins of the TAP, the BIST controller and
 power control.
 
 The fold combine registers (``u_fold_combine.combine``) XOR the ship data of
-tiles 0 to 3, whose pins lie along the tiles' north edges, 121 um to 510 um up
-the die. Left to themselves they follow their loads, the banks of every row,
+tiles 0 to 3, whose pins take the northern half of each tile's east edge,
+from 62 um to 508 um up the die. Left to themselves they follow their loads, the banks of every row,
 and a register beside row 0 got a 400 um wire from tile 3. They are therefore
-placed in a region 10.8 um wide (the bank inset less the halo) and 43.2 um
-tall at the west edge of the centre column, centred 315 um up, halfway between
-the north edges of tiles 0 and 3. The longest of the four wires is then about
-195 um plus the run along the edge.
+placed in a region that fills the gap between bank groups 1 and 2 in the west
+half of the centre column, from the column's edge to the halo of the west
+codeword column, about 60 um wide and 52 um tall (248 um to 302 um up). The
+first region, a strip of 10.8 by 43.2 um beside the banks, crowded the 544
+registers' 2,720 wires into 470 um2, and global route found 24% fewer tracks
+there than the wires needed.
 
 Power domains
 ~~~~~~~~~~~~~
@@ -168,11 +185,12 @@ of the centre column, where the clock trunk starts up the column, with scan
 chains 0 to 7, ``scan_en``, ``test_mode`` and ``rst_n`` to its west and the
 TAP, ``pwr_sw_req``, ``pwr_sw_good`` and scan chains 8 to 15 to its east.
 From west to east the first group runs ``scan_out[0:7]``, ``scan_in[0:7]``,
-``scan_en``, ``test_mode`` and ``rst_n``. Chains 0 to 7 leave tile 3, 390 um
-to the north, and their outputs must still meet the output budget of 40% of
-the period in the functional modes, so they take the end nearest to that
-tile. The second group ends with ``scan_out[8:15]`` at its east end, below the
-clamps of tile 7.
+``scan_en``, ``test_mode`` and ``rst_n``. The second group ends with
+``scan_out[8:15]`` at its east end. Both groups of chains end in row 0 (tiles
+0 and 4), next to these pins, because the scan outputs must also meet the
+output budget of 40% of the period in the functional modes. When chains 0 to
+7 ended in tile 3, 390 um to the north, flat timing missed that budget by
+52 ps.
 
 Scan
 ----
@@ -184,9 +202,9 @@ flops are cut into eight chains by location: each chain leaves its
 ``scan_in`` pin, runs away from the pin's edge in one half of a band and comes
 back in the other. The tile has eight chains of about 1,040 flops. At the
 top, chain ``c`` (0 to 7) runs from ``scan_in[c]`` through about 1,210 of the
-top's own flops, which the stitch puts ahead of tile 0, and then through
-tiles 0, 1, 2 and 3 to ``scan_out[c]``. Chain ``8 + c`` runs from
-``scan_in[8 + c]`` through tiles 4 to 7 alone. Each switched tile's
+top's own flops, which the stitch puts ahead of tile 3, and then through
+tiles 3, 2, 1 and 0 to ``scan_out[c]``. Chain ``8 + c`` runs from
+``scan_in[8 + c]`` through tiles 7, 6, 5 and 4 alone. Each switched tile's
 ``scan_out`` passes its clamp, which ``test_mode`` holds open, before the next
 tile or the port, so no chain crosses a domain and no always-on flop sits on
 chains 8 to 15.
@@ -255,12 +273,27 @@ SRAM gets a BUFx12 beside its clock pins, fed from the input of the nearest
 leaf buffer, so it is clocked with the registers around it (627 to 663 ps
 at SS, against 587 to 643 ps for the registers).
 
-The global route runs on M2 to M7. Tile 3's fold pins lie on its north edge,
-2.2 um below the die's, so its 678 fold wires climb over the tile on M6 and
-M7 and turn round its north-east corner into the centre column. That corner
-takes up to 164% of its tracks once repair has added cells, and the detours
-cost the fold combine's paths from tile 3 up to 200 ps. The top is therefore
-not routed yet (see ``runs/top-clock-tree.rst``).
+Routing runs on M2 to M7. Global route plans with 40% of each layer's tracks
+held back (``ROUTING_LAYER_ADJUSTMENT``), and nets of eight pins or fewer
+that span over 100 um keep to M4 to M7. Three things stopped the first
+detailed routes, and each was changed in turn:
+
+* the mirrored tiles' M3 fold pins lay 6 nm off the top's tracks, and the
+  router found no way into 304 of them (section Tile),
+* the fold wires crowded out of the channels round the tiles' north-east
+  corners (263,000 violations after the first pass),
+* long nets held to M6 and M7 alone left global route 5,000 tracks short on
+  M6 around the fold combine, and detailed routing stalled near 350,000
+  violations.
+
+With the pins on the east edge and long nets on M4 to M7, detailed routing
+closes in nine iterations. A last stage (``eco``) then extracts the routed
+wires, reads them for each corner, and repairs setup and hold on them. The
+hold repair of the earlier stages, on estimated wires, had left some
+``in_data`` paths 100 ps longer than the fast corner's hold needs, and they
+missed setup at the slow corner by up to 22 ps. Resizing 55 of those cells
+met setup again without new hold misses, and the changed nets are routed
+again incrementally.
 
 Checks
 ------
@@ -270,11 +303,11 @@ against these rules and the flow's settings: the tile is square and starts at
 56% within one point; both levels keep their signals at or below their top
 layer; every cell is placed over a row and outside every macro's halo; the
 top's cells lie in the centre column alone; the tiles, banks and codeword
-macros stand in their rows, columns and orientations, with the mirrored
-tiles' M5 pins on the top's tracks; tiles 4 to 7 alone fill the switched
+macros stand in their rows, columns and orientations, with every tile's
+pins on the top's tracks; tiles 4 to 7 alone fill the switched
 region, on VDD_SW; the clamps lie in their regions beside it; every port is on
 its edge and layer; every scan flop is on exactly one of the chains, whose
-lengths lie within 2%; at the top, chains 0 to 7 go on from tile 0 through
-tiles 1 to 3 to their ports; and chains 8 to 15 reach tile 4 from their ports
+lengths lie within 2%; at the top, chains 0 to 7 go on from tile 3 through
+tiles 2, 1 and 0 to their ports; and chains 8 to 15 reach tile 7 from their ports
 and pass only repeaters and each tile's own clamp gates on the way to the next
 tile and the port.

@@ -47,8 +47,8 @@ Test
 ----
 
 Scan has 16 chains (``scan_in``/``scan_out``), shifted at 100 MHz with
-``test_mode`` and ``scan_en`` high. Chains 0 to 7 run through the top and tiles
-0 to 3, chains 8 to 15 through tiles 4 to 7 only. Every flop inverts (the
+``test_mode`` and ``scan_en`` high. Chains 0 to 7 run through the top and then
+tiles 3, 2, 1 and 0, chains 8 to 15 through tiles 7, 6, 5 and 4 only. Every flop inverts (the
 ASAP7 scan flop has only an inverted output), so the chip's pattern tool must
 take the polarity of each chain from the netlist. Memory BIST runs at speed
 through the TAP (instructions MBIST_START and MBIST_STATUS); it takes every

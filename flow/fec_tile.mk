@@ -28,16 +28,20 @@ export TAPCELL_DISTANCE = 40
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 
-# pins: fold ports north on vertical layers, the rest on the edge facing the centre column
+# Pins: every port on the edge that faces the centre column, on M4, with the
+# fold ports at the north end. With the fold ports on the north
+# edge, their wires crowded out of the channels round the tiles' corners, and
+# detailed routing at the top did not close.
 export PIN_HOR_LAYERS = M4
-export PIN_VER_LAYERS = M3 M5
-export PIN_NORTH = fold_valid fold_word fold_data ship_data
+export PIN_VER_LAYERS =
+export PIN_NORTH =
 export PIN_EAST  = rst scan_en test_mode scan_in scan_out tile_id fold_enable \
                    cycle_count turn_valid turn_index turn_frame turn_lowpower anchor_mirror \
                    read_valid_a read_data_a clk read_valid_b read_data_b \
                    delta_valid delta_word delta_data \
                    flip_valid flip_address flip_bit_a flip_bit_b flip_bit_b_valid \
-                   lane_commit lane_correct lane_withdraw
+                   lane_commit lane_correct lane_withdraw \
+                   fold_valid fold_word fold_data ship_data
 
 # global placement
 export PLACE_DENSITY = 0.64

@@ -3,7 +3,7 @@
 export DESIGN_NAME = pichincha_fec
 export SDC_FILE    = constraints/pichincha_fec.sdc
 DESIGN_JSON        = design.json
-STAGES             = floorplan macros tapcell pdn pins place cts grt
+STAGES             = floorplan macros tapcell pdn pins place cts grt route eco finish
 
 # the tile's views from its own run
 TILE_DIR = build/flow/fec_tile$(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
@@ -11,6 +11,11 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS) $(TILE_DIR)/fec_tile.lef
 export ADDITIONAL_LIBS = $(TILE_DIR)/fec_tile_slow.lib $(MACRO_LIBS)
 SYNTH_DEPENDS = $(TILE_DIR)/fec_tile_slow.lib
 STAGE_DEPENDS = $(TILE_DIR)/fec_tile.lef
+
+# GDS: the tile's own layout goes in, and the SRAMs, which have only an
+# abstract, stay empty cells
+GDS_FILES += $(TILE_DIR)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile_.*
 
 # synthesis: the tile is hardened once and placed eight times
 export SYNTH_BLACKBOXES = fec_tile
@@ -26,7 +31,8 @@ export SYNTH_KEEP_MODULES = fec_clamp fec_reset_sync
 export CORE_MARGIN   = 2.16
 export ASPECT_RATIO  = 1.2
 export TILE_CHANNEL  = 12
-export COLUMN_GAP    = 4.32
+export WEST_GAP      = 4.32
+export EAST_GAP      = 4.32
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -41,8 +47,6 @@ export MACRO_INSET      = 12.96
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export CLAMP_WIDTH      = 6.48
-# fold combine registers: 544 scan flops of 0.36 um2 at about 40%
-export COMBINE_HEIGHT   = 43.2
 
 # taps
 export TAPCELL_DISTANCE = 40
@@ -56,9 +60,11 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 
 # Wires between the tile columns, the centre column and the pins run 150 to
-# 450 um. Those of over 100 um go on M6 and M7 (12 ohm/um, against the 32 of
-# the mean estimate), which the tiles leave open above them.
-export UPPER_LAYERS       = M6-M7
+# 450 um. Those of over 100 um keep to M4 to M7, off the thin lower layers.
+# Held to M6 and M7 alone (12 ohm/um), 6,800 of them left global route 5,000
+# tracks short on M6 around the fold combine, and detailed routing did not
+# close; on M4 to M7 it closed in nine iterations.
+export UPPER_LAYERS       = M4-M7
 export UPPER_LAYER_LENGTH = 100
 
 # Stages from the clock tree on time the slow and fast corners together,
@@ -69,6 +75,9 @@ export UPPER_LAYER_LENGTH = 100
 export ROUTE_CORNERS = slow fast
 export SLOW_ADDITIONAL_LIBS = $(TILE_DIR)/fec_tile_slow.lib $(MACRO_LIBS)
 export FAST_ADDITIONAL_LIBS = $(TILE_DIR)/fec_tile_fast.lib $(MACRO_LIBS)
+
+# global route: a share of each layer's tracks held back for the detailed router
+export ROUTING_LAYER_ADJUSTMENT = 0.4
 
 # clock tree: BUFx12 on M4 and M5, as in the tile
 export CTS_BUFFER   = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)

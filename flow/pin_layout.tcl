@@ -69,7 +69,7 @@ proc free_tracks {layer_name low high} {
 # Spread the ports evenly over the free tracks of the edge's layers between
 # low and high (um, the whole edge less 2 um at each corner if not given), in
 # the order given, starting from the end named by from.
-proc lay_edge {edge ports layers from {low ""} {high ""}} {
+proc lay_edge {edge ports layers from {low ""} {high ""} {share 3}} {
     global die dbu
     set corner [expr {int(2.0 * $dbu)}]
     if {$low ne ""} {
@@ -92,8 +92,8 @@ proc lay_edge {edge ports layers from {low ""} {high ""}} {
     }
     set count [llength $ports]
     set room [llength $slots]
-    if {$count * 3 > $room} {
-        error "pins: $count pins need three times as many free tracks on the $edge edge, which has $room"
+    if {$count * $share > $room} {
+        error "pins: $count pins need $share times as many free tracks on the $edge edge, which has $room"
     }
     set step [expr {double($room) / $count}]
     for {set i 0} {$i < $count} {incr i} {

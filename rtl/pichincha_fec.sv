@@ -291,7 +291,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:0]),
+    .scan_in(tile_scan_out[1]),
     .scan_out(tile_scan_out[0])
   );
 
@@ -327,7 +327,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(tile_scan_out[0]),
+    .scan_in(tile_scan_out[2]),
     .scan_out(tile_scan_out[1])
   );
 
@@ -363,7 +363,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(tile_scan_out[1]),
+    .scan_in(tile_scan_out[3]),
     .scan_out(tile_scan_out[2])
   );
 
@@ -399,7 +399,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(tile_scan_out[2]),
+    .scan_in(scan_in[7:0]),
     .scan_out(tile_scan_out[3])
   );
 
@@ -436,7 +436,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:8]),
+    .scan_in(scan_chain_out[5]),
     .scan_out(tile_scan_out[4])
   );
 
@@ -472,7 +472,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_chain_out[4]),
+    .scan_in(scan_chain_out[6]),
     .scan_out(tile_scan_out[5])
   );
 
@@ -508,7 +508,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_chain_out[5]),
+    .scan_in(scan_chain_out[7]),
     .scan_out(tile_scan_out[6])
   );
 
@@ -544,7 +544,7 @@ module pichincha_fec (
     .lane_withdraw(tile_lane_withdraw[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_chain_out[6]),
+    .scan_in(scan_in[15:8]),
     .scan_out(tile_scan_out[7])
   );
 
@@ -1589,9 +1589,11 @@ module pichincha_fec (
   );
 
   // Scan chains 0 to 7 run through the top's own flops (stitched in layout)
-  // and tiles 0 to 3. Chains 8 to 15 run through tiles 4 to 7 alone and leave
-  // each switched tile through its clamp, which test_mode holds open.
-  assign scan_out[7:0] = tile_scan_out[3];
-  assign scan_out[15:8] = scan_chain_out[7];
+  // and then tiles 3, 2, 1 and 0. Chains 8 to 15 run through tiles 7, 6, 5
+  // and 4 alone and leave each switched tile through its clamp, which
+  // test_mode holds open. Both groups end in row 0, next to the scan pins on
+  // the south edge, so the outputs keep their budget in the functional modes.
+  assign scan_out[7:0] = tile_scan_out[0];
+  assign scan_out[15:8] = scan_chain_out[4];
 
 endmodule

@@ -21,7 +21,7 @@ def setting(name):
 def read_lef(paths):
     masters, layers = {}, {}
     for path in paths:
-        macro = layer = None
+        macro = layer = pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -29,7 +29,15 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
-                    masters[macro] = {"class": "", "size": (0.0, 0.0)}
+                    masters[macro] = {"class": "", "size": (0.0, 0.0), "pin_layers": set()}
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    pin = None
+                elif macro and words[0] in ("OBS", "END") and (words[0] == "OBS" or words[1:2] == [pin]):
+                    pin = None
+                elif pin and words[0] == "LAYER" and len(words) >= 2:
+                    masters[macro]["pin_layers"].add(words[1].rstrip(";"))
                 elif words[0] == "LAYER" and macro is None and len(words) == 2:
                     layer = words[1]
                 elif words[0] == "DIRECTION" and layer and macro is None:
@@ -57,10 +65,9 @@ def read_def(path):
     for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         x, y, count, step = map(int, match.groups())
         design["rows"].append((x, y, x + count * step))
-    for match in re.finditer(r"^TRACKS X (\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
-        design["tracks"][("X", match.group(3))] = (int(match.group(1)), int(match.group(2)))
-    for match in re.finditer(r"^TRACKS Y (\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
-        design["tracks"][("Y", match.group(3))] = (int(match.group(1)), int(match.group(2)))
+    for match in re.finditer(r"^TRACKS ([XY]) (\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
+        patterns = design["tracks"].setdefault((match.group(1), match.group(4)), set())
+        patterns.add((int(match.group(2)), int(match.group(3))))
 
     def section(name):
         found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
@@ -387,17 +394,24 @@ def check_top(report, design, masters, layers, floorplan):
     report.rule("floorplan: channels between tiles", [f"{gap:.2f} um" for gap in gaps if gap > channel or gap < 0],
                 f"{min(gaps):.2f} to {max(gaps):.2f} um, at most {channel}")
 
-    # A tile's M5 track at offset + k pitch lands at x0 + that, or at x1 less that when mirrored.
-    offset, pitch = design["tracks"][("X", "M5")]
-    offtrack = []
-    for tile, name in sorted(tiles.items()):
-        miss = (boxes[tile][0] if tile < 4 else boxes[tile][2] - 2 * offset) % pitch
-        if miss:
-            offtrack.append(f"{name}'s M5 pins {miss} nm off the top's tracks")
-    report.rule("macro orientation: tiles keep their M5 pins on the top's tracks", offtrack)
+    # A tile's track at offset + k pitch lands at x0 + that, or at x1 less that
+    # when mirrored, and at y0 + that in either orientation.
+    pin_layers = sorted(layer for layer in masters["fec_tile"]["pin_layers"] if layer in layers)
+    offtrack = [] if pin_layers else ["no signal pin in the tile's abstract"]
+    for layer in pin_layers:
+        vertical = layers[layer] == "VERTICAL"
+        for offset, pitch in sorted(design["tracks"][("X" if vertical else "Y", layer)]):
+            for tile, name in sorted(tiles.items()):
+                if vertical:
+                    miss = (boxes[tile][0] if tile < 4 else boxes[tile][2] - 2 * offset) % pitch
+                else:
+                    miss = boxes[tile][1] % pitch
+                if miss:
+                    offtrack.append(f"{name}'s {layer} pins {miss} nm off the top's tracks")
+    report.rule(f"macro orientation: tiles keep their {' and '.join(pin_layers)} pins on the top's tracks", sorted(set(offtrack)))
 
-    centre_left = boxes[0][2] + round(float(setting("COLUMN_GAP")) * unit)
-    centre_right = boxes[4][0] - round(float(setting("COLUMN_GAP")) * unit)
+    centre_left = boxes[0][2] + round(float(setting("WEST_GAP")) * unit)
+    centre_right = boxes[4][0] - round(float(setting("EAST_GAP")) * unit)
     faults = []
     for name, component in design["components"].items():
         master = component["master"]
@@ -482,27 +496,27 @@ def check_top(report, design, masters, layers, floorplan):
     report.rule("pin sides: data west and east by row, test, clock and power south", faults)
 
     def sinks(k):
-        return {("PIN", f"scan_out[{k}]"), ("u_tile0", f"scan_in[{k}]")}
+        return {("PIN", f"scan_out[{k}]"), ("u_tile3", f"scan_in[{k}]")}
     check_chains(report, design, masters, int(setting("SCAN_CHAINS")), sinks)
     check_tile_chains(report, design)
 
 
 def check_tile_chains(report, design):
-    """Chains 0 to 7 go on from the top's flops through tiles 0 to 3, chains 8 to 15 run through tiles 4 to 7 alone."""
+    """Chains 0 to 7 go on from the top's flops through tiles 3, 2, 1 and 0, chains 8 to 15 run through tiles 7 to 4 alone."""
     nets_of, loads = connections(design)
     always_on, switched = [], []
-    for first, last, faults in ((0, 3, always_on), (4, 7, switched)):
+    for first, last, faults in ((3, 0, always_on), (7, 4, switched)):
         for bit in range(8):
-            chain = bit if first == 0 else 8 + bit
-            if first == 4:
+            chain = bit if first == 3 else 8 + bit
+            if first == 7:
                 ends, cells = reached_through(design, nets_of, loads, nets_of["PIN"].get(f"scan_in[{chain}]"), lambda inst: False)
                 ends.discard(("PIN", f"scan_in[{chain}]"))
-                wanted = ("u_tile4", f"scan_in[{bit}]")
+                wanted = ("u_tile7", f"scan_in[{bit}]")
                 if wanted not in ends:
-                    faults.append(f"scan_in[{chain}] does not reach u_tile4")
+                    faults.append(f"scan_in[{chain}] does not reach u_tile7")
                 faults += [f"scan_in[{chain}] also reaches {end[0]} {end[1]}" for end in sorted(ends - {wanted})]
-            for tile in range(first, last + 1):
-                wanted = ("PIN", f"scan_out[{chain}]") if tile == last else (f"u_tile{tile + 1}", f"scan_in[{bit}]")
+            for tile in range(first, last - 1, -1):
+                wanted = ("PIN", f"scan_out[{chain}]") if tile == last else (f"u_tile{tile - 1}", f"scan_in[{bit}]")
                 clamp = f"u_clamp_tile{tile}." if tile >= 4 else None
                 source = (f"u_tile{tile}", f"scan_out[{bit}]")
                 ends, cells = reached_through(design, nets_of, loads, nets_of[source[0]].get(source[1]),
@@ -513,8 +527,8 @@ def check_tile_chains(report, design):
                 if clamp and not any(cell.startswith(clamp) for cell in cells):
                     faults.append(f"chain {chain} leaves u_tile{tile} without passing its clamp")
                 faults += [f"chain {chain} after u_tile{tile} also reaches {end[0]} {end[1]}" for end in sorted(ends - {wanted})]
-    report.rule("chains: 0 to 7 go on through tiles 0 to 3 to scan_out", always_on)
-    report.rule("chains: 8 to 15 stay in tiles 4 to 7, each leaving through its clamp", switched)
+    report.rule("chains: 0 to 7 go on through tiles 3, 2, 1 and 0 to scan_out", always_on)
+    report.rule("chains: 8 to 15 stay in tiles 7, 6, 5 and 4, each leaving through its clamp", switched)
 
 
 def main():

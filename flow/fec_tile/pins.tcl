@@ -1,11 +1,12 @@
-# fec_tile pins: fold ports on the north edge, the rest on the edge facing the centre column
+# fec_tile pins on the edge facing the centre column, and on the north edge if any are named there
 
 source flow/open.tcl
 source flow/pin_layout.tcl
 
-# The fold ports start at the corner next to the centre column, so the shortest
-# wires go to the input stage and the fold combine.
-lay_edge north [ports_of $bits $::env(PIN_NORTH)] $::env(PIN_VER_LAYERS) east
-lay_edge east [ports_of $bits $::env(PIN_EAST)] $::env(PIN_HOR_LAYERS) south
+if {[llength $::env(PIN_NORTH)]} {
+    lay_edge north [ports_of $bits $::env(PIN_NORTH)] $::env(PIN_VER_LAYERS) east
+}
+# The east edge holds every pin, one on every second free M4 track.
+lay_edge east [ports_of $bits $::env(PIN_EAST)] $::env(PIN_HOR_LAYERS) south "" "" 2
 
 save_stage

@@ -22,13 +22,15 @@ set tile_height [microns [$tile_master getHeight]]
 set tile_pitch [snap_down [expr {$tile_height + $::env(TILE_CHANNEL)}] $grid]
 set channel [expr {$tile_pitch - $tile_height}]
 
-# height from the tile column, width from the aspect ratio
+# Height from the tile column, width from the aspect ratio. The north tiles
+# get a channel above them like the others, since their fold pins face north
+# too and their wires would otherwise have to climb over the tile.
 set margin $::env(CORE_MARGIN)
-set core_height [expr {3 * $tile_pitch + $tile_height}]
+set core_height [expr {4 * $tile_pitch}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [snap_up [expr {$die_height / $::env(ASPECT_RATIO)}] $grid]
-set centre_left [expr {$margin + $tile_width + $::env(COLUMN_GAP)}]
-set centre_right [expr {$die_width - $margin - $tile_width - $::env(COLUMN_GAP)}]
+set centre_left [expr {$margin + $tile_width + $::env(WEST_GAP)}]
+set centre_right [expr {$die_width - $margin - $tile_width - $::env(EAST_GAP)}]
 
 # row t of the block (south to north) is the band of tiles t and t + 4
 proc band_bottom {row} {

@@ -11,6 +11,10 @@ if {[info exists ::env(PRE_REPAIR_TCL)]} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The detailed router reaches only part of each layer's tracks in the
+# crowded west of the centre column, so global route plans with less.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+
 set reports [file rootname $::env(OUT_DB)]
 global_route -congestion_report_file ${reports}_congestion.rpt -verbose
 

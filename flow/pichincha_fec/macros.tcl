@@ -29,15 +29,50 @@ if {[dict size $tiles] != 8 || [dict size $banks] != 32 || [dict size $codewords
 }
 
 # Tiles 0 to 3 go west and 4 to 7 east, mirrored so that their pin edge faces
-# the centre. A mirrored tile moves 0.024 um west, which puts its M5 pins back
-# on the M5 tracks (offset 0.012, pitch 0.048).
+# the centre. A mirrored pin at x lands at the tile's east edge less x, so
+# the mirrored tiles move west by the least amount that puts the tile's
+# vertical pins back on the top's tracks of their layer. This works for one
+# vertical pin layer only: the M3 and M5 lattices never agree once mirrored.
+set pin_layers {}
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {[$layer getDirection] eq "VERTICAL"} {
+                dict set pin_layers [$layer getName] $layer
+            }
+        }
+    }
+}
+set east_edge [expr {round(($die_width - $margin) * $dbu)}]
+set shift ""
+for {set step 0} {$step < 1000 && $shift eq ""} {incr step} {
+    set fits 1
+    dict for {name layer} $pin_layers {
+        set lines [[$block findTrackGrid $layer] getGridX]
+        set origin [lindex $lines 0]
+        set pitch [expr {[lindex $lines 1] - $origin}]
+        if {($east_edge - $step - 2 * $origin) % $pitch != 0} {
+            set fits 0
+        }
+    }
+    if {$fits} {
+        set shift $step
+    }
+}
+if {$shift eq ""} {
+    error "macros: no shift puts the mirrored tiles' [dict keys $pin_layers] pins on tracks"
+}
+puts "macros: mirrored tiles [expr {$shift / double($dbu)}] um west, [dict keys $pin_layers] pins on tracks"
+
 for {set tile 0} {$tile < 8} {incr tile} {
     set row [expr {$tile % 4}]
     set name [[dict get $tiles $tile] getName]
     if {$tile < 4} {
         place_macro -macro_name $name -location [list $margin [band_bottom $row]] -orientation R0 -exact
     } else {
-        set x [expr {$die_width - $margin - $tile_width - 0.024}]
+        set x [expr {$die_width - $margin - $tile_width - $shift / double($dbu)}]
         place_macro -macro_name $name -location [list $x [band_bottom $row]] -orientation MY -exact
     }
 }
@@ -161,15 +196,25 @@ for {set tile 4} {$tile < 8} {incr tile} {
 }
 
 # The combine registers take the ship data of tiles 0 to 3, whose pins lie
-# along the tiles' north edges. They stand at the west edge of the centre
-# column, between its edge and the bank halos, halfway up from tile 0's north
-# edge to tile 3's, where the longest of the four wires is shortest.
-set middle [expr {([band_bottom 0] + [band_bottom 3]) / 2 + $tile_height}]
-set half [expr {$::env(COMBINE_HEIGHT) / 2}]
+# along the tiles' north edges, and feed banks of every row on both sides.
+# They fill the gap between bank groups 1 and 2 across the west lane, from the
+# centre column's edge to the codeword column's halo, halfway up the die. A
+# strip beside the banks, a sixth of the size, left global route 24% short of
+# tracks there.
+set group_top 0
+set group_bottom $die_height
+dict for {bank inst} $banks {
+    set box [$inst getBBox]
+    if {$bank / 4 == 1} {
+        set group_top [expr {max($group_top, [microns [$box yMax]])}]
+    } elseif {$bank / 4 == 2} {
+        set group_bottom [expr {min($group_bottom, [microns [$box yMin]])}]
+    }
+}
 set region [odb::dbRegion_create $block combine]
 odb::dbBox_create $region \
-    [expr {round($centre_left * $dbu)}] [expr {round(($middle - $half) * $dbu)}] \
-    [expr {round(($centre_left + $inset - $::env(MACRO_ROWS_HALO_X)) * $dbu)}] [expr {round(($middle + $half) * $dbu)}]
+    [expr {round($centre_left * $dbu)}] [expr {round(($group_top + $::env(MACRO_ROWS_HALO_Y)) * $dbu)}] \
+    [expr {round(([lindex $column_x 1] - $::env(MACRO_ROWS_HALO_X)) * $dbu)}] [expr {round(($group_bottom - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
 set group [odb::dbGroup_create $region combine]
 set count 0
 foreach inst [$block getInsts] {
@@ -181,6 +226,6 @@ foreach inst [$block getInsts] {
 if {$count == 0} {
     error "macros: no combine registers"
 }
-puts [format "macros: %d combine registers in region combine, %.2f um up" $count $middle]
+puts [format "macros: %d combine registers in region combine, %.2f to %.2f um up" $count $group_top $group_bottom]
 
 save_stage

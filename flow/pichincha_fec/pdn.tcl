@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 
 # The switched region is the east column, from half a column gap east of
 # the centre column's rows to the core's edge.
-set switched_left [expr {$centre_right + $::env(COLUMN_GAP) / 2}]
+set switched_left [expr {$centre_right + $::env(EAST_GAP) / 2}]
 create_voltage_domain SWITCHED -area [list $switched_left $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SWITCHED -region SWITCHED -power VDD_SW -ground VSS

@@ -1,0 +1,50 @@
+# pichincha_fec timing ECO on the routed database, with extracted wires
+
+set ::env(STAGE_CORNERS) $::env(ROUTE_CORNERS)
+source flow/open.tcl
+source flow/timing_modes.tcl
+source flow/pichincha_fec/stage_procs.tcl
+if {[info exists ::env(PRE_REPAIR_TCL)]} {
+    source $::env(PRE_REPAIR_TCL)
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# Routed wires, read for each corner as the final reports read them. Read
+# once after the extraction, the fast corner's hold came out 60 ps worse.
+set reports [file rootname $::env(OUT_DB)]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef ${reports}.spef
+foreach corner $::env(STAGE_CORNERS) {
+    read_spef -corner $corner ${reports}.spef
+}
+read_full_mode
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The hold repair of the earlier stages, on estimated wires, left some input
+# paths over 100 ps longer than hold at the fast corner needs, and that length
+# misses setup at the slow corner. Setup repair may take such buffers out
+# again, and hold is then repaired in both modes as before.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+set before_hold [count_cells]
+repair_timing -hold -hold_margin 0
+read_mode shift
+repair_timing -hold -hold_margin 0
+read_full_mode
+puts "eco: hold repair added [expr {[count_cells] - $before_hold}] cells"
+release_groups
+detailed_placement
+check_placement
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc ${reports}_drc.rpt -verbose 1
+
+save_stage

@@ -1,0 +1,18 @@
+# pichincha_fec detailed route
+
+set ::env(STAGE_CORNERS) $::env(ROUTE_CORNERS)
+source flow/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Fillers go in ahead of the router, so that no cell added later can break
+# spacing to a wire. Only the centre column has rows.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set reports [file rootname $::env(OUT_DB)]
+detailed_route -output_drc ${reports}_drc.rpt -verbose 1
+
+save_stage
