@@ -193,7 +193,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("signoff/pichincha_fec.power.toml"))
     parser.add_argument("--pad", type=float, default=16.0, help="pad side, um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the source points, um")
-    parser.add_argument("--pitch", type=float, default=50.0, help="least distance between one rail's bumps, um")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     args = parser.parse_args()
 
     if not args.def_file.is_file():
@@ -202,12 +202,22 @@ def main():
     pad = round(args.pad * units)
     step = round(args.step * units)
 
+    # The straps are denser than the bumps. Bumps take the crossings on one
+    # lattice of the bump pitch for every rail, from the first rail's first
+    # crossing, so the rails' bumps interleave as the straps do.
     lines = []
     summary = []
+    lattice = round(args.pitch * units)
+    origin = None
     for rail in RAILS:
         sites = bump_sites(boxes.get(rail, []))
+        if origin is None and sites:
+            origin = (min(site[0] for site in sites), min(site[1] for site in sites))
+        if origin is not None:
+            sites = [site for site in sites
+                     if (site[0] - origin[0]) % lattice == 0 and (site[1] - origin[1]) % lattice == 0]
         if not sites:
-            fail(f"{rail} has no crossing of its {ROW_LAYER} and {COLUMN_LAYER} straps")
+            fail(f"{rail} has no crossing of its {ROW_LAYER} and {COLUMN_LAYER} straps on the bump lattice")
         closest = closest_pair(sites)
         if closest < args.pitch * units - 1:
             fail(f"two {rail} bumps are {closest / units:.2f} um apart, less than {args.pitch:g} um")

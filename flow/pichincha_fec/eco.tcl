@@ -29,13 +29,16 @@ report_tns
 # paths over 100 ps longer than hold at the fast corner needs, and that length
 # misses setup at the slow corner. Setup repair may take such buffers out
 # again, and hold is then repaired in both modes as before.
+# Sign-off read setup up to 21 ps and hold 16 ps worse than this session, so
+# the ECO keeps margins of that size.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 set before_hold [count_cells]
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 read_mode shift
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 read_full_mode
 puts "eco: hold repair added [expr {[count_cells] - $before_hold}] cells"
 release_groups

@@ -35,13 +35,15 @@ proc lattice_offset {x base pitch} {
 
 # Straps, the same in both domains. M6 crosses the tiles' M5 straps every
 # 8.64 um and feeds them, at 8% of the M6 tracks over a tile. M7 joins M6
-# every 21.6 um. M8 and M9 carry only power: each rail has a strap every
-# 50 um under its row and column of bumps.
+# every 21.6 um. M8 and M9 carry only power, 2 um wide (the most the rules allow), each rail every
+# 12.5 um, so every fourth strap lies under a row or column of bumps. With
+# one 1.6 um strap a rail every 50 um the top dropped 11% at the workload,
+# because the upper layers all have about 0.4 ohm a square.
 proc upper_straps {grid x} {
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
     add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset [lattice_offset $x 5.4 21.6]
-    add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
-    add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset [lattice_offset $x 12.5 50]
+    add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 12.5
+    add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset [lattice_offset $x 12.5 12.5]
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid $grid -layers {M7 M8}
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
