@@ -37,10 +37,14 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# scan: chains 0 to 7 start in the top, without the synchronizers and the TAP
+# scan: chains 0 to 7 end in the top, without the synchronizers and the TAP
 export SCAN_CHAINS  = 8
 export SCAN_CLOCK   = core_clk
 export SCAN_EXCLUDE = *_sync*
+# The top's flops end chains 0 to 7, after tile 0, so that only the scan_out
+# ports are rewired. Put ahead of tile 3, they changed tile 3's scan inputs,
+# which sign-off's equivalence check cannot set aside.
+export SCAN_SEGMENT = end
 
 # macros: SRAMs and their keep-out
 export MACRO_INSET      = 12.96

@@ -1,8 +1,9 @@
 # Scan stitch: the scan flops, placed roughly, are cut into chains by location
 
 # Each chain k runs from port scan_in[k] through one band of the core and back,
-# and then into whatever scan_in[k] drove before (a tile's chain at the top),
-# or through a buffer to scan_out[k] where the RTL left that port tied.
+# and then into whatever scan_in[k] drove before, or through a buffer to
+# scan_out[k] where the RTL left that port tied. At the top the band comes
+# last instead (SCAN_SEGMENT = end).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,13 +89,28 @@ for {set k 0} {$k < $chains} {incr k} {
     set back [lsort -integer $inward -index $along [lrange $band $half end]]
     set chain [lmap entry [concat $out $back] {lindex $entry 0}]
 
-    set scan_in [[$block findBTerm "scan_in\[$k\]"] getNet]
-    set sinks [$scan_in getITerms]
-    foreach iterm $sinks {
-        $iterm disconnect
+    # With SCAN_SEGMENT = end, the band goes between whatever drives
+    # scan_out[k] (a tile's chain at the top) and the port, so that no pin of
+    # a block below is rewired. Otherwise it follows scan_in[k].
+    set at_end [expr {[info exists ::env(SCAN_SEGMENT)] && $::env(SCAN_SEGMENT) eq "end"}]
+    if {$at_end} {
+        set scan_out [[$block findBTerm "scan_out\[$k\]"] getNet]
+        set driver [driver_of $scan_out]
+        if {$driver eq "" || [llength [$scan_out getITerms]] != 1} {
+            error "scan stitch: scan_out\[$k\] needs one driver and no other load"
+        }
+        $driver disconnect
+        set previous [odb::dbNet_create $block "scan_head_$k"]
+        $driver connect $previous
+        set sinks {}
+    } else {
+        set scan_in [[$block findBTerm "scan_in\[$k\]"] getNet]
+        set sinks [$scan_in getITerms]
+        foreach iterm $sinks {
+            $iterm disconnect
+        }
+        set previous $scan_in
     }
-
-    set previous $scan_in
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]

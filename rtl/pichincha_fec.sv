@@ -1588,8 +1588,8 @@ module pichincha_fec (
     .bist_fail(bist_fail)
   );
 
-  // Scan chains 0 to 7 run through the top's own flops (stitched in layout)
-  // and then tiles 3, 2, 1 and 0. Chains 8 to 15 run through tiles 7, 6, 5
+  // Scan chains 0 to 7 run through tiles 3, 2, 1 and 0 and then the top's
+  // own flops, which the layout stitches in. Chains 8 to 15 run through tiles 7, 6, 5
   // and 4 alone and leave each switched tile through its clamp, which
   // test_mode holds open. Both groups end in row 0, next to the scan pins on
   // the south edge, so the outputs keep their budget in the functional modes.

@@ -257,8 +257,8 @@ def check_placed(report, design, masters):
     report.rule("keep-outs: every cell over the rows", stray)
 
 
-def check_chains(report, design, masters, chains, first_sinks):
-    """Follow each chain from scan_in[k] through SI and QN to its end."""
+def check_chains(report, design, masters, chains, first_sinks, start=None):
+    """Follow each chain from scan_in[k], or from start(k), through SI and QN to its end."""
     loads = defaultdict(list)
     driver = {}
     nets_of = defaultdict(dict)
@@ -298,7 +298,7 @@ def check_chains(report, design, masters, chains, first_sinks):
         return {end for branch in tree(net) for end in design["nets"].get(branch, [])}
 
     for k in range(chains):
-        net = nets_of["PIN"].get(f"scan_in[{k}]")
+        net = start(nets_of, k) if start else nets_of["PIN"].get(f"scan_in[{k}]")
         length = 0
         while net is not None:
             step = next_scan_input(net)
@@ -496,27 +496,37 @@ def check_top(report, design, masters, layers, floorplan):
     report.rule("pin sides: data west and east by row, test, clock and power south", faults)
 
     def sinks(k):
-        return {("PIN", f"scan_out[{k}]"), ("u_tile3", f"scan_in[{k}]")}
-    check_chains(report, design, masters, int(setting("SCAN_CHAINS")), sinks)
+        return {("PIN", f"scan_out[{k}]")}
+
+    def start(nets_of, k):
+        return nets_of["u_tile0"].get(f"scan_out[{k}]")
+    check_chains(report, design, masters, int(setting("SCAN_CHAINS")), sinks, start)
     check_tile_chains(report, design)
 
 
 def check_tile_chains(report, design):
-    """Chains 0 to 7 go on from the top's flops through tiles 3, 2, 1 and 0, chains 8 to 15 run through tiles 7 to 4 alone."""
+    """Chains 0 to 7 run from their ports through tiles 3, 2, 1 and 0 into the top's flops, chains 8 to 15 through tiles 7 to 4 alone."""
     nets_of, loads = connections(design)
     always_on, switched = [], []
     for first, last, faults in ((3, 0, always_on), (7, 4, switched)):
         for bit in range(8):
             chain = bit if first == 3 else 8 + bit
-            if first == 7:
-                ends, cells = reached_through(design, nets_of, loads, nets_of["PIN"].get(f"scan_in[{chain}]"), lambda inst: False)
-                ends.discard(("PIN", f"scan_in[{chain}]"))
-                wanted = ("u_tile7", f"scan_in[{bit}]")
-                if wanted not in ends:
-                    faults.append(f"scan_in[{chain}] does not reach u_tile7")
-                faults += [f"scan_in[{chain}] also reaches {end[0]} {end[1]}" for end in sorted(ends - {wanted})]
+            ends, cells = reached_through(design, nets_of, loads, nets_of["PIN"].get(f"scan_in[{chain}]"), lambda inst: False)
+            ends.discard(("PIN", f"scan_in[{chain}]"))
+            wanted = (f"u_tile{first}", f"scan_in[{bit}]")
+            if wanted not in ends:
+                faults.append(f"scan_in[{chain}] does not reach u_tile{first}")
+            faults += [f"scan_in[{chain}] also reaches {end[0]} {end[1]}" for end in sorted(ends - {wanted})]
             for tile in range(first, last - 1, -1):
-                wanted = ("PIN", f"scan_out[{chain}]") if tile == last else (f"u_tile{tile - 1}", f"scan_in[{bit}]")
+                if tile != last:
+                    wanted = (f"u_tile{tile - 1}", f"scan_in[{bit}]")
+                elif first == 7:
+                    wanted = ("PIN", f"scan_out[{chain}]")
+                else:
+                    source = nets_of[f"u_tile{tile}"].get(f"scan_out[{bit}]")
+                    heads = [end for end in reached_through(design, nets_of, loads, source, lambda inst: False)[0]
+                             if end[1] == "SI" and design["components"].get(end[0], {}).get("master", "").startswith("SDFH")]
+                    wanted = heads[0] if len(heads) == 1 else ("a top scan flop", "SI")
                 clamp = f"u_clamp_tile{tile}." if tile >= 4 else None
                 source = (f"u_tile{tile}", f"scan_out[{bit}]")
                 ends, cells = reached_through(design, nets_of, loads, nets_of[source[0]].get(source[1]),
@@ -527,7 +537,7 @@ def check_tile_chains(report, design):
                 if clamp and not any(cell.startswith(clamp) for cell in cells):
                     faults.append(f"chain {chain} leaves u_tile{tile} without passing its clamp")
                 faults += [f"chain {chain} after u_tile{tile} also reaches {end[0]} {end[1]}" for end in sorted(ends - {wanted})]
-    report.rule("chains: 0 to 7 go on through tiles 3, 2, 1 and 0 to scan_out", always_on)
+    report.rule("chains: 0 to 7 go through tiles 3, 2, 1 and 0 and then the top's flops", always_on)
     report.rule("chains: 8 to 15 stay in tiles 7, 6, 5 and 4, each leaving through its clamp", switched)
 
 

@@ -134,9 +134,9 @@ load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile3/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps the top's core_clk flops for scan flops and stitches chains 0 to 7 through them after global placement, between the ports scan_in[7:0] and tile 3's scan inputs"
+reason = "the layout swaps the top's core_clk flops for scan flops and stitches chains 0 to 7 through them after global placement"
 
 # resets
 [[crossing]]

@@ -1,0 +1,61 @@
+Top sign-off
+============
+
+First whole run
+---------------
+
+The first whole run of ``signoff run signoff/pichincha_fec.toml -j 4`` judged
+the routed top of commit 74c39d9 before its ECO stage existed (setup -21.9 ps
+by the flow's own report), with the tile of the same commit, in the four modes
+full, lowpower, shift and mbist. It took 95 minutes, 57 of them in the DRC
+deck, and peaked near 44 GB while two proofs of the mutant check ran. It
+ended ``SIGNOFF FAIL`` with 22 checks passed::
+
+    FAIL  equiv        fail macros: 8 of 10000 macro inputs differ from the synthesised netlist: u_tile3/scan_in[0], ...
+    FAIL  rtl          error registers: 98 of 9797 registers' next states are undecided, with differences elsewhere: u_status.commits[10], ...
+    FAIL  electrical   fail slew/full/SS: 4 pins over; worst rebuffer877/A 0.3993 ns (at most 0.32)
+    FAIL  slack        fail setup/full/SS: -0.031048 ns, u_tile0/ship_data[206] to u_fold_combine.combine[206]$_DFFE_PP_/D; 29 of 26701 endpoints miss
+                       fail hold/shift/FF: -0.015996 ns, u_codeword_2_6.address[1]$_DFF_P_/QN to u_codeword_2_6.u_macro/raddr_in[1]; 45 of 28612 endpoints miss
+    FAIL  ir           fail drop/VDD: 11.043 % (at most 2), 77.3 mV at u_bank_30.u_macro (295.072, 459.984)
+                       fail drop/VSS: 11.745 % (at most 2), 82.2 mV at u_bank_22.u_macro (295.072, 200.016)
+    OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    FAIL  levels       fail fec_tile: no run of its own has judged this GDS
+    ERROR record       runs/signoff.csv has no row for pichincha_fec
+
+Passed: lock, size, structure, placement, design, crossings, grid, coverage,
+bench (16 runs), lvs, power (399.5 mW at the workload), parasitics, corners,
+macros, gatesim (24 runs), exceptions, clocks, constrained, sdc, routing and
+drc. Setup and hold misses were the same in lowpower and mbist as in full.
+
+Causes and what followed
+------------------------
+
+* **equiv, rtl.** The stitch puts the top's segment of chains 0 to 7 between
+  the ports ``scan_in[7:0]`` and tile 3's scan inputs, so those tile pins are
+  driven by scan flops in the final netlist and by the ports in the
+  synthesized one. ``[[inserted]]`` takes ports only (a tile pin there stops
+  the check with "matches no port of the final netlist"). The 98 undecided
+  registers of ``u_status`` were not analysed further. Open. The fix is to
+  stitch the top's segment after tile 0, so that only ``scan_out[7:0]`` are
+  rewired.
+* **ir.** Each rail had one 1.6 um strap every 50 um on M8 and on M9, and the
+  kit's upper layers have about 0.4 ohm a square, so the whole centre column
+  dropped 20 to 40 mV and the worst pins 77 mV. The straps are now 2 um wide
+  (the rules' maximum) and each rail has one every 12.5 um, with the bumps
+  still on their 50 um lattice.
+* **slack, electrical.** Sign-off read setup 21 ps and hold 16 ps worse than
+  the flow. The ECO stage now keeps 25 ps of setup and 20 ps of hold margin
+  and repairs slew first.
+* **levels, record.** The tile was then signed off again on its own (below),
+  and the top's runs are recorded.
+* **mutants.** As before (``signoff/pending``): the proof that would settle
+  the five survivors was killed again, with one of its two processes near
+  21 GB.
+
+Tile
+----
+
+The tile's pins moved to its east edge in the same commit, so the tile was
+signed off again, with ``--record``: ``SIGNOFF PASS fec_tile``, 26 checks, in
+22.5 minutes. Setup +41.6 ps at SS, hold +10.9 ps at FF, clock skew 19.1 ps,
+latency 259 ps, static drop 0.233% on VDD at 17.7 mW, DRC and LVS pass.
