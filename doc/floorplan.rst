@@ -164,8 +164,8 @@ layer width (um) pitch    purpose
 M5    0.12       4.32 um  centre column only, over every SRAM, whose M4 rails join it
 M6    0.288      8.64 um  crosses and feeds the tiles' M5 straps, 8% of M6 over a tile
 M7    0.544      21.6 um  joins M6 to M8
-M8    1.6        50 um    each rail once every 50 um, under its row of bumps
-M9    1.6        50 um    each rail once every 50 um, under its column of bumps
+M8    2.0        12.5 um  power only, every fourth strap of a rail under a row of bumps
+M9    2.0        12.5 um  power only, every fourth strap of a rail under a column of bumps
 ===== ========== ======== ======================================================
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
@@ -173,6 +173,42 @@ and M9 one of 0.114 um, because the default arrays break the kit's via spacing.
 The grids of the two domains leave VSS in two pieces, so each VSS strap on M8
 is carried across the switched region's edge to its twin. The power grid
 stage fails unless VDD, VDD_SW and VSS are each in one piece.
+
+The upper layers of the kit all have about 0.4 ohm a square in sign-off. With
+one 1.6 um strap a rail every 50 um on M8 and M9, the first whole sign-off run
+of the top read 11.0% of static drop on VDD and 11.7% on VSS at the workload,
+20 to 40 mV across the whole centre column. The straps are now 2 um wide,
+the widest the rules allow, and each rail has one every 12.5 um.
+
+Bumps and IR sources
+~~~~~~~~~~~~~~~~~~~~
+
+The bumps stand on a 50 um lattice of the M8 and M9 straps. A rail has a bump
+at every fourth crossing of its own M8 and M9 straps, so one rail's bumps are
+50 um apart in both directions, and the VDD_SW bumps over the switched column
+keep the lattice of the VDD bumps west of them.
+
+====== ======================== ===================== ===== ==============
+rail   M9 columns (x)           M8 rows (y)           bumps source points
+====== ======================== ===================== ===== ==============
+VDD    7 columns, 50 um apart   10 rows, 50 um apart  70    630
+VDD_SW 2 columns, 50 um apart   10 rows, 50 um apart  20    180
+====== ======================== ===================== ===== ==============
+
+M9 is thin, so a bump fed at a single point would force its whole current
+through one spot of the strap. Each bump is fed as its 16 um pad would be,
+with nine source points on its M9 strap, every 2 um within 8 um of the
+crossing. ``scripts/bumps.py`` finds the crossings in the DEF after the power
+grid stage and writes the points into ``signoff/pichincha_fec.power.toml``,
+which the top's sign-off configuration includes, so it must be run again after
+any change to the grid or the die (``make signoff`` does).
+
+The static drop may reach 3% of the supply at 1.25 times the peak workload.
+The drops of the two levels add, so sign-off holds the top to 2.0% and the
+tile to 0.4% at the workload's power. ``make ir-sum`` adds the top's drop on
+each rail to the tile's own, which counts on VDD_SW too because tiles 4 to 7
+are the same layout, scales the sum by 1.25 and fails if either rail is over
+3%. ``make ir-maps`` draws each rail's drop from the sign-off runs.
 
 Pins
 ----
@@ -201,9 +237,11 @@ TAP's ``tck`` flops stay plain. After a first placement by wire length the
 flops are cut into eight chains by location: each chain leaves its
 ``scan_in`` pin, runs away from the pin's edge in one half of a band and comes
 back in the other. The tile has eight chains of about 1,040 flops. At the
-top, chain ``c`` (0 to 7) runs from ``scan_in[c]`` through about 1,210 of the
-top's own flops, which the stitch puts ahead of tile 3, and then through
-tiles 3, 2, 1 and 0 to ``scan_out[c]``. Chain ``8 + c`` runs from
+top, chain ``c`` (0 to 7) runs from ``scan_in[c]`` through tiles 3, 2, 1 and
+0 and then through about 1,215 of the top's own flops to ``scan_out[c]``. The
+stitch puts the top's segment last (``SCAN_SEGMENT = end``), so that it
+rewires only the ``scan_out`` ports. Put ahead of tile 3, it changed tile 3's
+scan inputs, which sign-off's equivalence checks cannot set aside. Chain ``8 + c`` runs from
 ``scan_in[8 + c]`` through tiles 7, 6, 5 and 4 alone. Each switched tile's
 ``scan_out`` passes its clamp, which ``test_mode`` holds open, before the next
 tile or the port, so no chain crosses a domain and no always-on flop sits on
@@ -307,7 +345,8 @@ macros stand in their rows, columns and orientations, with every tile's
 pins on the top's tracks; tiles 4 to 7 alone fill the switched
 region, on VDD_SW; the clamps lie in their regions beside it; every port is on
 its edge and layer; every scan flop is on exactly one of the chains, whose
-lengths lie within 2%; at the top, chains 0 to 7 go on from tile 3 through
-tiles 2, 1 and 0 to their ports; and chains 8 to 15 reach tile 7 from their ports
+lengths lie within 2%; at the top, chains 0 to 7 reach tile 3 from their
+ports and go on through tiles 2, 1 and 0 into the top's flops; and chains 8 to
+15 reach tile 7 from their ports
 and pass only repeaters and each tile's own clamp gates on the way to the next
 tile and the port.

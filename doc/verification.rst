@@ -723,6 +723,38 @@ the bench, the simulation log and the table of results (``result.txt``). The
 tile takes about 4 s and the top about 12 s. The self tests take 10 s and
 1 minute.
 
+Memory BIST on the netlist
+--------------------------
+
+``make bist-netlist`` runs the memory BIST of all 56 macros on the top's final
+netlist (``6_final.v``), with each tile as the tile's own final netlist. The
+testbench's ``mbist`` run is used as it stands, because it drives only the
+ports of ``pichincha_fec`` and the netlist takes the place of the RTL. The
+simulation runs in four states from an unknown start, with the kit's cell
+models and the macro models of ``tb/macros``, and no delays. The check passes
+when the testbench passes and every BIST result line reads done, pass and a
+zero fail map. It decodes each fail map into macro names in the order of the
+MBIST_STATUS register (Pichincha-FEC test access, section Data registers), and
+it refuses a netlist whose macros differ from those 56 names. It exits with 2
+when a netlist is missing or truncated, the simulator is missing, cannot
+build, runs past 15 minutes or prints no result.
+
+``make bist-netlist-selftest`` reads one cell of one macro as 0 (bit 37 of
+word 60 of ``u_codeword_1_2``) and must fail with that macro alone in every
+fail map. The cell sits above the words that the traffic ahead of the first
+BIST run reads, because a bit stuck in every word let the traffic checks stop
+the run before any BIST.
+
+=============================== ======= ============================= ======
+netlist                         time    fail maps                     result
+=============================== ======= ============================= ======
+top final (commit 93ed684)      8 s     four runs, all zero           pass
+self test, ``u_codeword_1_2``   8 s     bit 42 in all four runs       fails
+=============================== ======= ============================= ======
+
+Each run takes about 1.2 GB on four threads. No unknown value reached the
+status register or the traffic checks.
+
 Flat timing
 -----------
 
@@ -759,35 +791,38 @@ when:
 - an input file is missing, or a run stops,
 - a report is missing or cannot be read.
 
-Results on the placed top and the signed-off tile, slacks in ps. The tile
-columns compare with the tile's sign-off (+49.7 setup at SS, +9.4 hold at FF).
+Results on the routed top after its ECO stage and the tile as signed off
+(commit 93ed684), slacks in ps. The tile columns compare with the tile's
+sign-off of the same layout (+41.6 setup at SS, +10.9 hold at FF); the
+summary script still prints the older figures in its heading.
 
 ======== ====== ========= ========= ======== ======== ============ ============ ===========
 mode     corner setup WNS setup TNS hold WNS hold TNS tile setup   tile hold    across edge
 ======== ====== ========= ========= ======== ======== ============ ============ ===========
-full     SS     -52.5     -252.3    7.0      0.0      33.9 (-15.8) 24.6         8.6
-full     FF     \-        \-        -2.8     -2.8     \-           10.2 (+0.8)  66.4
-lowpower SS     -52.5     -199.8    7.0      0.0      33.9 (-15.8) 24.6         8.6
-lowpower FF     \-        \-        -2.8     -2.8     \-           10.2 (+0.8)  66.4
-shift    SS     467.3     0.0       5.4      0.0      9033.9       24.6         152.8
-shift    FF     \-        \-        -3.6     -12.1    \-           10.2 (+0.8)  67.2
-mbist    SS     -52.5     -252.3    7.0      0.0      33.9 (-15.8) 24.6         8.6
-mbist    FF     \-        \-        -3.6     -11.2    \-           10.2 (+0.8)  66.4
+full     SS     -7.9      -7.9      25.0     0.0      30.8         25.0         59.8
+full     FF     \-        \-        11.0     0.0      \-           11.0         37.3
+lowpower SS     21.8      0.0       25.0     0.0      30.8         25.0         59.8
+lowpower FF     \-        \-        11.0     0.0      \-           11.0         37.3
+shift    SS     426.0     0.0       25.0     0.0      9030.8       25.0         113.0
+shift    FF     \-        \-        -20.1    -230.6   \-           11.0         37.3
+mbist    SS     -7.9      -7.9      25.0     0.0      30.8         25.0         59.8
+mbist    FF     \-        \-        -20.1    -228.7   \-           11.0         37.3
 ======== ====== ========= ========= ======== ======== ============ ============ ===========
 
-The block fails flat at placement, on the top's own paths. Setup misses at
-``scan_out[7]`` (-52.5 ps), ``scan_out[1]`` and ``scan_out[13]``, whose chains
-leave tile 3 and tile 7 about 390 um north of their pins. Hold misses by up to
-3.6 ps at FF on the top's scan inputs (``u_input_stage.word_data[0]`` ``SI``),
-which hold repair after the top's tree has still to cover. Every path that
-crosses a tile's edge meets, with 8.6 ps to spare at SS.
+The routed block fails flat on the top's own paths. Setup misses by 7.9 ps
+at ``scan_out[9]`` in full and mbist, on the path from the clamp enable
+through tile 4's clamp. Hold misses by up to 20.1 ps at FF in shift and
+mbist, at the write and read enables of codeword macros
+(``u_codeword_0_0.u_macro/wen_in``, ``u_codeword_2_5.u_macro/ren_in``),
+which the flow's own hold repair read as met. Every path that crosses a
+tile's edge meets, with 37 ps to spare at FF. On the placed top (earlier
+record) setup had missed by 52.5 ps at ``scan_out[7]``, whose chain then
+ended in tile 3.
 
-Inside the tiles, flat timing agrees with the tile timed alone by the same
-timer: 33.9 ps on the same register pair (``root_q[7]`` to
-``crossing_e3[1][0]`` of lane 2), so flattening costs nothing there. The
-15.8 ps against the sign-off figure comes from sign-off's own timer and
-extraction, not from the hierarchy. Hold inside the tiles at FF reads 0.8 ps
-better than sign-off, not the 4 to 6 ps worse seen on other blocks.
+Inside the tiles, flat timing reads 30.8 ps of setup at SS against the
+tile's own sign-off figure of 41.6 ps, and 11.0 ps of hold at FF against
+10.9 ps. Where the 10.8 ps of setup go (timer, extraction or the
+hierarchy) was not analysed on this layout.
 
 The check was seen to fail on bad inputs:
 

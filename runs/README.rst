@@ -19,4 +19,9 @@ tile-route                    fec_tile     GDS            +21.8    0         +10
 tile-signoff                  fec_tile     sign-off PASS  +49.7    0         +9.4 FF   n/a       0          8,272 (61.4% of core), 58,473
 top-clock-tree                pichincha_fec clock tree    -62.2    -1.71     +10.2 FF  n/a       n/a        131,852 with macros
 top-clock-tree                pichincha_fec global route  -202.3   -6.32     +11.2 FF  0         n/a        131,982 with macros, 85,216
+top-route                     pichincha_fec GDS           -21.9     -0.27     +11.6     0         0 router   2.16 m of wire, before the ECO stage
+top-route                     pichincha_fec GDS (ECO)     +8.5      0         +11.6     0         0 router   same layout after 55 resized cells
+top-signoff                   pichincha_fec sign-off FAIL -31.0     n/a       -16.0 FF  n/a       0 (drc)    whole run, commit 74c39d9 layout
+tile-signoff                  fec_tile     sign-off PASS  +41.6     0         +10.9 FF  n/a       0          pins on the east edge, --record
+top-signoff                   pichincha_fec sign-off FAIL +4.8      0         -21.4 FF  n/a       not run    commit 93ed684, all checks but drc, mutants
 ============================= ============ ============== ======== ========= ========= ========= ========== =========================

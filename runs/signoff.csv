@@ -2,15 +2,31 @@ name,figure,value
 fec_tile,bench_cycles,1225
 fec_tile,bench_latency_cycles,190
 fec_tile,bench_throughput_gbps,512
-fec_tile,cell_area_um2,8271.96
+fec_tile,cell_area_um2,8220.55
 fec_tile,core_area_um2,13542
 fec_tile,die_area_um2,14049.4
 fec_tile,excepted_endpoints,0
 fec_tile,exceptions,4
-fec_tile,hold_slack_ns,0.009405
+fec_tile,hold_slack_ns,0.010867
 fec_tile,period_ns,1
-fec_tile,power_mw,17.721
-fec_tile,setup_slack_ns,0.049686
+fec_tile,power_mw,17.7255
+fec_tile,setup_slack_ns,0.041562
 fec_tile,synth_cells,50568
 fec_tile,timed_endpoints,34756
-fec_tile,wire_length_um,378018
+fec_tile,wire_length_um,382866
+pichincha_fec,bench_cycles,1225
+pichincha_fec,bench_latency_cycles,190
+pichincha_fec,bench_throughput_gbps,512
+pichincha_fec,cell_area_um2,10395.7
+pichincha_fec,core_area_um2,96577.9
+pichincha_fec,die_area_um2,228073
+pichincha_fec,excepted_endpoints,522
+pichincha_fec,exceptions,18
+pichincha_fec,hold_slack_ns,-0.021387
+pichincha_fec,max_delays_ns,1
+pichincha_fec,period_ns,1
+pichincha_fec,power_mw,540.961
+pichincha_fec,setup_slack_ns,0.00483
+pichincha_fec,synth_cells,51751
+pichincha_fec,timed_endpoints,112650
+pichincha_fec,wire_length_um,2.15699e+06

@@ -59,3 +59,38 @@ The tile's pins moved to its east edge in the same commit, so the tile was
 signed off again, with ``--record``: ``SIGNOFF PASS fec_tile``, 26 checks, in
 22.5 minutes. Setup +41.6 ps at SS, hold +10.9 ps at FF, clock skew 19.1 ps,
 latency 259 ps, static drop 0.233% on VDD at 17.7 mW, DRC and LVS pass.
+
+Final layout
+------------
+
+The layout of commit 93ed684 (top's flops at the end of chains 0 to 7, M8 and
+M9 straps 2 um wide every 12.5 um a rail, ECO with margins) was judged by
+``signoff run ... -j 4 --record --only`` every check but drc and mutants, in
+32 minutes: ``SIGNOFF FAIL``, 23 checks passed, equiv and rtl among them::
+
+    FAIL  electrical   fail slew/full/SS: 6 pins over; worst rebuffer871/A 0.3996 ns (at most 0.32)
+    FAIL  slack        fail hold/shift/FF: -0.021387 ns, u_codeword_0_0.write$_DFF_P_/QN to u_codeword_0_0.u_macro/wen_in; 46 of 28612 endpoints miss
+    FAIL  ir           fail drop/VDD: 8.0441 % (at most 2), 56.3 mV at u_bank_29.u_macro (295.072, 479.424)
+                       fail drop/VDD_SW: 2.8023 % (at most 2), 19.6 mV at u_tile7 (374.568, 450.232)
+                       fail drop/VSS: 6.7776 % (at most 2), 47.4 mV at u_bank_21.u_macro (295.072, 219.456)
+    FAIL  levels       fail fec_tile: build/signoff/fec_tile/report.json says PASS, but changed since: rtl/pichincha_fec.sv
+
+============================ ================= ===============
+figure                       first whole run   final layout
+============================ ================= ===============
+setup WNS, SS                -31.0 ps          +4.8 ps
+hold WNS, FF                 -16.0 ps (shift)  -21.4 ps (shift)
+static drop, VDD             11.04%            8.04%
+static drop, VSS             11.75%            6.78%
+power at the workload        399.5 mW          541.0 mW
+slew misses                  4 pins            6 pins
+============================ ================= ===============
+
+The power rose by a third between the two runs, with the wider straps and
+the new stitch; the cause was not analysed. The hold misses are SRAM enable
+and address inputs in the two test modes, which the flow's own hold repair
+reads as met, and the IR maps (``doc/images/pichincha_fec_ir_VDD.png``) put
+the worst drop at the SRAMs of the east bank column. The levels failure comes
+from a comment edit in ``rtl/pichincha_fec.sv`` after the tile's run. Not
+run on this layout: drc and mutants. Flat timing, scan shift, memory BIST on
+the netlist and the four-state checks were run on it (``doc/verification.rst``).

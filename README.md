@@ -12,64 +12,67 @@ IEEE 1149.1 TAP. Corrected words leave 190 cycles after they arrive, at one
 word per cycle, in full mode (eight iterations) and in low-power mode (tiles 4
 to 7 off, four iterations).
 
-![placed top level](doc/images/pichincha_fec_place.png)
+![routed top level](doc/images/pichincha_fec_route.png)
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, at commit 1a4a8e9 unless a row
-says otherwise. The tile (`fec_tile`) is signed off: one whole run of the
-sign-off command gave SIGNOFF PASS with 26 checks. The top (`pichincha_fec`)
-has reached global route and is not signed off (see Status).
+Figures come from the runs recorded in `runs/`, on the layout of commit
+93ed684 unless a row says otherwise. The tile (`fec_tile`) is signed off:
+SIGNOFF PASS, 26 checks, in a whole run with `--record`. The top
+(`pichincha_fec`) is routed, extracted and streamed to GDS, and is not signed
+off (see Status).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, sustained | 512 Gb/s | 512 Gb/s | testbench run workload on the RTL, and the tile's gate-level runs |
+| throughput, sustained | 512 Gb/s | 512 Gb/s | testbench run workload, RTL and final netlists |
 | latency, port to port | at most 200 cycles | 190 in both modes | testbench runs workload and lowpower |
-| decoder threshold (10% of windows failing, 8 iterations) | sets the peak workload | BER 0.00282 | reference model, 16,000 windows a point |
-| tile size (planned 26,000, locked 52,000) | synthesized at most 1.5 x 52,000 | 50,568 synthesized, 58,473 placed | tile sign-off, check size |
-| top size (planned 20,000, locked 40,000) | synthesized at most 1.5 x 40,000 | 52,427, tiles excluded | first synthesis (commit f92e67e) |
-| core_clk setup, SS, extracted, tile | met | +49.7 ps | tile sign-off, check slack |
-| core_clk hold, SS and FF, tile (full and shift) | met | +25.4 ps SS, +9.4 ps FF | tile sign-off, check slack |
-| core_clk setup, SS, top | met | -6.3 ps at global placement, ideal clocks (commit 3ebe42d) | `runs/top-placement-long-wires.rst` |
-| core_clk setup, SS, top after the clock tree and global route | met | -62 ps after the tree, -202 ps at global route (commit 23dc62d) | `runs/top-clock-tree.rst` |
-| clock skew and insertion, tile | within the sign-off bars | 27.4 ps, 246 ps at SS | tile sign-off, check clocks |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis and placed netlists of both levels |
-| static IR, tile share at 1.25 x peak | at most 0.4% | 0.30% on VDD (17.7 mW) | tile sign-off, check ir |
-| static IR, top share, VDD and VDD_SW | at most 2.0% | not run | open |
-| DRC and LVS, tile | no class beyond a stock block's | pass | tile sign-off, checks drc and lvs |
-| DRC and LVS, top | as above | not run | open |
-| memory BIST, every macro | pass | pass on the RTL, fail map zero | testbench run mbist |
-| isolation, four-state | no X into always-on flops or ports | none (1,678 registers, 56 macros, 7 outputs checked) | `make -C tests/x_checks isolation` |
-| reset, four-state | no unknown control output | none | `make -C tests/x_checks reset-x` |
-| scan shift, every chain | all 16 chains at 100 MHz | pass (placed netlists of both levels) | `make scan-shift LEVEL=...` |
-| mutants, top and tile | 26 of 30 and 14 of 20 caught | tile pass; top 25 of 30 and 14 of 20 | sign-off, check mutants; `signoff/pending` |
+| decoder threshold (10% of windows failing, 8 iterations) | sets the peak workload | BER 0.00282 | reference model |
+| tile size (locked 52,000) | synthesized at most 1.5 x 52,000 | 50,568 synthesized | tile sign-off, check size |
+| top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 51,751, tiles excluded | top sign-off, check size |
+| core_clk setup, SS, extracted, tile | met | +41.6 ps | tile sign-off, check slack |
+| core_clk hold, FF, tile (full and shift) | met | +10.9 ps | tile sign-off, check slack |
+| core_clk setup, SS, top, every mode | met | +4.8 ps | top sign-off (final layout), check slack |
+| core_clk hold, top | met | -21.4 ps at FF in shift and mbist (SRAM enables), met in full and lowpower | top sign-off, check slack; `signoff/pending` |
+| clock skew and insertion, tile | within the sign-off bars | 19.1 ps, 259 ps at SS | tile sign-off, check clocks |
+| SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
+| static IR, tile share at the workload | at most 0.4% | 0.23% on VDD (17.7 mW) | tile sign-off, check ir |
+| static IR, top share at the workload | at most 2.0% | VDD 8.04%, VDD_SW 2.80%, VSS 6.78% (541 mW) | top sign-off, check ir; `signoff/pending` |
+| static IR summed, 1.25 x peak | at most 3% | VDD 10.3%, VDD_SW 3.8% | `make ir-sum` (fails) |
+| DRC and LVS, tile | no class beyond a stock block's | pass | tile sign-off |
+| DRC and LVS, top | as above | LVS pass (final layout); DRC pass on the layout before the ECO stage | top sign-off runs, `runs/top-signoff.rst` |
+| equivalence, top final netlist | proved | pass (equiv and rtl) | top sign-off |
+| memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
+| isolation and reset, four-state | no X into always-on flops or ports; no unknown control output | pass | `make x-checks` |
+| scan shift, every chain | all 16 chains at 100 MHz | pass on the final netlists of both levels | `make scan-shift LEVEL=...` |
+| flat timing across the hierarchy | met | setup -7.9 ps, hold -20.1 ps (top's own paths) | `make flat-timing` |
+| mutants | 85% caught | tile pass; top 25 of 30 | sign-off, check mutants; `signoff/pending` |
 
 ## Status
 
-Closed: the specification with its review table, the reference model and its
-vectors, the RTL of every unit at full size, the self-checking testbench
-(twelve runs, passing on the RTL from zero and random starts and on the tile's
-netlists), coverage, the four-state isolation and reset checks, the scan shift
-simulation, synthesis and placement of both levels within 50 ps of 1.0 GHz,
-and the tile to GDS with its abstract and its sign-off.
+Closed: the specification with its review table, the reference model, the RTL
+of every unit at full size, the self-checking testbench, coverage in CI, the
+four-state checks, both levels to GDS, the tile's sign-off, and on the top:
+detailed routing with no violations, equivalence with the RTL and the
+synthesized netlist, setup in every mode, LVS, memory BIST and scan shift on
+the final netlist. Stages are redone when their sources' content changes.
+`make signoff` is written to rebuild both levels and run sign-off and every
+own check, but it has not yet been run whole from a clean checkout, so its
+first result is not recorded.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending`:
 
-- The top's detailed routing, GDS and whole sign-off in every mode, and its IR
-  maps on VDD and VDD_SW with the bumps as sources. The top has a clock tree
-  and a global route with no overflow, but setup is 202 ps short: the fold
-  wires of tile 3 must climb over the tile and turn its north-east corner,
-  which needs a channel above tile 3 in the floorplan.
-- Flat timing across the hierarchy: `make flat-timing` runs on the placed top and
-  misses by 52.5 ps on two scan outputs (the tiles' own paths and every path
-  across a tile edge meet); the routed top is still to come.
-- The top's mutant check: 25 of 30 caught. The five survivors change no output,
-  and the command's proof that would replace them runs out of memory, so the
-  row in `signoff/pending` starts with `tool:` and the check runs outside CI
-  (`make mutants-top`).
-- Memory BIST on the final netlist of the top (it passes on the RTL).
-- Known decoding limitations, kept as expected failures in the model tests:
-  see the specification, section Known limitations.
+- Static IR at the top: 8.0% on VDD and 6.8% on VSS against 2%. Widening and
+  multiplying the M8 and M9 straps took VDD from 11.0%; the grid below M8 and
+  the SRAMs' own connection, where the worst drop sits, are next.
+- Hold at FF in shift and mbist on 46 SRAM enable and address inputs (-21 ps),
+  and slew on 6 pins; the flow's hold repair reads these paths as met.
+- Flat timing misses by 7.9 ps (setup, `scan_out[9]`) and 20.1 ps (hold, the
+  same SRAM enables).
+- DRC was not rerun on the final layout (it passed on the layout before the
+  ECO stage, in 57 minutes of a 95-minute run).
+- The top's mutant check: 25 of 30, with a `tool:` row for the survivor proof
+  that runs out of memory.
+- RTL freeze is not declared while these items may still need RTL changes.
 
 ## Use
 
@@ -85,7 +88,7 @@ and the four-state checks. It needs the installed EDA tools described in `tools/
 the sign-off command `signoff`, which judges every result; `.ci/run` installs
 the Python packages it uses.
 
-Other targets: `make tile` and `make top` (synthesis to global placement),
+Other targets: `make signoff` (both levels to GDS, sign-off and every own check, outside CI), `make tile` and `make top` (synthesis to global placement),
 `make bench`, `make -C tests/unit all` (unit benches), `make -C tests/x_checks
 all` (four-state checks), `python3 -m model.cases --out tests/cases` (writes
 the testbench vectors from the model).
