@@ -106,7 +106,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 set before_hold [count_cells]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
-read_mode shift
+read_test_mode shift
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 read_full_mode
 puts "cts: hold repair added [expr {[count_cells] - $before_hold}] cells"
@@ -125,7 +125,7 @@ report_tns
 foreach corner $::env(STAGE_CORNERS) {
     report_checks -path_delay min_max -scenes $corner -format slack_only
 }
-read_mode shift
+read_test_mode shift
 report_worst_slack -min
 read_full_mode
 

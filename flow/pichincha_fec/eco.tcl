@@ -25,20 +25,34 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+remove_fillers
+global_route -start_incremental
+
+# Slew and load limits hold in every mode, so they are repaired with no
+# mode's constants set. Full mode holds the BIST selects at 1, which stops
+# the SRAM write-mask nets, and their 0.40 ns slew at the slow corner was
+# never seen here.
+clear_mode_constants
+repair_design
+read_full_mode
+
 # The hold repair of the earlier stages, on estimated wires, left some input
 # paths over 100 ps longer than hold at the fast corner needs, and that length
 # misses setup at the slow corner. Setup repair may take such buffers out
-# again, and hold is then repaired in both modes as before.
+# again, and hold is then repaired in every mode.
 # Sign-off read setup up to 21 ps and hold 16 ps worse than this session, so
 # the ECO keeps margins of that size.
-remove_fillers
-global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 set before_hold [count_cells]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-read_mode shift
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only the test modes time the BIST side of the SRAM input muxes. Mbist
+# comes first because it runs at 1 GHz, so its setup bounds the hold buffers
+# that both modes need on those inputs.
+foreach mode {mbist shift} {
+    read_test_mode $mode
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 read_full_mode
 puts "eco: hold repair added [expr {[count_cells] - $before_hold}] cells"
 release_groups

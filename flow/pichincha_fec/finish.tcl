@@ -37,7 +37,10 @@ foreach corner $::env(STAGE_CORNERS) {
     report_checks -path_delay min -scenes $corner -fields {slew capacitance fanout} > ${final}_${corner}_hold.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-read_mode shift
-report_worst_slack -min
-report_tns -min
+foreach mode {shift mbist} {
+    read_test_mode $mode
+    puts "finish: hold in $mode"
+    report_worst_slack -min
+    report_tns -min
+}
 read_full_mode

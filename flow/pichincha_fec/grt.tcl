@@ -31,7 +31,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 set before_hold [count_cells]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
-read_mode shift
+read_test_mode shift
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 read_full_mode
 puts "grt: hold repair added [expr {[count_cells] - $before_hold}] cells"
@@ -50,7 +50,7 @@ foreach corner $::env(STAGE_CORNERS) {
     report_checks -path_delay min_max -scenes $corner -format slack_only
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-read_mode shift
+read_test_mode shift
 report_worst_slack -min
 read_full_mode
 
