@@ -35,15 +35,17 @@ proc lattice_offset {x base pitch} {
 
 # Straps, the same in both domains. M6 crosses the tiles' M5 straps every
 # 8.64 um and feeds them, at 8% of the M6 tracks over a tile. M7 joins M6
-# every 21.6 um. M8 and M9 carry only power, 2 um wide (the most the rules allow), each rail every
-# 12.5 um, so every fourth strap lies under a row or column of bumps. With
-# one 1.6 um strap a rail every 50 um the top dropped 11% at the workload,
-# because the upper layers all have about 0.4 ohm a square.
-proc upper_straps {grid x} {
-    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
-    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset [lattice_offset $x 5.4 21.6]
-    add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 12.5
-    add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset [lattice_offset $x 12.5 12.5]
+# every 21.6 um. M8 and M9 carry only power, 2 um wide (the most the rules
+# allow), each rail every 6.25 um, so that every eighth strap lies under a
+# row or column of bumps and a bump's pad covers three straps of its rail.
+# The upper layers all have about 0.4 ohm a square: with one 1.6 um strap a
+# rail every 50 um the top dropped 11% at the workload, and 8% with 2 um
+# every 12.5 um.
+proc upper_straps {grid x {m6_pitch 8.64} {m6_offset 2.16} {m7_pitch 21.6}} {
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset [lattice_offset $x 5.4 $m7_pitch]
+    add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 6.25
+    add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset [lattice_offset $x 6.25 6.25]
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid $grid -layers {M7 M8}
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
@@ -59,16 +61,50 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 upper_straps core $margin
 
-# switched domain: no rows, only the straps over tiles 4 to 7
+# switched domain: no rows, only the straps over tiles 4 to 7, as dense as
+# the tile grids of the core domain below (a macro grid with straps of its
+# own over a tile of this domain gets none), with the tiles' centre row
+# between an M6 strap of each rail.
 define_pdn_grid -name switched -voltage_domains SWITCHED -pins M9
-upper_straps switched $switched_left
+set centre_pair [expr {$tile_height / 2 - 0.192}]
+upper_straps switched $switched_left 4.32 [expr {$centre_pair - floor($centre_pair / 4.32) * 4.32}] 10.8
 
-# macro grids: SRAMs join the M5 straps from their M4 rails, tiles join M6 from their M5 straps
-define_pdn_grid -name sram -macro -cells {^fakeregfile_} -voltage_domains CORE \
-    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid sram -layers {M4 M5}
-define_pdn_grid -name tiles -macro -instances {^u_tile[0-3]$} -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M5 M6}
+# Macro grids. An SRAM draws about 8 mA (5.5 mW at the workload) on a
+# 6 x 17 um or 8 x 28 um outline, and over the core grid alone it dropped
+# 8%: its current climbed through two 0.12 um M5 straps and two-cut V5
+# vias (4 mA each) and ran up to 10 um along M6 to an M7 strap. Its own
+# grid stacks wide straps over it from its M4 rails to the M8 straps, the
+# M5 ones clear of the pin edges on either side.
+proc sram_grid {name cell straps m7_straps} {
+    define_pdn_grid -name $name -macro -cells $cell -voltage_domains CORE \
+        -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+    add_pdn_stripe -grid $name -layer M5 -width 0.216 -spacing 0.792 -pitch 2.016 -offset 0.9 -number_of_straps $straps
+    add_pdn_stripe -grid $name -layer M6 -width 0.416 -spacing 1.744 -pitch 4.32 -offset 1.0
+    add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.456 -pitch 2.0 -offset 1.4 -number_of_straps $m7_straps
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $name -layers {M7 M8}
+}
+sram_grid sram_32x46 {^fakeregfile_32x46$} 2 1
+sram_grid sram_64x64 {^fakeregfile_64x64$} 3 2
+
+# Tiles join M6 from their M5 straps. The drop analysis hands a block's
+# current to its pins at the block's centre row, so that row lies between
+# an M6 strap of each rail; M6 crosses the tile every 4.32 um and M7 every
+# 10.8 um, to carry the current up to M8.
+proc tile_grid {name pattern domain} {
+    set tile_height [microns [[[ord::get_db] findMaster fec_tile] getHeight]]
+    set centre_pair [expr {$tile_height / 2 - 0.192}]
+    define_pdn_grid -name $name -macro -instances $pattern -voltage_domains $domain
+    add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 \
+        -offset [expr {$centre_pair - floor($centre_pair / 4.32) * 4.32}]
+    add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
+    add_pdn_connect -grid $name -layers {M5 M6}
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $name -layers {M7 M8}
+}
+tile_grid tiles {^u_tile[0-3]$} CORE
 define_pdn_grid -name switched_tiles -macro -instances {^u_tile[4-7]$} -voltage_domains SWITCHED
 add_pdn_connect -grid switched_tiles -layers {M5 M6}
 
