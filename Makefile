@@ -181,13 +181,14 @@ x-checks:
 ir-sum:
 	python3 scripts/ir_sum.py
 
-# pictures of the static drop from the sign-off runs, for the documents
+# pictures of the static drop from the sign-off runs, for the documents, against
+# the typical corner's 0.7 V that sign-off takes
 IR_MAPS = doc/images/fec_tile_ir_VDD.png doc/images/pichincha_fec_ir_VDD.png doc/images/pichincha_fec_ir_VDD_SW.png
 .PHONY: ir-maps
 ir-maps:
-	python3 scripts/ir_map.py build/signoff/fec_tile/ir/VDD.voltage.csv -o doc/images/fec_tile_ir_VDD.png
-	python3 scripts/ir_map.py build/signoff/pichincha_fec/ir/VDD.voltage.csv -o doc/images/pichincha_fec_ir_VDD.png
-	python3 scripts/ir_map.py build/signoff/pichincha_fec/ir/VDD_SW.voltage.csv -o doc/images/pichincha_fec_ir_VDD_SW.png
+	python3 scripts/ir_map.py build/signoff/fec_tile/ir/VDD.voltage.csv --supply-v 0.7 -o doc/images/fec_tile_ir_VDD.png
+	python3 scripts/ir_map.py build/signoff/pichincha_fec/ir/VDD.voltage.csv --supply-v 0.7 -o doc/images/pichincha_fec_ir_VDD.png
+	python3 scripts/ir_map.py build/signoff/pichincha_fec/ir/VDD_SW.voltage.csv --supply-v 0.7 -o doc/images/pichincha_fec_ir_VDD_SW.png
 
 # memory BIST of every macro on the top's final netlist, and its self test with one broken macro
 BIST_NETLISTS = TOP_NETLIST=build/flow/pichincha_fec/6_final.v TILE_NETLIST=build/flow/fec_tile/6_final.v

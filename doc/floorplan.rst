@@ -155,18 +155,27 @@ clamp enable are left out of the regions, since repair rebuilds that tree.
 Power grid
 ----------
 
-Both domains have the same straps above M5, each rail on one lattice across
-the die, so that the bumps of both keep one pitch:
+Both domains have the same straps above M6, each rail on one lattice across
+the die, so that the bumps of both keep one pitch. Below M8 the straps
+depend on what lies under them:
 
-===== ========== ======== ======================================================
-layer width (um) pitch    purpose
-===== ========== ======== ======================================================
-M5    0.12       4.32 um  centre column only, over every SRAM, whose M4 rails join it
-M6    0.288      8.64 um  crosses and feeds the tiles' M5 straps, 8% of M6 over a tile
-M7    0.544      21.6 um  joins M6 to M8
-M8    2.0        12.5 um  power only, every fourth strap of a rail under a row of bumps
-M9    2.0        12.5 um  power only, every fourth strap of a rail under a column of bumps
-===== ========== ======== ======================================================
+====== ========== ========= =====================================================
+layer  width (um) pitch     purpose
+====== ========== ========= =====================================================
+M5     0.12       4.32 um   the centre column's rows, joined to their M2 rails
+M6     0.288      8.64 um   the centre column, crossing the M5 straps
+M6     0.288      4.32 um   over every tile, feeding its M5 straps; the tile's centre row lies between an M6 strap of each rail
+M7     0.544      21.6 um   the centre column, joining M6 to M8
+M7     0.544      10.8 um   over every tile
+M8     2.0        6.25 um   power only, every eighth strap of a rail under a row of bumps
+M9     2.0        6.25 um   power only, every eighth strap of a rail under a column of bumps
+====== ========== ========= =====================================================
+
+Every SRAM has a grid of its own, which replaces the core grid's straps over
+it and its halo: two (32x46) or three (64x64) pairs of 0.216 um M5 straps on
+its M4 rails, 0.416 um M6 straps every 4.32 um, and one or two pairs of
+0.544 um M7 straps that reach the M8 straps above. The M5 straps keep at
+least 0.7 um from the edge that holds the pins, in either orientation.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 one of 0.114 um, because the default arrays break the kit's via spacing.
@@ -176,32 +185,49 @@ stage fails unless VDD, VDD_SW and VSS are each in one piece.
 
 The upper layers of the kit all have about 0.4 ohm a square in sign-off. With
 one 1.6 um strap a rail every 50 um on M8 and M9, the first whole sign-off run
-of the top read 11.0% of static drop on VDD and 11.7% on VSS at the workload,
-20 to 40 mV across the whole centre column. The straps are now 2 um wide,
-the widest the rules allow, and each rail has one every 12.5 um.
+of the top read 11.0% of static drop on VDD and 11.7% on VSS at the workload.
+With 2 um straps every 12.5 um it read 8.0% on VDD and 6.8% on VSS, worst at
+the SRAMs. An SRAM draws about 8 mA (5.5 mW at the workload) on a 6 x 17 um
+outline, and the solver's currents showed where it went: through two 0.12 um
+M5 straps and two-cut V5 vias, 4 mA each, then up to 10 um along M6 to an M7
+strap. The SRAM grids remove that path. The drop analysis hands a tile's
+current to its pins at the tile's centre row, where the M5 straps of the
+tile carried it up to 4.3 um to the nearest M6 strap; the denser M6 over the
+tiles has a strap of each rail beside that row. A first try with 0.5 um M5
+and M6 straps every 2.16 um over the SRAMs overflowed global routing over
+the SRAM columns, and the global route stage ended its repair at -16.3 ns
+of total negative slack, against -0.4 ns before. With the narrower straps
+above it ends at 0. The whole sign-off run of that layout (commit 16a0243)
+read 1.746% on VDD (at an SRAM, ``u_bank_4``), 0.774% on VDD_SW and 1.623%
+on VSS, at 541.3 mW.
 
 Bumps and IR sources
 ~~~~~~~~~~~~~~~~~~~~
 
-The bumps stand on a 50 um lattice of the M8 and M9 straps. A rail has a bump
-at every fourth crossing of its own M8 and M9 straps, so one rail's bumps are
-50 um apart in both directions, and the VDD_SW bumps over the switched column
-keep the lattice of the VDD bumps west of them.
+The bumps stand on a 50 um lattice of the M8 and M9 straps. A supply rail has
+a bump at every eighth crossing of its own M8 and M9 straps, so one rail's
+bumps are 50 um apart in both directions, and the VDD_SW bumps over the
+switched column keep the lattice of the VDD bumps west of them. Ground has a
+lattice of its own, at the VSS crossing nearest to the middle of the
+supplies' first cell, so each VSS bump stands between four supply bumps.
 
-====== ======================== ===================== ===== ==============
-rail   M9 columns (x)           M8 rows (y)           bumps source points
-====== ======================== ===================== ===== ==============
-VDD    7 columns, 50 um apart   10 rows, 50 um apart  70    630
-VDD_SW 2 columns, 50 um apart   10 rows, 50 um apart  20    180
-====== ======================== ===================== ===== ==============
+====== ========================== ========= ======= ==============
+rail   M9 columns (x)             M8 rows   bumps   source points
+====== ========================== ========= ======= ==============
+VDD    7 columns, 50 um apart     11 rows   77      1,881
+VDD_SW 2 columns, 50 um apart     11 rows   22      594
+VSS    9 columns, 50 um apart     10 rows   90      2,430
+====== ========================== ========= ======= ==============
 
 M9 is thin, so a bump fed at a single point would force its whole current
 through one spot of the strap. Each bump is fed as its 16 um pad would be,
-with nine source points on its M9 strap, every 2 um within 8 um of the
-crossing. ``scripts/bumps.py`` finds the crossings in the DEF after the power
-grid stage and writes the points into ``signoff/pichincha_fec.power.toml``,
-which the top's sign-off configuration includes, so it must be run again after
-any change to the grid or the die (``make signoff`` does).
+with source points every 2 um within 8 um of the crossing on each of its
+rail's M9 straps under the pad (three of them). ``scripts/bumps.py`` finds the
+crossings in the DEF after the power grid stage and writes the points into
+``signoff/pichincha_fec.power.toml``, which the top's sign-off configuration
+includes, so it must be run again after any change to the grid or the die
+(``make signoff`` does). Its unit tests (``tests/test_bumps.py``) fail on a
+missing rail and on straps off the bump lattice.
 
 The static drop may reach 3% of the supply at 1.25 times the peak workload.
 The drops of the two levels add, so sign-off holds the top to 2.0% and the

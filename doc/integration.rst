@@ -64,12 +64,17 @@ view                                 state
 tile GDS, LEF, Liberty (SS, TT, FF)  built from the routed and signed-off
                                      tile (``make tile``)
 tile netlist and SPEF                built, as above
-top GDS, netlist, SPEF, abstract     open: the top has reached placement only
+top GDS, netlist, SPEF               built from the routed top
+                                     (``make LEVEL=pichincha_fec gds``); no
+                                     abstract of the top is written yet
 UPF                                  ``upf/pichincha_fec.upf``
-bump map, pin order                  open: the pin order is set by
-                                     ``flow/pichincha_fec/pins.tcl`` and the
-                                     bump pitch (50 um) by the power grid
-                                     script; the written map comes with the
-                                     routed top
-IR maps of VDD and VDD_SW            open
+bump map, pin order                  pins: ``flow/pichincha_fec/pins.tcl``;
+                                     bumps: ``scripts/bumps.py`` writes each
+                                     rail's sites (VDD 77, VDD_SW 22, VSS 90,
+                                     50 um apart a rail) with their pads'
+                                     source points into
+                                     ``signoff/pichincha_fec.power.toml``; a
+                                     map file of bump centres alone is open
+IR maps of VDD and VDD_SW            ``doc/images/pichincha_fec_ir_VDD.png``,
+                                     ``doc/images/pichincha_fec_ir_VDD_SW.png``
 ==================================== =========================================

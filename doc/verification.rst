@@ -791,33 +791,38 @@ when:
 - an input file is missing, or a run stops,
 - a report is missing or cannot be read.
 
-Results on the routed top after its ECO stage and the tile as signed off
-(commit 93ed684), slacks in ps. The tile columns compare with the tile's
-sign-off of the same layout (+41.6 setup at SS, +10.9 hold at FF); the
-summary script still prints the older figures in its heading.
+Results on the routed top after its ECO stage (layout of commit 16a0243, with
+the SRAM and tile power grids and the test modes read without the last
+mode's constants) and the tile as signed off, slacks in ps. The tile columns
+compare with the tile's sign-off of the same layout (+41.6 setup at SS,
++10.9 hold at FF); the summary script still prints the older figures in its
+heading.
 
 ======== ====== ========= ========= ======== ======== ============ ============ ===========
 mode     corner setup WNS setup TNS hold WNS hold TNS tile setup   tile hold    across edge
 ======== ====== ========= ========= ======== ======== ============ ============ ===========
-full     SS     -7.9      -7.9      25.0     0.0      30.8         25.0         59.8
-full     FF     \-        \-        11.0     0.0      \-           11.0         37.3
-lowpower SS     21.8      0.0       25.0     0.0      30.8         25.0         59.8
-lowpower FF     \-        \-        11.0     0.0      \-           11.0         37.3
-shift    SS     426.0     0.0       25.0     0.0      9030.8       25.0         113.0
-shift    FF     \-        \-        -20.1    -230.6   \-           11.0         37.3
-mbist    SS     -7.9      -7.9      25.0     0.0      30.8         25.0         59.8
-mbist    FF     \-        \-        -20.1    -228.7   \-           11.0         37.3
+full     SS     30.8      0.0       25.0     0.0      30.8         25.0         63.6
+full     FF     \-        \-        11.0     0.0      \-           11.0         42.4
+lowpower SS     30.8      0.0       25.0     0.0      30.8         25.0         63.6
+lowpower FF     \-        \-        11.0     0.0      \-           11.0         42.4
+shift    SS     320.9     0.0       25.0     0.0      9030.8       25.0         124.6
+shift    FF     \-        \-        11.0     0.0      \-           11.0         42.4
+mbist    SS     30.8      0.0       25.0     0.0      30.8         25.0         63.6
+mbist    FF     \-        \-        11.0     0.0      \-           11.0         42.4
 ======== ====== ========= ========= ======== ======== ============ ============ ===========
 
-The routed block fails flat on the top's own paths. Setup misses by 7.9 ps
-at ``scan_out[9]`` in full and mbist, on the path from the clamp enable
-through tile 4's clamp. Hold misses by up to 20.1 ps at FF in shift and
-mbist, at the write and read enables of codeword macros
-(``u_codeword_0_0.u_macro/wen_in``, ``u_codeword_2_5.u_macro/ren_in``),
-which the flow's own hold repair read as met. Every path that crosses a
-tile's edge meets, with 37 ps to spare at FF. On the placed top (earlier
-record) setup had missed by 52.5 ps at ``scan_out[7]``, whose chain then
-ended in tile 3.
+The block passes flat in every mode (``FLAT TIMING PASS``, 2 minutes 10
+seconds). The worst setup and hold of the whole block are now inside the
+tiles. On the layout of commit 93ed684 it had failed on the top's own paths:
+setup by 7.9 ps at ``scan_out[9]`` in full and mbist, through tile 4's clamp,
+and hold by up to 20.1 ps at FF in shift and mbist at the codeword macros'
+enables, which the flow's hold repair had read as met. The constraints now
+budget the scan ports in shift alone, as the specification does, and the
+flow times each test mode without the last mode's case analysis
+(the reasons stand in ``constraints/pichincha_fec.sdc`` and
+``flow/pichincha_fec/stage_procs.tcl``). On the placed
+top (earlier record) setup had missed by 52.5 ps at ``scan_out[7]``, whose
+chain then ended in tile 3.
 
 Inside the tiles, flat timing reads 30.8 ps of setup at SS against the
 tile's own sign-off figure of 41.6 ps, and 11.0 ps of hold at FF against
@@ -836,7 +841,6 @@ tile SPEF missing                                   the run stops, no report
 report cut short                                    the report cannot be read
 =================================================== ======================================
 
-Not covered yet: the routed top with its own tree, for which the target has
-a branch that has not been run, and paths between a tile and a port of the
-top that pass no top register (they count in the block's worst slack, not in
-the crossing columns).
+Not covered yet: paths between a tile and a port of the top that pass no top
+register (they count in the block's worst slack, not in the crossing
+columns).

@@ -5,23 +5,26 @@ One row per run that decided something. Slacks are at the slow corner with
 OCV and uncertainty unless the row says otherwise; "ideal" means before the
 clock tree. Each run has a record of its own beside this file.
 
-============================= ============ ============== ======== ========= ========= ========= ========== =========================
-run                           level        stage reached  WNS (ps) TNS (ns)  hold (ps) overflow  DRC count  area (um2), cells
-============================= ============ ============== ======== ========= ========= ========= ========== =========================
-first-synthesis               fec_tile     synthesis      n/a      n/a       n/a       n/a       n/a        5,901 cell area, 49,797
-first-synthesis               pichincha_fec synthesis     n/a      n/a       n/a       n/a       n/a        52,427 (tiles excluded)
-first-placement               fec_tile     global place   +10      0         -4.5      0.099     n/a        7,904 (58% of core)
-top-placement-causes          pichincha_fec global place  -171     -33.1     +45.6     0.097     n/a        n/a (first top, 873e84d)
-top-placement-causes          pichincha_fec global place  -14.2    -0.014    -6.0      0.098     n/a        n/a (placed tile's view)
-top-placement-long-wires      pichincha_fec global place  -6.3     -0.007    +36.3     0.096     n/a        11,752 movable, 62% with SRAMs
-top-placement-causes          fec_tile     global place   +47.3    0         -4.5      0.098     n/a        7,907 (58.7% of core)
-tile-route                    fec_tile     GDS            +21.8    0         +10.2 FF  0         0 router   8,310 (61% of core), 58,473
-tile-signoff                  fec_tile     sign-off PASS  +49.7    0         +9.4 FF   n/a       0          8,272 (61.4% of core), 58,473
-top-clock-tree                pichincha_fec clock tree    -62.2    -1.71     +10.2 FF  n/a       n/a        131,852 with macros
-top-clock-tree                pichincha_fec global route  -202.3   -6.32     +11.2 FF  0         n/a        131,982 with macros, 85,216
-top-route                     pichincha_fec GDS           -21.9     -0.27     +11.6     0         0 router   2.16 m of wire, before the ECO stage
-top-route                     pichincha_fec GDS (ECO)     +8.5      0         +11.6     0         0 router   same layout after 55 resized cells
-top-signoff                   pichincha_fec sign-off FAIL -31.0     n/a       -16.0 FF  n/a       0 (drc)    whole run, commit 74c39d9 layout
-tile-signoff                  fec_tile     sign-off PASS  +41.6     0         +10.9 FF  n/a       0          pins on the east edge, --record
-top-signoff                   pichincha_fec sign-off FAIL +4.8      0         -21.4 FF  n/a       not run    commit 93ed684, all checks but drc, mutants
-============================= ============ ============== ======== ========= ========= ========= ========== =========================
+============================= ============= ============== ======== ========= ========= ========= ========== =========================
+run                           level         stage reached  WNS (ps) TNS (ns)  hold (ps) overflow  DRC count  area (um2), cells
+============================= ============= ============== ======== ========= ========= ========= ========== =========================
+first-synthesis               fec_tile      synthesis      n/a      n/a       n/a       n/a       n/a        5,901 cell area, 49,797
+first-synthesis               pichincha_fec synthesis      n/a      n/a       n/a       n/a       n/a        52,427 (tiles excluded)
+first-placement               fec_tile      global place   +10      0         -4.5      0.099     n/a        7,904 (58% of core)
+top-placement-causes          pichincha_fec global place   -171     -33.1     +45.6     0.097     n/a        n/a (first top, 873e84d)
+top-placement-causes          pichincha_fec global place   -14.2    -0.014    -6.0      0.098     n/a        n/a (placed tile's view)
+top-placement-long-wires      pichincha_fec global place   -6.3     -0.007    +36.3     0.096     n/a        11,752 movable, 62% with SRAMs
+top-placement-causes          fec_tile      global place   +47.3    0         -4.5      0.098     n/a        7,907 (58.7% of core)
+tile-route                    fec_tile      GDS            +21.8    0         +10.2 FF  0         0 router   8,310 (61% of core), 58,473
+tile-signoff                  fec_tile      sign-off PASS  +49.7    0         +9.4 FF   n/a       0          8,272 (61.4% of core), 58,473
+top-clock-tree                pichincha_fec clock tree     -62.2    -1.71     +10.2 FF  n/a       n/a        131,852 with macros
+top-clock-tree                pichincha_fec global route   -202.3   -6.32     +11.2 FF  0         n/a        131,982 with macros, 85,216
+top-route                     pichincha_fec GDS            -21.9    -0.27     +11.6     0         0 router   2.16 m of wire, before the ECO stage
+top-route                     pichincha_fec GDS (ECO)      +8.5     0         +11.6     0         0 router   same layout after 55 resized cells
+top-signoff                   pichincha_fec sign-off FAIL  -31.0    n/a       -16.0 FF  n/a       0 (drc)    whole run, commit 74c39d9 layout
+tile-signoff                  fec_tile      sign-off PASS  +41.6     0         +10.9 FF  n/a       0          pins on the east edge, --record
+top-signoff                   pichincha_fec sign-off FAIL  +4.8     0         -21.4 FF  n/a       not run    commit 93ed684, all checks but drc, mutants
+tile-signoff                  fec_tile      sign-off PASS  +41.6     0         +10.9 FF  n/a       0          same layout, again with --record
+top-signoff                   pichincha_fec global route   -243.1   -16.28    -62.1     14,366    n/a        wide straps over the SRAMs (not kept)
+top-signoff                   pichincha_fec sign-off FAIL  +61.9    0         +12.6 FF  n/a       0 (drc)    commit 16a0243, whole run: sdc (limit), mutants open
+============================= ============= ============== ======== ========= ========= ========= ========== =========================

@@ -17,16 +17,16 @@ fec_tile,wire_length_um,382866
 pichincha_fec,bench_cycles,1225
 pichincha_fec,bench_latency_cycles,190
 pichincha_fec,bench_throughput_gbps,512
-pichincha_fec,cell_area_um2,10395.7
+pichincha_fec,cell_area_um2,10455.6
 pichincha_fec,core_area_um2,96577.9
 pichincha_fec,die_area_um2,228073
-pichincha_fec,excepted_endpoints,522
-pichincha_fec,exceptions,18
-pichincha_fec,hold_slack_ns,-0.021387
+pichincha_fec,excepted_endpoints,562
+pichincha_fec,exceptions,19
+pichincha_fec,hold_slack_ns,0.012569
 pichincha_fec,max_delays_ns,1
 pichincha_fec,period_ns,1
-pichincha_fec,power_mw,540.961
-pichincha_fec,setup_slack_ns,0.00483
-pichincha_fec,synth_cells,51751
-pichincha_fec,timed_endpoints,112650
-pichincha_fec,wire_length_um,2.15699e+06
+pichincha_fec,power_mw,541.345
+pichincha_fec,setup_slack_ns,0.06187
+pichincha_fec,synth_cells,51578
+pichincha_fec,timed_endpoints,112610
+pichincha_fec,wire_length_um,2.18534e+06

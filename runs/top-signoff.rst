@@ -94,3 +94,75 @@ the worst drop at the SRAMs of the east bank column. The levels failure comes
 from a comment edit in ``rtl/pichincha_fec.sv`` after the tile's run. Not
 run on this layout: drc and mutants. Flat timing, scan shift, memory BIST on
 the netlist and the four-state checks were run on it (``doc/verification.rst``).
+
+The power at the workload rose between these two runs because the second
+counts each tile with the 17.73 mW of its own run (8 x 17.73 = 141.8 mW, the
+whole difference of 141.5 mW): in the first run the tile's own report did not
+yet exist, and sign-off took the tile's power from its Liberty view alone,
+as its note on the power check said.
+
+Power grid and timing modes
+---------------------------
+
+Causes, from the reports of the run above:
+
+* **ir.** The solver's segment currents (ir/VDD.current.csv) showed each
+  SRAM's 8 mA climbing through two 0.12 um M5 straps and two-cut V5 vias at
+  4 mA each, then up to 10 um along 0.288 um M6 to an M7 strap. Each SRAM
+  now has its own grid (M5, M6 and M7 straps from its M4 rails to M8), the
+  tiles have M6 every 4.32 um and M7 every 10.8 um with their centre row
+  between an M6 strap of each rail, M8 and M9 carry each rail every 6.25 um,
+  and ground has bumps of its own (doc/floorplan.rst, Power grid).
+* **slack (hold), electrical.** The flow read each test mode over full mode,
+  which left full's BIST selects at 1 by case analysis; the BIST side of the
+  SRAM input muxes was never timed, and six write-mask nets looked constant
+  to the slew repair. The ECO now repairs slew with no mode's constants and
+  hold in full, mbist and shift.
+* **levels.** The tile was signed off again with --record (SIGNOFF PASS,
+  26 checks, setup +41.6 ps, hold +10.9 ps).
+
+A first grid trial with 0.5 um M5 and M6 straps every 2.16 um over the
+SRAMs overflowed global routing over the SRAM columns (the stage ended at
+-16.3 ns of total negative slack) and was dropped for narrower straps. A
+sign-off of IR alone on the trial grid read 1.74% on VDD and 1.62% on VSS,
+without the tiles' power, because that work tree had no tile report.
+
+The layout of commit 16a0243 (constraints of 72f5f13) then had a whole run,
+signoff run signoff/pichincha_fec.toml -j 4 --record, in 127 minutes (the
+DRC deck ran on 467 of the die's 2332 windows, and ended last)::
+
+    PASS  slack        87 of 87 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  sdc          fail input_delay/full: scan_in[0], ... [0, 0] ns against the mean clock arrival at SS (min at most 0, max at least 0.45)
+    OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    SIGNOFF FAIL pichincha_fec (not signed off): 27 passed; failed: sdc; open: mutants
+
+============================ ================= =============== =================
+figure                       first whole run   93ed684 layout  16a0243 layout
+============================ ================= =============== =================
+setup WNS, SS                -31.0 ps          +4.8 ps         +61.9 ps
+hold WNS, FF                 -16.0 ps (shift)  -21.4 ps        +12.6 ps
+static drop, VDD             11.04%            8.04%           1.746%
+static drop, VDD_SW          n/a               2.80%           0.774%
+static drop, VSS             11.75%            6.78%           1.623%
+power at the workload        399.5 mW          541.0 mW        541.3 mW
+slew misses                  4 pins            6 pins          0
+DRC                          pass              not run         pass
+============================ ================= =============== =================
+
+The sdc failure is the constraints' choice, not a timing miss: the
+specification budgets scan_in in shift alone, and outside shift the
+constraints now give it no outside delay, but sign-off matches the
+specification's in_* entry (0.45 ns) to scan_in in full, lowpower and
+mbist. Those three items are pending rows that name the limit as the cause.
+With the 0.45 ns budget kept in those modes, the same layout flow had missed
+setup by 49 ps from scan_in to tile 3's scan inputs, a path that carries
+nothing while scan_en is low.
+
+Own checks on this layout: flat timing passes (setup +30.8 ps, hold
++11.0 ps at FF, in every mode), the summed IR drop passes (VDD 1.962% at the
+workload, 2.452% at 1.25 times it; VDD_SW 1.238%), scan shift of all 16
+chains, memory BIST of all 56 macros on the final netlist, the four-state
+checks, and the SLVT share (0%) pass.

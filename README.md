@@ -16,11 +16,12 @@ to 7 off, four iterations).
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, on the layout of commit
-93ed684 unless a row says otherwise. The tile (`fec_tile`) is signed off:
-SIGNOFF PASS, 26 checks, in a whole run with `--record`. The top
-(`pichincha_fec`) is routed, extracted and streamed to GDS, and is not signed
-off (see Status).
+Figures come from the runs recorded in `runs/`, on the top's layout of
+commit 16a0243 (constraints of 72f5f13) unless a row says otherwise. The tile
+(`fec_tile`) is signed off: SIGNOFF PASS, 26 checks, in a whole run with
+`--record`. The top (`pichincha_fec`) passed 27 checks of its whole run and is
+not signed off: the sdc check fails on a limit that binds `scan_in` outside
+shift, and the mutant check is open (see Status).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -31,20 +32,20 @@ off (see Status).
 | top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 51,751, tiles excluded | top sign-off, check size |
 | core_clk setup, SS, extracted, tile | met | +41.6 ps | tile sign-off, check slack |
 | core_clk hold, FF, tile (full and shift) | met | +10.9 ps | tile sign-off, check slack |
-| core_clk setup, SS, top, every mode | met | +4.8 ps | top sign-off (final layout), check slack |
-| core_clk hold, top | met | -21.4 ps at FF in shift and mbist (SRAM enables), met in full and lowpower | top sign-off, check slack; `signoff/pending` |
+| core_clk setup, SS, top, every mode | met | +61.9 ps | top sign-off, check slack |
+| core_clk hold, top, every mode | met | +12.6 ps at FF | top sign-off, check slack |
 | clock skew and insertion, tile | within the sign-off bars | 19.1 ps, 259 ps at SS | tile sign-off, check clocks |
 | SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
 | static IR, tile share at the workload | at most 0.4% | 0.23% on VDD (17.7 mW) | tile sign-off, check ir |
-| static IR, top share at the workload | at most 2.0% | VDD 8.04%, VDD_SW 2.80%, VSS 6.78% (541 mW) | top sign-off, check ir; `signoff/pending` |
-| static IR summed, 1.25 x peak | at most 3% | VDD 10.3%, VDD_SW 3.8% | `make ir-sum` (fails) |
+| static IR, top share at the workload | at most 2.0% | VDD 1.746%, VDD_SW 0.774%, VSS 1.623% (541.3 mW) | top sign-off, check ir |
+| static IR summed, 1.25 x peak | at most 3% | VDD 2.452%, VDD_SW 1.238% | `make ir-sum` |
 | DRC and LVS, tile | no class beyond a stock block's | pass | tile sign-off |
-| DRC and LVS, top | as above | LVS pass (final layout); DRC pass on the layout before the ECO stage | top sign-off runs, `runs/top-signoff.rst` |
+| DRC and LVS, top | as above | pass (DRC on 467 of 2332 windows, as sign-off samples them) | top sign-off |
 | equivalence, top final netlist | proved | pass (equiv and rtl) | top sign-off |
 | memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
 | isolation and reset, four-state | no X into always-on flops or ports; no unknown control output | pass | `make x-checks` |
 | scan shift, every chain | all 16 chains at 100 MHz | pass on the final netlists of both levels | `make scan-shift LEVEL=...` |
-| flat timing across the hierarchy | met | setup -7.9 ps, hold -20.1 ps (top's own paths) | `make flat-timing` |
+| flat timing across the hierarchy | met | setup +30.8 ps, hold +11.0 ps at FF | `make flat-timing` |
 | mutants | 85% caught | tile pass; top 25 of 30 | sign-off, check mutants; `signoff/pending` |
 
 ## Status
@@ -53,26 +54,29 @@ Closed: the specification with its review table, the reference model, the RTL
 of every unit at full size, the self-checking testbench, coverage in CI, the
 four-state checks, both levels to GDS, the tile's sign-off, and on the top:
 detailed routing with no violations, equivalence with the RTL and the
-synthesized netlist, setup in every mode, LVS, memory BIST and scan shift on
-the final netlist. Stages are redone when their sources' content changes.
-`make signoff` is written to rebuild both levels and run sign-off and every
-own check, but it has not yet been run whole from a clean checkout, so its
-first result is not recorded.
+synthesized netlist, setup and hold in every mode, slew, static IR on all
+three rails, DRC and LVS, flat timing, the summed IR drop, memory BIST and
+scan shift on the final netlist. Stages are redone when their sources'
+content changes.
+
+RTL freeze: the RTL of commit 16a0243 is frozen. No RTL file changed in the
+runs above, and no open item calls for an RTL change.
 
 Open, each listed in `signoff/pending`:
 
-- Static IR at the top: 8.0% on VDD and 6.8% on VSS against 2%. Widening and
-  multiplying the M8 and M9 straps took VDD from 11.0%; the grid below M8 and
-  the SRAMs' own connection, where the worst drop sits, are next.
-- Hold at FF in shift and mbist on 46 SRAM enable and address inputs (-21 ps),
-  and slew on 6 pins; the flow's hold repair reads these paths as met.
-- Flat timing misses by 7.9 ps (setup, `scan_out[9]`) and 20.1 ps (hold, the
-  same SRAM enables).
-- DRC was not rerun on the final layout (it passed on the layout before the
-  ECO stage, in 57 minutes of a 95-minute run).
+- sdc at the top (input_delay in full, lowpower and mbist): the
+  specification's `in_*` entry, as sign-off matches it, also binds `scan_in`
+  to a 0.45 ns budget outside shift, while its own `scan_in*` entry budgets
+  `scan_in` in shift alone. The constraints give `scan_in` no outside delay
+  outside shift, where it carries nothing. The limit, not the design, is
+  held to be wrong here; with the budget kept, `scan_in` to tile 3 missed
+  setup by 49 ps in a trial layout.
 - The top's mutant check: 25 of 30, with a `tool:` row for the survivor proof
-  that runs out of memory.
-- RTL freeze is not declared while these items may still need RTL changes.
+  that runs out of memory or time.
+
+Also open: `make signoff` is written to rebuild both levels and run sign-off
+and every own check, but it has not yet been run whole from a clean checkout,
+so its first result is not recorded.
 
 ## Use
 
