@@ -93,24 +93,23 @@ set_output_delay {*}$core_reference -max 500 [get_ports pwr_sw_req]
 set_output_delay {*}$core_reference -min 0 [get_ports pwr_sw_req]
 
 # scan
-set_input_delay {*}$core_reference -max [expr {0.45 * $period}] [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
-# The specification budgets scan_in in shift alone. In the other modes the
-# tester holds it still while scan_en is low, so it brings no delay from
-# outside; the wire to the tiles' scan inputs is still held to one cycle.
-set scan_in_budget [expr {$mode eq "shift" ? 0.45 * $period : 0}]
-set_input_delay {*}$core_reference -max $scan_in_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_reference -max [expr {0.45 * $period}] [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$core_reference -max [expr {0.40 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 if {$mode ne "shift"} {
-    # The specification budgets the scan ports in shift alone: in the other
-    # modes scan_en is low and the tester does not sample scan_out, whose
-    # registers then pass only functional data to the pins. Timing scan_out
-    # at 1 GHz there made shift's hold buffers on the clamped scan outputs of
-    # tiles 4 to 7 miss setup in full mode. (scan_in stays timed: the tiles'
-    # views would otherwise leave their scan inputs unconstrained.)
+    # Outside shift scan_en is held low, so no register captures scan_in and
+    # the tester does not sample scan_out. Proof: sign-off's equivalence
+    # checks prove each level's final netlist equal to its RTL with scan_en
+    # at 0, and the RTL reads scan_in nowhere but at the tiles' ports, which
+    # the tile's RTL leaves unread. Timing scan_out at 1 GHz there made
+    # shift's hold buffers on the clamped scan outputs of tiles 4 to 7 miss
+    # setup in full mode, and scan_in to tile 3's scan inputs missed setup
+    # by 49 ps. scan_in keeps its budget and a second cycle for setup, so
+    # that the tiles' scan inputs stay constrained.
     set_false_path -to [get_ports {scan_out[*]}]
+    set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+    set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 }
 
 # asynchronous inputs

@@ -34,12 +34,13 @@ proc read_full_mode {} {
 # place. Shift sets nothing on the BIST selects, so after full mode it kept
 # them at 1, and the BIST side of every SRAM input mux went untimed. The
 # constants of every mode are taken off before the next mode is read, and
-# so is the exception on the scan outputs that only the other modes have.
+# so are the exceptions on the scan ports that only the other modes have.
 proc clear_mode_constants {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     unset_case_analysis [get_pins -of_objects \
         [get_cells {u_bank_*.active* u_codeword_*.active* u_power_control.clamp_closed*}] -filter "direction == output"]
     unset_path_exceptions -to [get_ports {scan_out[*]}]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
 }
 
 proc read_test_mode {mode} {
