@@ -108,6 +108,7 @@ if {$mode ne "shift"} {
     # by 49 ps. scan_in keeps its budget and a second cycle for setup, so
     # that the tiles' scan inputs stay constrained.
     set_false_path -to [get_ports {scan_out[*]}]
+    # scan_in: a second cycle for setup, and hold at the first edge as before
     set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
     set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 }
