@@ -791,7 +791,8 @@ when:
 - an input file is missing, or a run stops,
 - a report is missing or cannot be read.
 
-Results on the routed top after its ECO stage (layout of commit 16a0243, with
+Results on the routed top after its ECO stage (layout of commit 16a0243,
+timed with the constraints of 4d7e908, with
 the SRAM and tile power grids and the test modes read without the last
 mode's constants) and the tile as signed off, slacks in ps. The tile columns
 compare with the tile's sign-off of the same layout (+41.6 setup at SS,
@@ -817,8 +818,9 @@ tiles. On the layout of commit 93ed684 it had failed on the top's own paths:
 setup by 7.9 ps at ``scan_out[9]`` in full and mbist, through tile 4's clamp,
 and hold by up to 20.1 ps at FF in shift and mbist at the codeword macros'
 enables, which the flow's hold repair had read as met. The constraints now
-budget the scan ports in shift alone, as the specification does, and the
-flow times each test mode without the last mode's case analysis
+leave scan_out untimed outside shift and give scan_in a second cycle for
+setup there, and the flow times each test mode without the last mode's case
+analysis
 (the reasons stand in ``constraints/pichincha_fec.sdc`` and
 ``flow/pichincha_fec/stage_procs.tcl``). On the placed
 top (earlier record) setup had missed by 52.5 ps at ``scan_out[7]``, whose

@@ -152,14 +152,21 @@ slew misses                  4 pins            6 pins          0
 DRC                          pass              not run         pass
 ============================ ================= =============== =================
 
-The sdc failure is the constraints' choice, not a timing miss: the
-specification budgets scan_in in shift alone, and outside shift the
-constraints now give it no outside delay, but sign-off matches the
-specification's in_* entry (0.45 ns) to scan_in in full, lowpower and
-mbist. Those three items are pending rows that name the limit as the cause.
-With the 0.45 ns budget kept in those modes, the same layout flow had missed
-setup by 49 ps from scan_in to tile 3's scan inputs, a path that carries
-nothing while scan_en is low.
+The sdc failure came from the constraints of 72f5f13, which gave scan_in no
+outside delay outside shift: the specification's scan_in* entry budgets it
+in shift alone, but sign-off matches its in_* entry (0.45 ns) to scan_in in
+full, lowpower and mbist too, and the placed-layout run of CI (--early) reads
+no pending rows, so CI failed. With the 0.45 ns budget kept as a plain
+constraint, the layout flow had missed setup by 49 ps from scan_in to tile
+3's scan inputs, a path that carries nothing while scan_en is low. The
+constraints of commit 4d7e908 keep the 0.45 ns budget in every mode and give
+scan_in a second cycle for setup outside shift; the reason and its proof
+(the equivalence checks with scan_en at 0, and RTL that never reads scan_in)
+stand beside it in the constraints. A run of ``--only
+lock,sdc,slack,constrained,exceptions`` on the same layout with those
+constraints passed all five (sdc 43 of 43, slack 87 of 87: setup +61.9 ps,
+hold +12.6 ps, 21 exceptions, 3 multicycles), and CI passed at that commit
+in 15.8 minutes, beside that run.
 
 Own checks on this layout: flat timing passes (setup +30.8 ps, hold
 +11.0 ps at FF, in every mode), the summed IR drop passes (VDD 1.962% at the
