@@ -72,24 +72,26 @@ Top
 The height is that of the tile columns, and the width follows from the aspect
 ratio of 1.2. A tile's corner must sit on a multiple of 2.16 um up the die
 (rows of 0.27 um and M4 tracks of 0.048 um), so the pitch of the tiles is
-their height plus 12 um, rounded down to that grid. The column holds four
-pitches, so tiles 3 and 7 also have a channel above them. It was added while
-the tiles' fold pins still faced north, when every fold wire of tile 3 had to
-climb over the tile and turn its north-east corner (run record
-top-clock-tree). The fold pins have since moved to the east edge (section
-Tile), and the channel stays because the routed top was built with it.
-Closing the top without it has not been tried.
+their height plus 12 um, rounded down to that grid. The column holds three
+pitches and a tile, so there are channels only between the tiles, and tiles
+3 and 7 end at the core's edge. An earlier outline also had a channel above
+them, from when the tiles' fold pins faced north and every fold wire of
+tile 3 had to climb over the tile and turn its north-east corner (run record
+top-clock-tree). Since the fold pins moved to the east edge (section Tile),
+nothing routes there.
 
 =========================================== ===============
 item                                        value
 =========================================== ===============
-tile pitch, (118.80 + 12) rounded down      129.60 um
-channel between and above the tiles         10.80 um
-core height, 4 x 129.60                     518.40 um
-die height, with 2.16 um margins            522.72 um
-die width, 522.72 / 1.2 rounded up          436.32 um
+tile, from its abstract                     118.53 x 118.53 um
+tile pitch, (118.53 + 12) rounded down      129.60 um
+channel between the tiles                   11.07 um
+core height, 3 x 129.60 + 118.53            507.33 um
+die height, with 2.16 um margins            511.65 um
+die width, 511.65 / 1.2 rounded up          427.68 um
+die area                                    218,822 um2
 gap between a tile column and the centre    4.32 um
-centre column width                         186.30 um
+centre column width                         177.66 um
 =========================================== ===============
 
 The channels are plain: the rows exist only in the centre column, so no cell
@@ -118,7 +120,7 @@ bank group t+4 (4 banks)       MY          east, to tile t+4 banks 4t+16 to 4t+1
 
 The bank columns stand 12.96 um in from the column's edges, which leaves room
 for each bank's RMW engine between its pins and its tile. The three logic
-lanes between the four macro columns are equal, about 44 um wide. They carry
+lanes between the four macro columns are equal, about 41 um wide. They carry
 the crossbars north and south between the rows, and the middle one the
 codeword read and write logic that both codeword columns face. The macros of
 a column are stacked from the top of the row's band downward, one halo apart

@@ -22,11 +22,11 @@ set tile_height [microns [$tile_master getHeight]]
 set tile_pitch [snap_down [expr {$tile_height + $::env(TILE_CHANNEL)}] $grid]
 set channel [expr {$tile_pitch - $tile_height}]
 
-# Height from the tile column, width from the aspect ratio. The north tiles
-# get a channel above them like the others, since their fold pins face north
-# too and their wires would otherwise have to climb over the tile.
+# Height from the tile column, width from the aspect ratio. The column holds
+# three channels, between its four tiles; the north tiles end at the core's
+# edge, since every tile pin faces east or west.
 set margin $::env(CORE_MARGIN)
-set core_height [expr {4 * $tile_pitch}]
+set core_height [expr {3 * $tile_pitch + $tile_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [snap_up [expr {$die_height / $::env(ASPECT_RATIO)}] $grid]
 set centre_left [expr {$margin + $tile_width + $::env(WEST_GAP)}]
