@@ -58,23 +58,121 @@ traffic.
 Hand-off views
 --------------
 
-==================================== =========================================
-view                                 state
-==================================== =========================================
-tile GDS, LEF, Liberty (SS, TT, FF)  built from the routed and signed-off
-                                     tile (``make tile``)
-tile netlist and SPEF                built, as above
-top GDS, netlist, SPEF               built from the routed top
-                                     (``make LEVEL=pichincha_fec gds``); no
-                                     abstract of the top is written yet
-UPF                                  ``upf/pichincha_fec.upf``
-bump map, pin order                  pins: ``flow/pichincha_fec/pins.tcl``;
-                                     bumps: ``scripts/bumps.py`` writes each
-                                     rail's sites (VDD 77, VDD_SW 22, VSS 90,
-                                     50 um apart a rail) with their pads'
-                                     source points into
-                                     ``signoff/pichincha_fec.power.toml``; a
-                                     map file of bump centres alone is open
-IR maps of VDD and VDD_SW            ``doc/images/pichincha_fec_ir_VDD.png``,
-                                     ``doc/images/pichincha_fec_ir_VDD_SW.png``
-==================================== =========================================
+The chip team gets one package of both levels, which ``make handoff``
+collects into ``build/handoff/`` from the last whole sign-off run of each
+level. It is made only from runs whose verdict is PASS. A missing view, or a
+file that differs from what its sign-off run read, fails the target, and no
+package is left behind.
+
+========================= ===================================== ================================= ====================================
+view                      file in ``build/handoff/``            source                            state
+========================= ===================================== ================================= ====================================
+top GDS                   ``gds/pichincha_fec.gds``             ``build/flow/pichincha_fec/``     read by the top's sign-off, with
+                                                                ``6_final.gds``                   the tile merged and the SRAMs as
+                                                                                                  empty cells
+tile GDS                  ``gds/fec_tile.gds``                  ``build/flow/fec_tile/``          read by both sign-off runs
+                                                                ``6_final.gds``
+netlists                  ``netlist/LEVEL.v``                   ``6_final.v`` of each level       written with the signed DEF,
+                                                                                                  without fill and decap cells
+parasitics                ``spef/LEVEL.nominal.spef``           ``6_final.spef`` of each level    one extraction for every corner
+constraints               ``sdc/LEVEL.MODE.sdc``                ``constraints/LEVEL.sdc``         resolved per mode on the final
+                                                                                                  layout
+power intent              ``upf/pichincha_fec.upf``             ``upf/pichincha_fec.upf``         committed, not read by sign-off
+tile abstract             ``lef/fec_tile.lef``,                 ``build/flow/fec_tile/``          read by the top's sign-off
+                          ``lib/fec_tile_{slow,typical,fast}``
+top abstract              ``lef/pichincha_fec.lef``,            ``views/pichincha_fec/``          committed
+                          ``lib/pichincha_fec_{slow,...}``
+bump map                  ``tables/bump_map.csv``               ``views/pichincha_fec/``          generated from the signed DEF
+pin list                  ``tables/pin_list.csv``               ``views/pichincha_fec/``          generated from the signed DEF
+IR maps                   ``ir/LEVEL_ir_NET.png``,              ``doc/images/``,                  drawn from the run's voltages
+                          ``ir/LEVEL/``                         ``build/signoff/LEVEL/ir/``
+sign-off results          ``reports/LEVEL.txt``                 ``build/signoff/LEVEL/``          the verdict and one line a check
+                                                                ``report.json``
+========================= ===================================== ================================= ====================================
+
+The SRAMs (``fakeregfile_32x46`` and ``fakeregfile_64x64``) come from the PDK
+as abstracts alone, so the top's GDS holds them as empty cells, and the chip
+team must merge the memories' own layout at the same cell names. The PDK has
+a single set of extraction rules (``rcx_patterns.rules``, nominal RC), which
+sign-off uses at SS, TT and FF alike. That is why each level hands over a
+single SPEF, which stands for all three corners.
+
+The package has one constraints file for each sign-off mode (``full``,
+``lowpower``, ``shift`` and ``mbist`` for the top, ``full`` and ``shift`` for
+the tile). ``constraints/pichincha_fec.sdc`` selects its mode through
+``TIMING_MODE``, so every mode is read alone, in a session of its own, on the
+final database with its SPEF, and written out with ``write_sdc``. The port budgets count
+from the mean clock arrival, so the written file names one clock pin as
+``-reference_pin``. That pin is the one the layout flow picks, and the flow
+counts the SRAMs among the registers there, so it can be an SRAM's clock pin
+(for example ``u_bank_16.u_macro/rclk``). Sign-off picks its own at each
+corner, which can be another pin with nearly the same arrival.
+
+Bump map and pin list
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/handoff_tables.py`` writes both tables from the top's final DEF,
+and ``make handoff-tables`` puts them in ``build/handoff-tables/``. The
+copies in ``views/pichincha_fec/`` are committed, and sign-off's rebuilt
+check fails when they differ from the built ones. After a layout change the
+built tables are copied over and committed. Each table starts with a comment
+line that names its generator and the DEF.
+
+The bump map has one row for each bump, with its rail, its centre and the
+side of its pad:
+
+.. code-block:: text
+
+    rail,x_um,y_um,pad_um
+    VDD,5.285,11.535,16
+
+The DEF holds no bump shapes, so the bumps are placed by the lattice rules
+of ``scripts/bumps.py`` (Pichincha-FEC floorplan, section Bumps and IR
+sources). Should pads on the ``Pad`` layer appear in the DEF, they are taken
+instead and must fall on those same sites. The generator fails when a rail has
+no bump, when a bump is off its rail's 50 um lattice, when a pad has no M8 or
+M9 strap of its rail under it, and when the pads' source points differ from
+``signoff/pichincha_fec.power.toml``, which the IR analysis used. Pads that
+reach past the die edge are allowed but reported in a comment line. In the
+current layout the ten pads of the west VDD column reach 2.715 um past the
+west edge, and the DSP's bump plan must leave room for them.
+
+The pin list has one row for each signal pin, with its direction, its edge,
+its layer and the centre of its shape. The pins of each edge are listed in
+order, west to east on the north and south edges and south to north on the
+east and west edges. A pin that does not touch exactly one edge of the die
+fails the generator. The supply pins are the bumps, so they are not listed.
+
+Manifest
+~~~~~~~~
+
+``MANIFEST.tsv`` lists every file of the package with its size, its SHA-256,
+the commit, the sign-off run and the file it was copied from. The commit is
+the last one that changed a committed file, or the package's own commit for a
+built one. The sign-off report holds no date or commit, so a run is named by
+its level, its verdict, the sign-off version and the first 12 digits of the
+report's SHA-256. The ``tie`` column says how each file was matched to that
+run:
+
+===================================== =====================================================
+tie                                   meaning
+===================================== =====================================================
+read by the run                       the run recorded this SHA-256 among its inputs
+written with the signed DEF           written by the stage that wrote the signed DEF, and
+                                      not older than it
+resolved from the signed constraints  resolved on the signed DEF from the constraints file
+                                      that the run read
+built from the signed DEF             built from the signed DEF, and equal to its
+                                      committed copy
+drawn from the run                    drawn again from the run's voltages, with the same
+                                      bytes as the committed picture
+from the run                          a file of the run's folder, not newer than its report
+committed                             a committed file, which must equal what the run read
+                                      where sign-off reads it
+excerpt                               taken from the run's report
+===================================== =====================================================
+
+A trial package can be collected before a passing run with
+``python3 scripts/handoff.py collect --allow-open --allow-modified``, which
+takes a report with the verdict OPEN and committed files with changes in the
+work tree. The manifest then shows those files as modified.

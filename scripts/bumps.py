@@ -147,7 +147,7 @@ def covers(spans, value):
 
 # bumps: each crossing of a rail's own row and column straps
 
-def bump_sites(boxes):
+def bump_sites(boxes, inside=None):
     rows = straps(boxes, ROW_LAYER)
     columns = straps(boxes, COLUMN_LAYER)
     sites = []
@@ -160,7 +160,15 @@ def bump_sites(boxes):
                     sites.append((column_centre, row_centre, column_direction, column_spans))
                 else:
                     sites.append((row_centre, column_centre, column_direction, column_spans))
+    if inside is not None:
+        sites = [site for site in sites if inside[0] <= site[0] <= inside[2] and inside[1] <= site[1] <= inside[3]]
     return sorted(sites, key=lambda site: (site[0], site[1]))
+
+
+# centres whose whole pad lies on the die
+def pad_area(die, pad):
+    half = pad // 2
+    return (die[0] + half, die[1] + half, die[2] - half, die[3] - half)
 
 
 # pad: points along each of the rail's column straps under the pad, within
@@ -222,7 +230,7 @@ def main():
     placed = []
     for rail in RAILS + [GROUND]:
         rail_boxes = boxes.get(rail, [])
-        sites = bump_sites(rail_boxes)
+        sites = bump_sites(rail_boxes, pad_area(die, pad))
         if not sites:
             fail(f"{rail} has no crossing of its {ROW_LAYER} and {COLUMN_LAYER} straps")
         if origin is None:

@@ -45,7 +45,7 @@ def run(tmp_path, nets, **grid):
     return result, out
 
 
-GOOD = {"VDD": (5.0, (0.0, 100.0)), "VSS": (8.125, (0.0, 150.0)), "VDD_SW": (5.0, (105.0, 150.0))}
+GOOD = {"VDD": (11.25, (0.0, 100.0)), "VSS": (14.375, (0.0, 150.0)), "VDD_SW": (11.25, (105.0, 150.0))}
 
 
 def test_sites_and_points(tmp_path):
@@ -60,7 +60,7 @@ def test_sites_and_points(tmp_path):
             assert math.isclose((x - offset) / 6.25, round((x - offset) / 6.25), abs_tol=1e-6)
     # a pad covers three columns of its rail: 3 x 9 points
     vdd_points = {(x, y) for _, x, y in sources["VDD"]}
-    assert (5.0, 5.0) in vdd_points and (11.25, 5.0) in vdd_points
+    assert (11.25, 11.25) in vdd_points and (17.5, 11.25) in vdd_points
     assert "VDD 6 bumps (2 x 3)" in result.stdout
     assert "VDD_SW 3 bumps (1 x 3)" in result.stdout
     assert "VSS 9 bumps (3 x 3)" in result.stdout
@@ -89,3 +89,16 @@ def test_off_lattice_fails(tmp_path):
     result, _ = run(tmp_path, GOOD, pitch=7.0)
     assert result.returncode != 0
     assert "straps on the bump lattice" in result.stderr
+
+
+def test_pads_stay_on_the_die(tmp_path):
+    # with the straps from 5 um, the first crossings' pads would reach past the die edge
+    nets = {"VDD": (5.0, (0.0, 100.0)), "VSS": (8.125, (0.0, 150.0)), "VDD_SW": (5.0, (105.0, 150.0))}
+    result, out = run(tmp_path, nets)
+    assert result.returncode == 0, result.stderr
+    sources = tomllib.loads(out.read_text())["power"]["sources"]
+    # the first crossing with its whole pad on the die is at 11.25 um, so no
+    # point lies within 3.25 um of the south or west edge
+    points = [(x, y) for rail in sources for _, x, y in sources[rail]]
+    assert min(x for x, _ in points) >= 3.25 and min(y for _, y in points) >= 3.25
+    assert (11.25, 11.25) in {(x, y) for _, x, y in sources["VDD"]}

@@ -1,0 +1,441 @@
+"""Bump map and pin list (scripts/handoff_tables.py) on small layouts written here."""
+
+import csv
+import hashlib
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+UNITS = 1000
+DIE = 150.0
+GRID = {"VDD": (5.0, (0.0, 100.0)), "VSS": (8.125, (0.0, 150.0)), "VDD_SW": (5.0, (105.0, 150.0))}
+USE = {"VDD": "POWER", "VDD_SW": "POWER", "VSS": "GROUND"}
+
+# name, direction, layer, shape (x1, y1, x2, y2) about the point, point (x, y), orientation, all in um
+PINS = [
+    ("clk", "INPUT", "M5", (-0.012, -0.042, 0.012, 0.042), (75.0, 0.042), "N"),
+    ("data_in[0]", "INPUT", "M6", (-0.035, -0.016, 0.035, 0.016), (0.035, 40.0), "N"),
+    ("data_in[1]", "INPUT", "M6", (-0.035, -0.016, 0.035, 0.016), (0.035, 20.0), "N"),
+    ("data_out[0]", "OUTPUT", "M6", (-0.035, -0.016, 0.035, 0.016), (DIE - 0.035, 40.0), "N"),
+    ("status", "OUTPUT", "M7", (-0.012, 0.0, 0.012, 0.084), (60.0, DIE), "S"),
+]
+
+
+def microns(value):
+    return int(round(value * UNITS))
+
+
+def layout(nets=GRID, pins=PINS, pads=(), pitch=6.25, width=2.0, supplies=USE):
+    """A DEF with each net's M8 rows and M9 columns, the supply and signal pins, and pads drawn on Pad."""
+    lines = ["VERSION 5.8 ;", "DESIGN block ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
+             f"DIEAREA ( 0 0 ) ( {microns(DIE)} {microns(DIE)} ) ;",
+             f"PINS {len(supplies) + len(pins)} ;"]
+    for name, use in supplies.items():
+        lines.append(f"    - {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}")
+        lines.append("      + PORT + LAYER M9 ( -1000 -1000 ) ( 1000 1000 ) + FIXED ( 75000 75000 ) N ;")
+    for name, direction, layer, shape, point, orientation in pins:
+        box = " ".join(f"{microns(value)}" for value in shape)
+        x1, y1, x2, y2 = box.split()
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} ( {x1} {y1} ) ( {x2} {y2} ) "
+                     f"+ FIXED ( {microns(point[0])} {microns(point[1])} ) {orientation} ;")
+    lines += ["END PINS", f"SPECIALNETS {len(nets)} ;"]
+    for name, (offset, (x_low, x_high)) in nets.items():
+        wires = []
+        y = offset
+        while y + width / 2 <= DIE:
+            wires.append(f"M8 {microns(width)} + SHAPE STRIPE ( {microns(x_low)} {microns(y)} ) "
+                         f"( {microns(x_high)} * )")
+            y += pitch
+        x = offset
+        while x + width / 2 <= DIE:
+            if x_low <= x <= x_high:
+                wires.append(f"M9 {microns(width)} + SHAPE STRIPE ( {microns(x)} 0 ) ( * {microns(DIE)} )")
+            x += pitch
+        lines.append(f"- {name} ( * {name} ) + USE {supplies.get(name, 'POWER')}")
+        lines.append("  + ROUTED " + wires[0])
+        lines.extend("    NEW " + wire for wire in wires[1:])
+        for rail, x, y, side in pads:
+            if rail == name:
+                lines.append(f"  + RECT Pad ( {microns(x - side / 2)} {microns(y - side / 2)} ) "
+                             f"( {microns(x + side / 2)} {microns(y + side / 2)} )")
+        lines.append("  ;")
+    lines += ["END SPECIALNETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def power_file(tmp_path, nets=GRID):
+    """The IR sources, as scripts/bumps.py writes them for this grid."""
+    def_file = tmp_path / "power_grid.def"
+    def_file.write_text(layout(nets))
+    out = tmp_path / "power.toml"
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "bumps.py"), str(def_file), "--out", str(out)],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
+    return out
+
+
+def run(tmp_path, text, power=None, *options):
+    def_file = tmp_path / "final.def"
+    def_file.write_text(text)
+    out = tmp_path / "tables"
+    command = [sys.executable, str(ROOT / "scripts" / "handoff_tables.py"), str(def_file), "--out", str(out)]
+    if power is not None:
+        command += ["--power", str(power)]
+    result = subprocess.run(command + list(options), capture_output=True, text=True, timeout=60)
+    return result, out
+
+
+def table(path):
+    lines = path.read_text().splitlines()
+    comments = [line for line in lines if line.startswith("#")]
+    return comments, list(csv.DictReader(line for line in lines if not line.startswith("#")))
+
+
+def lattice_pads(tmp_path, side=16.0):
+    result, out = run(tmp_path, layout(), power_file(tmp_path))
+    assert result.returncode == 0, result.stderr
+    _, rows = table(out / "bump_map.csv")
+    return [(row["rail"], float(row["x_um"]), float(row["y_um"]), side) for row in rows]
+
+
+# good input
+
+def test_bump_map_from_the_lattice(tmp_path):
+    result, out = run(tmp_path, layout(), power_file(tmp_path))
+    assert result.returncode == 0, result.stderr
+    comments, rows = table(out / "bump_map.csv")
+    assert comments[0].startswith("# generated by scripts/handoff_tables.py from block final.def")
+    counts = {rail: sum(row["rail"] == rail for row in rows) for rail in GRID}
+    assert counts == {"VDD": 6, "VDD_SW": 3, "VSS": 9}
+    # the straps cross from 5 um, but the first crossings whose 16 um pads lie
+    # whole on the die are at 11.25 um
+    assert {(row["x_um"], row["y_um"]) for row in rows if row["rail"] == "VDD"} == {
+        (x, y) for x in ("11.250", "61.250") for y in ("11.250", "61.250", "111.250")}
+    assert all(row["pad_um"] == "16" for row in rows)
+    assert all(8.0 <= float(row["x_um"]) <= DIE - 8.0 and 8.0 <= float(row["y_um"]) <= DIE - 8.0 for row in rows)
+
+
+def test_pin_list(tmp_path):
+    result, out = run(tmp_path, layout(), power_file(tmp_path))
+    assert result.returncode == 0, result.stderr
+    comments, rows = table(out / "pin_list.csv")
+    assert comments[0].startswith("# generated by scripts/handoff_tables.py")
+    assert [row["port"] for row in rows] == ["status", "data_out[0]", "clk", "data_in[1]", "data_in[0]"]
+    by_port = {row["port"]: row for row in rows}
+    assert by_port["clk"] == {"port": "clk", "direction": "input", "edge": "south", "layer": "M5",
+                              "x_um": "75.000", "y_um": "0.042"}
+    assert by_port["data_out[0]"]["edge"] == "east"
+    assert by_port["data_in[0]"]["edge"] == "west"
+    # turned S about its point on the north edge, the shape hangs below it
+    assert by_port["status"]["edge"] == "north"
+    assert by_port["status"]["y_um"] == "149.958"
+
+
+def test_drawn_pads_on_the_lattice_pass(tmp_path):
+    pads = lattice_pads(tmp_path)
+    result, out = run(tmp_path, layout(pads=pads), power_file(tmp_path))
+    assert result.returncode == 0, result.stderr
+    comments, rows = table(out / "bump_map.csv")
+    assert any("bumps from drawn pads" in line for line in comments)
+    assert len(rows) == len(pads) == 18
+
+
+def test_pins_alone(tmp_path):
+    text = layout(supplies={"VDD": "POWER", "VSS": "GROUND"})
+    result, out = run(tmp_path, text, None, "--only", "pins")
+    assert result.returncode == 0, result.stderr
+    assert not (out / "bump_map.csv").exists()
+    assert len(table(out / "pin_list.csv")[1]) == len(PINS)
+
+
+# bad input
+
+def test_missing_rail_fails(tmp_path):
+    power = power_file(tmp_path)
+    nets = {name: value for name, value in GRID.items() if name != "VSS"}
+    result, _ = run(tmp_path, layout(nets), power)
+    assert result.returncode != 0
+    assert "VSS has no crossing of its M8 and M9 straps" in result.stderr
+
+
+def test_missing_supply_pin_fails(tmp_path):
+    power = power_file(tmp_path)
+    result, _ = run(tmp_path, layout(supplies={"VDD": "POWER", "VSS": "GROUND"}), power)
+    assert result.returncode != 0
+    assert "the rail VDD_SW has no supply pin" in result.stderr
+
+
+def test_pad_off_its_lattice_fails(tmp_path):
+    pads = lattice_pads(tmp_path)
+    moved = [(rail, x + 6.25 if (rail, x, y) == ("VDD", 61.25, 61.25) else x, y, side) for rail, x, y, side in pads]
+    result, _ = run(tmp_path, layout(pads=moved), power_file(tmp_path))
+    assert result.returncode != 0
+    assert "VDD pad at (67.500, 61.250) is off its rail's bump lattice" in result.stderr
+    assert "VDD has 1 lattice sites without a pad, the first at (61.250, 61.250)" in result.stderr
+
+
+def test_pad_past_the_die_edge_fails(tmp_path):
+    pads = lattice_pads(tmp_path) + [("VDD", 5.0, 5.0, 16.0)]
+    result, _ = run(tmp_path, layout(pads=pads), power_file(tmp_path))
+    assert result.returncode != 0
+    assert "VDD pad at (5.000, 5.000) reaches 3.000 um past the die edge" in result.stderr
+
+
+def test_strap_lattice_off_the_pitch_fails(tmp_path):
+    power = power_file(tmp_path)
+    result, _ = run(tmp_path, layout(pitch=7.0), power)
+    assert result.returncode != 0
+    assert "straps on the 50 um bump lattice" in result.stderr
+
+
+def test_pad_without_its_strap_fails(tmp_path):
+    pads = lattice_pads(tmp_path) + [("VDD_SW", 55.0, 30.0, 16.0)]
+    result, _ = run(tmp_path, layout(pads=pads), power_file(tmp_path))
+    assert result.returncode != 0
+    assert "VDD_SW bump at (55.000, 30.000) has no M9 strap of VDD_SW under its pad" in result.stderr
+
+
+def test_stale_power_file_fails(tmp_path):
+    shifted = dict(GRID, VSS=(8.125, (0.0, 100.0)))
+    power = power_file(tmp_path, shifted)
+    result, _ = run(tmp_path, layout(), power)
+    assert result.returncode != 0
+    assert "VSS: 81 source points of this map are not in" in result.stderr
+    assert "run scripts/bumps.py again" in result.stderr
+
+
+def test_pin_off_its_edge_fails(tmp_path):
+    pins = PINS + [("late", "INPUT", "M6", (-0.035, -0.016, 0.035, 0.016), (1.035, 60.0), "N")]
+    result, _ = run(tmp_path, layout(pins=pins), power_file(tmp_path))
+    assert result.returncode != 0
+    assert "pin late on M6 at (1.035, 60.000) is off the die edge" in result.stderr
+
+
+def test_pin_outside_the_die_fails(tmp_path):
+    pins = [pin if pin[0] != "status" else pin[:5] + ("N",) for pin in PINS]
+    result, _ = run(tmp_path, layout(pins=pins), power_file(tmp_path))
+    assert result.returncode != 0
+    assert "pin status on M7 at (60.000, 150.042) reaches outside the die" in result.stderr
+
+
+def test_unread_pin_shape_fails(tmp_path):
+    text = layout().replace("+ PORT + LAYER M5 ( -12 -42 ) ( 12 42 )",
+                            "+ PORT + POLYGON M5 ( -12 -42 ) ( 12 -42 ) ( 0 42 )")
+    result, _ = run(tmp_path, text, power_file(tmp_path))
+    assert result.returncode != 0
+    assert "pin clk: can't read 'POLYGON'" in result.stderr
+
+
+def test_missing_def_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "handoff_tables.py"), str(tmp_path / "none.def"),
+                             "--out", str(tmp_path / "tables")], capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "no file" in result.stderr
+
+
+# the package (scripts/handoff.py) on a tree of small stand-in runs
+
+LEVELS = {"fec_tile": ["full", "shift"], "pichincha_fec": ["full", "lowpower", "shift", "mbist"]}
+
+
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def stand_in_runs(tmp_path, verdict="PASS"):
+    build = tmp_path / "build"
+    views = tmp_path / "views"
+    sdc = tmp_path / "sdc"
+    tables = tmp_path / "tables"
+    images = tmp_path / "images"
+    for folder in (views, sdc, tables, images):
+        folder.mkdir(parents=True)
+    inputs = {level: {} for level in LEVELS}
+
+    def made(path, text, *readers):
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+        for reader in readers:
+            inputs[reader][str(path)] = digest(path)
+        return path
+
+    for level, modes in LEVELS.items():
+        flow = build / "flow" / level
+        made(flow / "6_final.def", f"DESIGN {level} ;\n", level)
+        made(flow / "6_final.gds", f"{level} stream\n", level, *(["pichincha_fec"] if level == "fec_tile" else []))
+        made(flow / "6_final.v", f"module {level} ();\nendmodule\n")
+        made(flow / "6_final.spef", f"*DESIGN \"{level}\"\n")
+        source = ROOT / "constraints" / f"{level}.sdc"
+        inputs[level][f"constraints/{level}.sdc"] = digest(source)
+        for mode in modes:
+            made(sdc / f"{level}.{mode}.sdc",
+                 f"# generated by scripts/handoff.py: {level} in mode {mode}, TIMING_MODE={mode}\n"
+                 f"# layout {flow / '6_final.def'} sha256 {inputs[level][str(flow / '6_final.def')]}\n"
+                 f"# source constraints/{level}.sdc sha256 {digest(source)}\n"
+                 f"create_clock -name core_clk -period 1000 [get_ports clk]\n")
+        voltages = made(build / "signoff" / level / "ir" / "VDD.voltage.csv",
+                        (ROOT / "tests" / "cases" / "ir_map" / "VDD.voltage.csv").read_text())
+        subprocess.run([sys.executable, str(ROOT / "scripts" / "ir_map.py"), str(voltages), "--supply-v", "0.7",
+                        "-o", str(images / f"{level}_ir_VDD.png")], check=True, capture_output=True, timeout=60)
+    tile = build / "flow" / "fec_tile"
+    made(tile / "fec_tile.lef", "MACRO fec_tile\nEND fec_tile\n", "pichincha_fec")
+    for corner in ("slow", "typical", "fast"):
+        made(tile / f"fec_tile_{corner}.lib", f"library (fec_tile_{corner}) {{ }}\n", "pichincha_fec")
+        made(views / f"pichincha_fec_{corner}.lib", f"library (pichincha_fec_{corner}) {{ }}\n")
+    made(views / "pichincha_fec.lef", "MACRO pichincha_fec\nEND pichincha_fec\n")
+    for name in ("bump_map.csv", "pin_list.csv"):
+        text = "# generated by scripts/handoff_tables.py from pichincha_fec 6_final.def (die 1 x 1 um), do not edit\n"
+        made(tables / name, text)
+        made(views / name, text)
+
+    for level in LEVELS:
+        report = {"version": "1.6d", "name": level, "top": level, "verdict": verdict, "release": False, "not_run": [],
+                  "figures": {}, "inputs": inputs[level],
+                  "checks": {"slack": {"status": "pass", "items": [{"name": "setup/full", "status": "pass",
+                                                                     "text": "12 ps"}], "notes": []},
+                             "ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass",
+                                                                  "text": "1.7 % (at most 2)"}], "notes": []}}}
+        made(build / "signoff" / level / "report.json", json.dumps(report, indent=1))
+    return build, views, sdc, tables, images
+
+
+def package(tmp_path, build, views, sdc, tables, images, *options):
+    command = [sys.executable, str(ROOT / "scripts" / "handoff.py"), "collect", "--build", str(build), "--views",
+               str(views), "--sdc", str(sdc), "--tables", str(tables), "--images", str(images),
+               "--out", str(tmp_path / "handoff"), "--allow-modified", *options]
+    return subprocess.run(command, capture_output=True, text=True, timeout=120, cwd=ROOT)
+
+
+def manifest(tmp_path):
+    lines = (tmp_path / "handoff" / "MANIFEST.tsv").read_text().splitlines()
+    return list(csv.DictReader((line for line in lines if not line.startswith("#")), delimiter="\t"))
+
+
+def test_package_of_good_runs(tmp_path):
+    result = package(tmp_path, *stand_in_runs(tmp_path))
+    assert result.returncode == 0, result.stderr
+    rows = {row["file"]: row for row in manifest(tmp_path)}
+    for file in ("gds/pichincha_fec.gds", "gds/fec_tile.gds", "netlist/fec_tile.v", "spef/pichincha_fec.nominal.spef",
+                 "sdc/pichincha_fec.mbist.sdc", "sdc/fec_tile.shift.sdc", "lef/pichincha_fec.lef",
+                 "lib/fec_tile_typical.lib", "upf/pichincha_fec.upf", "tables/bump_map.csv",
+                 "ir/pichincha_fec_ir_VDD.png", "ir/fec_tile/VDD.voltage.csv", "reports/pichincha_fec.txt"):
+        assert file in rows, file
+        assert digest(tmp_path / "handoff" / file) == rows[file]["sha256"]
+    assert rows["gds/fec_tile.gds"]["run"].startswith("fec_tile PASS (signoff 1.6d, report sha256 ")
+    assert rows["lib/fec_tile_slow.lib"]["run"].startswith("pichincha_fec PASS")
+    excerpt = (tmp_path / "handoff" / "reports" / "fec_tile.txt").read_text()
+    assert "SIGNOFF PASS" in excerpt and "PASS  ir           1 of 1 items passed" in excerpt
+
+
+def test_package_missing_top_view_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    (views / "pichincha_fec_typical.lib").unlink()
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert f"missing {views / 'pichincha_fec_typical.lib'}" in result.stderr
+    assert not (tmp_path / "handoff").exists()
+
+
+def test_package_changed_layout_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    (build / "flow" / "fec_tile" / "6_final.gds").write_text("another stream\n")
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert "6_final.gds changed after the sign-off run of fec_tile" in result.stderr
+
+
+def test_package_of_a_failed_run_fails(tmp_path):
+    result = package(tmp_path, *stand_in_runs(tmp_path, verdict="FAIL"))
+    assert result.returncode != 0
+    assert "the verdict is FAIL, not PASS" in result.stderr
+
+
+def test_package_of_a_partial_run_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    path = build / "signoff" / "pichincha_fec" / "report.json"
+    report = json.loads(path.read_text())
+    report["not_run"] = ["drc", "lvs"]
+    path.write_text(json.dumps(report))
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert "is not a whole run (drc, lvs not run)" in result.stderr
+
+
+def test_package_stale_table_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    with open(tables / "pin_list.csv", "a") as table_file:
+        table_file.write("scan_en,input,south,M5,1.000,0.042\n")
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert "pin_list.csv differs from" in result.stderr
+
+
+def test_package_old_netlist_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    netlist = build / "flow" / "pichincha_fec" / "6_final.v"
+    os.utime(netlist, (1, 1))
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert "6_final.v is older than" in result.stderr
+
+
+def test_package_constraints_of_another_run_fail(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    path = sdc / "pichincha_fec.lowpower.sdc"
+    path.write_text(re.sub(r"(# source \S+ sha256 )\w+", r"\g<1>" + "0" * 64, path.read_text()))
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert "pichincha_fec.lowpower.sdc was resolved from constraints/pichincha_fec.sdc other than" in result.stderr
+
+
+def test_package_without_the_run_ir_files_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    (build / "signoff" / "fec_tile" / "ir" / "VDD.voltage.csv").unlink()
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert f"missing {build}/signoff/fec_tile/ir/*" in result.stderr
+
+
+def test_package_without_a_report_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    (build / "signoff" / "pichincha_fec" / "report.json").unlink()
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert "no sign-off report" in result.stderr
+
+
+def test_package_picture_of_another_run_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    voltages = build / "signoff" / "pichincha_fec" / "ir" / "VDD.voltage.csv"
+    voltages.write_text(voltages.read_text().replace("0.699500", "0.699000"))
+    os.utime(voltages, (1, 1))
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert f"pichincha_fec_ir_VDD.png was not drawn from {voltages}: run make ir-maps" in result.stderr
+
+
+def test_package_committed_view_changed_after_the_run_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    path = build / "signoff" / "pichincha_fec" / "report.json"
+    report = json.loads(path.read_text())
+    report["inputs"][str(views / "pichincha_fec.lef")] = digest(views / "pichincha_fec.lef")
+    path.write_text(json.dumps(report))
+    (views / "pichincha_fec.lef").write_text("MACRO pichincha_fec\n  SIZE 1 BY 1 ;\nEND pichincha_fec\n")
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert "pichincha_fec.lef changed after the sign-off run of pichincha_fec" in result.stderr
+
+
+def test_package_top_stream_before_the_tile_fails(tmp_path):
+    build, views, sdc, tables, images = stand_in_runs(tmp_path)
+    top = build / "flow" / "pichincha_fec" / "6_final.gds"
+    tile = build / "flow" / "fec_tile" / "6_final.gds"
+    os.utime(tile, (top.stat().st_mtime + 60, top.stat().st_mtime + 60))
+    result = package(tmp_path, build, views, sdc, tables, images)
+    assert result.returncode != 0
+    assert f"{top} is older than {tile}, so it is not of that layout" in result.stderr
