@@ -184,3 +184,122 @@ RESET_HOLD, ARM, FULL and DRAIN, a short rise of good in OFF_WAIT, test mode,
 and a one-edge reset in FULL. It runs in the four-state simulator and in
 Verilator from a random start with random waits. With the reset length set to
 15 edges in a copy of the design, 10 of its 78 checks failed.
+
+Power intent check
+------------------
+
+Sign-off does not read the UPF, so it sees neither a cell on the wrong supply
+nor a missing clamp. ``make power-intent`` runs
+``scripts/check_power_intent.py``, which reads ``upf/pichincha_fec.upf`` and
+holds the top's final netlist (``6_final.v``) and DEF (``6_final.def``) to it.
+The script reads only the UPF commands and options that the file uses. It
+fails on any other line, on a missing file, and when it finds no clamp gate.
+
+=============== ==============================================================
+rule            what must hold
+=============== ==============================================================
+domains         every element of PD_SW is an instance in the netlist, PD_SW
+                (whose supply can be off) has one isolation strategy on its
+                outputs, placed in the parent and supplied from an always-on
+                set, no strategy isolates inputs, and the supplies that are on
+                share one voltage, as LS_NONE assumes
+isolation       every output pin of ``u_tile4`` to ``u_tile7`` drives only
+                two-input AND gates of its own clamp (``u_clamp_tile<k>``), as
+                a clamp value of 0 needs
+clamp enable    the other inputs of those gates lead through buffers and
+                inverters to one net, each with an odd number of inversions
+                for an active-high signal, and the fan-in cone of that net
+                holds only registers of ``u_power_control`` and input ports,
+                among them the register that stands for the UPF's signal
+supplies        in the DEF's SPECIALNETS the VDD pins of ``u_tile4`` to
+                ``u_tile7`` are on VDD_SW, every other power pin is on VDD and
+                every ground pin is on VSS
+switched area   ``u_tile4`` to ``u_tile7`` lie inside region SWITCHED, and no
+                other component overlaps it
+clamp placement every clamp gate is on VDD, inside its region
+                ``clamp_tile<k>`` and outside SWITCHED
+scan            no chain crosses between the domains (below)
+=============== ==============================================================
+
+ISO_SW_OUTPUTS has no ``-diff_supply_only``, so it isolates every output of
+PD_SW, including one that feeds another switched tile. A net from one switched
+tile straight into another is therefore reported as a fault. With
+``-diff_supply_only TRUE`` the check would let such nets through and count
+them.
+
+Synthesis flattens ``u_power_control``, so its port ``clamp_enable`` has no
+name of its own in the netlist. The make rule gives the register that stands
+for each output of the controller that the UPF may name
+(``u_power_control.clamp_closed*`` for ``clamp_enable`` and
+``u_power_control.reset_held*`` for ``switched_reset``), and the pattern must
+match exactly one register. Note that the enable is not that register alone
+(section States). In the final netlist all 864 clamp gates share one enable
+net, driven by an OA21 gate from ``u_power_control.clamp_closed``, the
+synchronizer's register ``u_power_control.u_good_sync.q`` and ``test_mode``.
+
+Scan chains across the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Section Scan of Pichincha-FEC floorplan gives the chains. Chains 0 to 7 run
+through tiles 3, 2, 1 and 0 and then the top's own flops, and chain 8 + c runs
+from ``scan_in[8 + c]`` through bit c of tiles 7, 6, 5 and 4, leaving each
+tile through its clamp, to ``scan_out[8 + c]``. We say that a chain crosses
+between the domains when
+
+* the scan input of an always-on scan cell (a scan flop of the top, or the
+  ``scan_in`` pin of tiles 0 to 3) is driven from tiles 4 to 7, through a
+  clamp or not,
+* a chain that holds a switched tile also holds an always-on scan cell, or
+* a step of a chain out of a switched tile does not pass exactly one gate of
+  that tile's own clamp.
+
+The check follows every chain from its ``scan_in`` port through buffers and
+inverters and takes a tile's ``scan_in[b]`` on to its ``scan_out[b]``, which
+the tile's floorplan check holds. It also fails when chains 8 to 15 leave the
+order of tiles and bits given above.
+
+Results and self test
+~~~~~~~~~~~~~~~~~~~~~
+
+On the final layout every rule passes.
+
+=============== ==============================================================
+rule            result
+=============== ==============================================================
+isolation       3,040 outputs and 864 clamp gates, with 2,176 outputs
+                unloaded (the ship data of tiles 4 to 7, which the top does
+                not use) and none straight into another tile
+clamp enable    one net for all 864 gates, from the registers above
+supplies        every power pin on VDD but the VDD pins of the four switched
+                tiles, which are on VDD_SW
+switched area   the four tiles alone in SWITCHED
+clamp placement all 864 gates in their regions
+scan            9,745 always-on scan inputs, none from tiles 4 to 7, and
+                chains 8 to 15 through tiles 7, 6, 5 and 4 alone
+=============== ==============================================================
+
+``make power-intent-selftest`` runs the check on broken copies. It passes only
+when each copy fails the rules named in its header and those rules pass on the
+real inputs. The netlist copy is written into ``build/power_intent`` at run
+time.
+
+========================= ==================================== ==================
+copy                      change                               rules that fail
+========================= ==================================== ==================
+``isolation_signal.upf``  isolation signal ``switched_reset``  clamp enable
+``domain_elements.upf``   ``u_tile3`` for ``u_tile4`` in PD_SW isolation, supplies,
+                                                               switched area, scan
+``isolation_sense.upf``   active-low isolation signal          clamp enable
+final netlist             one clamp gate of tile 4 bypassed    isolation
+========================= ==================================== ==================
+
+The UPF copies are in ``tests/cases/power_intent``. In the netlist copy,
+``lane_withdraw[0]`` of tile 4 reaches a full adder directly. By hand we also
+saw the check fail on a net from ``scan_out[0]`` of tile 5 straight into tile
+4 (isolation and scan), on a top flop whose scan input came from a clamp gate
+of tile 5, on a clamp gate moved into SWITCHED with tile 5 moved onto VDD in
+the DEF, and on two swapped scan bits of tile 6.
+``tests/test_power_intent.py`` covers the UPF reader (every command and option
+that the file uses, continuation lines, and an error for each kind of wrong or
+unread line) and the rules on a small hand-written design with one switched
+tile.
