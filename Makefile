@@ -93,7 +93,7 @@ $(VIEWS): $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/2_$(ABSTRACT_STAGE).odb $(call sta
 # GDS of the last stage's layout: the kit's cells stay instances, and the port
 # shapes are copied onto drawn metal for DRC and for the parent's wires.
 gds: $(OUT)/6_final.gds
-$(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb $(call stamps,scripts/gds_pin_metal.py)
+$(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb $(filter build/%,$(GDS_FILES)) $(call stamps,scripts/gds_pin_metal.py)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
 	    --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(OUT)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_FILES)" \
@@ -102,11 +102,21 @@ $(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb $(call stamps,scripts/gds
 	klayout -zz -rd gds=$(basename $@)_stream.gds -rd datatypes=$(GDS_PIN_DATATYPES) -r scripts/gds_pin_metal.py >> $(OUT)/logs/gds.log 2>&1
 	mv $(basename $@)_stream.gds $@
 
-# picture of the routed layout
-picture: doc/images/$(DESIGN_NAME)_route.png
-doc/images/$(DESIGN_NAME)_route.png: $(OUT)/6_final.gds $(call stamps,scripts/layout_image.tcl)
-	IMAGE_DEF=$(OUT)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init scripts/layout_image.tcl > $(OUT)/logs/picture.log 2>&1 || (tail -30 $(OUT)/logs/picture.log; exit 1)
+# pictures of the routed layout, and of the congestion that global route reports
+PICTURE_LAYERS_fec_tile          = M1-M7
+PICTURE_LAYERS_pichincha_fec     = M2-M7
+PICTURE_DOMAINS_pichincha_fec    = --power-domain SWITCHED=VDD_SW
+PICTURE_CONGESTION_pichincha_fec = 1
+picture: doc/images/$(DESIGN_NAME)_route.png $(if $(PICTURE_CONGESTION_$(LEVEL)),doc/images/$(DESIGN_NAME)_congestion.png)
+doc/images/$(DESIGN_NAME)_route.png: $(OUT)/6_final.gds $(call stamps,scripts/layout_picture.py)
+	$(PYTHON_EXE) scripts/layout_picture.py $< --def $(OUT)/6_final.def --lyt $(KLAYOUT_TECH_FILE) \
+	    --lef $(ADDITIONAL_LEFS) --layers $(PICTURE_LAYERS_$(LEVEL)) $(PICTURE_DOMAINS_$(LEVEL)) -o $@ \
+	    > $(OUT)/logs/picture.log 2>&1 || (tail -30 $(OUT)/logs/picture.log; exit 1)
+
+doc/images/$(DESIGN_NAME)_congestion.png: $(OUT)/2_grt.odb $(call stamps,scripts/congestion_map.py scripts/layout_picture.py)
+	$(PYTHON_EXE) scripts/congestion_map.py $(OUT)/2_grt_congestion.rpt --def $(OUT)/2_grt.def \
+	    --lef $(ADDITIONAL_LEFS) $(PICTURE_DOMAINS_$(LEVEL)) --title "$(DESIGN_NAME), global route" -o $@ \
+	    > $(OUT)/logs/congestion_map.log 2>&1 || (tail -30 $(OUT)/logs/congestion_map.log; exit 1)
 
 # the level's placed netlist against its RTL
 equiv: $(OUT)/2_place.odb $(EQUIVALENCE_JOB)
@@ -137,6 +147,8 @@ ci:
 	$(MAKE) top
 	$(MAKE) check
 	$(MAKE) early
+	$(MAKE) LEVEL=fec_tile mode-constraints
+	$(MAKE) LEVEL=pichincha_fec mode-constraints mode-constraints-selftest
 	$(MAKE) LEVEL=fec_tile equiv
 	$(MAKE) LEVEL=fec_tile scan-shift
 	$(MAKE) LEVEL=pichincha_fec scan-shift
@@ -149,6 +161,10 @@ ci:
 # one level's, one line each. The steps call make through SUBMAKE, since make
 # runs a recipe line that names MAKE even in a dry run.
 OWN_CHECKS  = check
+OWN_CHECKS += fec_tile:mode-constraints
+OWN_CHECKS += pichincha_fec:mode-constraints
+OWN_CHECKS += fec_tile:worst-endpoints
+OWN_CHECKS += pichincha_fec:worst-endpoints
 OWN_CHECKS += fec_tile:scan-shift
 OWN_CHECKS += pichincha_fec:scan-shift
 OWN_CHECKS += x-checks
@@ -157,7 +173,14 @@ OWN_CHECKS += vt-share
 OWN_CHECKS += ir-sum
 OWN_CHECKS += bist-netlist
 OWN_CHECKS += ir-maps
+OWN_CHECKS += power-intent
+OWN_CHECKS += power-intent-selftest
+OWN_CHECKS += pichincha_fec:mode-constraints-selftest
+OWN_CHECKS += fec_tile:picture
+OWN_CHECKS += pichincha_fec:picture
 
+# Sign-off runs of the whole flow write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 SUBMAKE = $(MAKE)
 own_check = $(SUBMAKE) $(if $(findstring :,$(1)),LEVEL=$(subst :, ,$(1)),$(1))
 signoff:
@@ -167,9 +190,10 @@ signoff:
 	    summary="$$summary$$name: $$result\n"; }; \
 	step tile $(SUBMAKE) LEVEL=fec_tile gds abstract; \
 	step top $(SUBMAKE) LEVEL=pichincha_fec gds; \
-	step signoff-fec_tile signoff run signoff/fec_tile.toml -j 4; \
+	step signoff-fec_tile signoff run signoff/fec_tile.toml -j 4 $(SIGNOFF_FLAGS); \
 	step bumps python3 scripts/bumps.py; \
-	step signoff-pichincha_fec signoff run signoff/pichincha_fec.toml -j 4; \
+	step handoff-tables $(SUBMAKE) handoff-tables; \
+	step signoff-pichincha_fec signoff run signoff/pichincha_fec.toml -j 4 $(SIGNOFF_FLAGS); \
 	$(foreach check,$(OWN_CHECKS),step $(check) $(call own_check,$(check)); \
 	) printf "\nsignoff summary\n$$summary"; exit $$failed
 
@@ -224,7 +248,7 @@ flat-timing:
 	    TIMING_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) $(PNR) scripts/flat_timing.tcl \
 	        > $(FLAT_DIR)/logs/$${mode}_$$corner.log 2>&1 || { tail -5 $(FLAT_DIR)/logs/$${mode}_$$corner.log; status=1; }; \
 	done; done; \
-	python3 scripts/flat_timing_summary.py $(FLAT_DIR) --modes $(FLAT_MODES) || status=1; exit $$status
+	python3 scripts/flat_timing_summary.py $(FLAT_DIR) --modes $(FLAT_MODES) --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) || status=1; exit $$status
 
 mutants-top:
 	signoff run signoff/pichincha_fec.toml -j 4 --only bench,mutants --out build/signoff/pichincha_fec.mutants
@@ -247,6 +271,48 @@ clean:
 	rm -rf build/flow/fec_tile* build/flow/pichincha_fec*
 
 
+# timing modes of each level, and how its stages switch between them
+TIMING_MODES_fec_tile      = full shift
+READ_MODE_fec_tile         = read_mode
+TIMING_MODES_pichincha_fec = full lowpower shift mbist
+READ_MODE_pichincha_fec    = read_test_mode
+MODE_PROCS_pichincha_fec   = flow/pichincha_fec/stage_procs.tcl
+TIMING_MODES = $(TIMING_MODES_$(LEVEL))
+READ_MODE    = $(READ_MODE_$(LEVEL))
+MODE_PROCS   = $(MODE_PROCS_$(LEVEL))
+
+# Every mode as the stages read it, one after another, equals that mode read
+# alone. The selftest switches modes by rereading the constraints, which
+# leaves one mode's constants and exceptions in the next at the top, and must
+# be caught there (the tile's modes differ only in constants on ports).
+MODE_CHECK = python3 scripts/mode_constraints.py --pnr "$(PNR)" --db $(OUT)/2_place.odb --modes $(TIMING_MODES) \
+    $(if $(MODE_PROCS),--procs $(MODE_PROCS)) --jobs 4
+.PHONY: mode-constraints mode-constraints-selftest
+mode-constraints: $(OUT)/2_place.odb
+	$(MODE_CHECK) --read-mode $(READ_MODE) --work build/modes/$(LEVEL)
+
+mode-constraints-selftest: $(OUT)/2_place.odb
+	$(MODE_CHECK) --read-mode read_mode --work build/modes/$(LEVEL)-reread --expect-differ
+
+# The ten worst setup and hold endpoints of the level's final layout, every
+# mode at the slow and the fast corner, with the level's views of its blocks.
+# Both levels and flat timing keep these margins, in ps, with OCV and the
+# uncertainties in.
+MARGIN_SETUP = 25
+MARGIN_HOLD  = 5
+ENDPOINT_DIR = build/endpoints/$(LEVEL)
+.PHONY: worst-endpoints
+worst-endpoints: $(OUT)/2_$(lastword $(STAGES)).odb
+	@mkdir -p $(ENDPOINT_DIR)
+	@status=0; for mode in $(TIMING_MODES); do for corner in slow fast; do \
+	    IN_DB=$< FINAL_SPEF=$(OUT)/6_final.spef TIMING_MODE=$$mode ENDPOINT_CORNER=$$corner READ_MODE=$(READ_MODE) \
+	    MODE_PROCS="$(MODE_PROCS)" ENDPOINT_REPORT=$(ENDPOINT_DIR)/$${mode}_$$corner.rpt \
+	    $(PNR) scripts/worst_endpoints.tcl > $(ENDPOINT_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ENDPOINT_DIR)/$${mode}_$$corner.log; status=1; }; \
+	done; done; \
+	python3 scripts/worst_endpoints_summary.py $(ENDPOINT_DIR) --modes $(TIMING_MODES) \
+	    --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) || status=1; exit $$status
+
 # Scan shift through every chain of the level's placed netlist; scan-shift-selftest adds broken copies
 SCAN_SHIFT_NETLIST ?= $(OUT)/2_place.v
 SCAN_SHIFT_TILE_NETLIST ?= $(TILE_DIR)/2_place.v
@@ -264,6 +330,44 @@ scan-shift:
 
 scan-shift-selftest:
 	$(SCAN_SHIFT) --selftest
+
+# Hand-off of both levels to the chip team, from their signed-off runs. The
+# tables are committed in views/pichincha_fec/ too, and sign-off's rebuilt
+# check compares those copies with the ones built here.
+HANDOFF_DEF    = build/flow/pichincha_fec/6_final.def
+HANDOFF_TABLES = build/handoff-tables/bump_map.csv build/handoff-tables/pin_list.csv
+.PHONY: handoff handoff-tables handoff-sdc
+handoff-tables: $(HANDOFF_TABLES)
+$(HANDOFF_TABLES) &: $(HANDOFF_DEF) $(call stamps,scripts/handoff_tables.py scripts/bumps.py signoff/pichincha_fec.power.toml)
+	python3 scripts/handoff_tables.py $(HANDOFF_DEF) --power signoff/pichincha_fec.power.toml --out build/handoff-tables
+
+# each sign-off mode's constraints of the level, resolved on its final layout
+handoff-sdc:
+	python3 scripts/handoff.py sdc --level $(LEVEL) --pnr "$(PNR)" --db $(OUT)/2_$(lastword $(STAGES)).odb \
+	    --def $(OUT)/6_final.def --spef $(OUT)/6_final.spef --out build/handoff-tables/sdc
+
+handoff: handoff-tables
+	$(MAKE) LEVEL=fec_tile handoff-sdc
+	$(MAKE) LEVEL=pichincha_fec handoff-sdc
+	python3 scripts/handoff.py collect --out build/handoff
+
+# power intent of the top against its final netlist and DEF, and its self test on broken copies
+POWER_INTENT_TOP = build/flow/pichincha_fec$(SUFFIX)
+POWER_INTENT_WORK ?= build/power_intent
+POWER_INTENT = python3 scripts/check_power_intent.py --upf upf/pichincha_fec.upf --top pichincha_fec \
+    --netlist $(POWER_INTENT_TOP)/6_final.v --def $(POWER_INTENT_TOP)/6_final.def \
+    --lef $(SC_LEF) $(MACRO_LEFS) build/flow/fec_tile$(SUFFIX)/fec_tile.lef \
+    $(foreach tile,4 5 6 7,--clamp u_tile$(tile)=u_clamp_tile$(tile):clamp_tile$(tile)) --area PD_SW=SWITCHED \
+    --signal 'u_power_control/clamp_enable=u_power_control.clamp_closed*' \
+    --signal 'u_power_control/switched_reset=u_power_control.reset_held*' \
+    --switched-chain u_tile7,u_tile6,u_tile5,u_tile4
+
+.PHONY: power-intent power-intent-selftest
+power-intent:
+	$(POWER_INTENT)
+
+power-intent-selftest:
+	$(POWER_INTENT) --selftest --work $(POWER_INTENT_WORK) $(foreach case,$(wildcard tests/cases/power_intent/*.upf),--broken-upf $(case))
 
 # Content stamps of what this level's rules read. The refresh stays at the
 # end of the file, after every rule that names a stamp.

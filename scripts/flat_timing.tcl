@@ -140,8 +140,8 @@ foreach side $sides {
     puts $out "$check top to tile: [worst $side -from $top_regs -to $tile_regs]"
 }
 foreach side $sides {
-    puts $out "\nworst paths, [expr {$side eq "max" ? "setup" : "hold"}]"
-    with_output_to_variable text [list report_checks -path_delay $side -group_path_count 3 -format end]
+    puts $out "\nten worst endpoints, [expr {$side eq "max" ? "setup" : "hold"}]"
+    with_output_to_variable text [list report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end]
     puts $out $text
     puts $out "worst paths across a tile edge, [expr {$side eq "max" ? "setup" : "hold"}]"
     foreach {from to} [list $tile_regs $top_regs $top_regs $tile_regs] {

@@ -6,9 +6,20 @@ import pathlib
 import re
 import sys
 
-# the tile's own sign-off, in ps
-TILE_SETUP_SLOW = 49.7
-TILE_HOLD_FAST = 9.4
+# the tile's own sign-off figures, in ps, as recorded
+RECORD = pathlib.Path("runs/signoff.csv")
+
+
+def tile_record():
+    figures = {}
+    for line in RECORD.read_text().splitlines()[1:]:
+        name, figure, value = line.split(",")
+        if name == "fec_tile" and figure in ("setup_slack_ns", "hold_slack_ns"):
+            figures[figure] = 1000 * float(value)
+    if len(figures) != 2:
+        raise SystemExit(f"flat timing: no tile slacks in {RECORD}")
+    return figures["setup_slack_ns"], figures["hold_slack_ns"]
+
 
 # unannotated and partly annotated drivers, as a share of all nets
 ANNOTATION_LIMIT = 0.01
@@ -52,7 +63,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--setup-margin", type=float, default=0.0, help="least setup slack, ps")
+    parser.add_argument("--hold-margin", type=float, default=0.0, help="least hold slack, ps")
     args = parser.parse_args()
+    TILE_SETUP_SLOW, TILE_HOLD_FAST = tile_record()
+    margins = {"setup": args.setup_margin, "hold": args.hold_margin}
 
     failures = []
     rows = []
@@ -76,8 +91,9 @@ def main():
             if share > ANNOTATION_LIMIT:
                 failures.append(f"{name}: {share:.2%} of the nets lack parasitics, over {ANNOTATION_LIMIT:.0%}")
             for key, value in values.items():
-                if key.split()[0] in ("setup", "hold") and "tns" not in key and value is not None and value < 0:
-                    failures.append(f"{name}: {key} slack {value:.1f} ps")
+                check = key.split()[0]
+                if check in margins and "tns" not in key and value is not None and value < margins[check]:
+                    failures.append(f"{name}: {key} slack {value:.1f} ps, under {margins[check]:+.0f} ps")
             crossing = [values.get(f"{check} {key}") for check in ("setup", "hold") for key in ("tile to top", "top to tile")]
             crossing = [value for value in crossing if value is not None]
             rows.append([
@@ -94,7 +110,8 @@ def main():
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     for row in [header, ["-" * width for width in widths]] + rows:
         print("  ".join(str(value).rjust(width) for value, width in zip(row, widths)))
-    print(f"slacks in ps; top wires: {', '.join(sorted(wires)) or 'none read'}")
+    print(f"slacks in ps; top wires: {', '.join(sorted(wires)) or 'none read'}; "
+          f"least setup {args.setup_margin:+.0f} ps, least hold {args.hold_margin:+.0f} ps")
 
     if failures:
         print("\n".join(["FLAT TIMING FAIL"] + failures))
