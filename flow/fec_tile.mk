@@ -47,8 +47,12 @@ export PIN_EAST  = rst scan_en test_mode scan_in scan_out tile_id fold_enable \
 export PLACE_DENSITY = 0.64
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 
-# Stages from the clock tree on time the slow and fast corners together.
-%/2_cts.odb %/2_grt.odb %/2_route.odb %/2_finish.odb: export STAGE_CORNERS = slow fast
+# Stages from the clock tree on time the slow and fast corners together. The
+# stage scripts set STAGE_CORNERS from ROUTE_CORNERS themselves: as a
+# target's own setting, make handed it down to placement whenever placement
+# was built on the way to a later stage, and the tile then came out of
+# 'make gds' placed on two corners and out of 'make place' on one.
+export ROUTE_CORNERS = slow fast
 
 # clock tree: BUFx12 on M4 and M5
 export CTS_BUFFER   = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)

@@ -1,5 +1,6 @@
 # fec_tile clock tree, then setup and hold repair on the placed wires
 
+set ::env(STAGE_CORNERS) $::env(ROUTE_CORNERS)
 source flow/open.tcl
 source flow/timing_modes.tcl
 

@@ -1,5 +1,6 @@
 # fec_tile final database, extraction, reports and netlist
 
+set ::env(STAGE_CORNERS) $::env(ROUTE_CORNERS)
 source flow/open.tcl
 source flow/timing_modes.tcl
 

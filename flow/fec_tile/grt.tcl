@@ -1,5 +1,6 @@
 # fec_tile global route, with a repair on the routed estimates
 
+set ::env(STAGE_CORNERS) $::env(ROUTE_CORNERS)
 source flow/open.tcl
 source flow/timing_modes.tcl
 

@@ -1,5 +1,6 @@
 # fec_tile detailed route
 
+set ::env(STAGE_CORNERS) $::env(ROUTE_CORNERS)
 source flow/open.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
