@@ -92,5 +92,5 @@ export CTS_MAX_SLEW = 70
 # environment at every stage, placement included, so the top names its own.
 export REPAIR_SETUP_MARGIN = 10
 export REPAIR_HOLD_MARGIN  = 10
-export ECO_SETUP_MARGIN    = 25
+export ECO_SETUP_MARGIN    = 40
 export ECO_HOLD_MARGIN     = 20

@@ -96,15 +96,16 @@ report_clock_skew
 report_clock_latency
 
 # port budgets follow the tree
-read_mode full
+read_full_mode
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# setup, then hold in both modes
+# setup, then hold in the functional and BIST view and in shift
 repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 set before_hold [count_cells]
+read_repair_view
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 read_test_mode shift
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)

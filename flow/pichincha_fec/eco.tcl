@@ -39,20 +39,22 @@ read_full_mode
 # The hold repair of the earlier stages, on estimated wires, left some input
 # paths over 100 ps longer than hold at the fast corner needs, and that length
 # misses setup at the slow corner. Setup repair may take such buffers out
-# again, and hold is then repaired in every mode.
-# Sign-off read setup up to 21 ps and hold 16 ps worse than this session, so
-# the ECO keeps margins of that size.
+# again, and hold is then repaired in the functional and BIST view and in shift.
+# Sign-off read setup up to 21 ps and hold 16 ps worse than this session, and
+# must keep 25 ps of setup and 5 of hold, so the ECO aims at 40 ps of setup
+# and 20 of hold. Hold repair keeps the setup margin too.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 set before_hold [count_cells]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+read_repair_view
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
-# Only the test modes time the BIST side of the SRAM input muxes. Mbist
-# comes first because it runs at 1 GHz, so its setup bounds the hold buffers
-# that both modes need on those inputs.
-foreach mode {mbist shift} {
-    read_test_mode $mode
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
+# Shift runs at 10 ns, so its hold repair sees no setup limit on the D pins
+# that the functional view left short of the margin, and padding them there
+# took an input path 64 ps past setup at 1 GHz. In shift only the ends that
+# miss the smaller shift margin are repaired, with nothing kept in hand.
+read_test_mode shift
+set shift_hold_margin 10
+repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only -setup_margin $::env(ECO_SETUP_MARGIN)
 read_full_mode
 puts "eco: hold repair added [expr {[count_cells] - $before_hold}] cells"
 release_groups

@@ -19,7 +19,7 @@ set reports [file rootname $::env(OUT_DB)]
 global_route -congestion_report_file ${reports}_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-read_mode full
+read_full_mode
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -30,6 +30,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 set before_hold [count_cells]
+read_repair_view
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 read_test_mode shift
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
