@@ -178,3 +178,12 @@ reason = "BIST done, core_clk to tck through u_test_control.u_done_sync"
 scheme = "qualified"
 from = ["u_test_control.u_mbist.pass*", "u_test_control.u_mbist.fail_map*"]
 reason = "the BIST result and fail map stay still while done is high, and the TAP captures them only once the synchronized done has risen"
+
+# the bump map and pin list of the chip team's tables (make handoff-tables)
+[[rebuilt]]
+committed = "views/pichincha_fec/bump_map.csv"
+built = "build/handoff-tables/bump_map.csv"
+
+[[rebuilt]]
+committed = "views/pichincha_fec/pin_list.csv"
+built = "build/handoff-tables/pin_list.csv"
