@@ -554,9 +554,12 @@ block                           457,000  eight tiles and the top
 
 The locked planned sizes (52,000 a tile and 40,000 for the top, twice the
 requirements' estimates) still hold these counts within the 1.5 times that a
-synthesized netlist may reach. At 56% starting utilization the tile needs about
-10,500 um2, a square of about 103 um rather than 85 um, and the die grows to
-about 370 x 450 um (see ``Pichincha-FEC floorplan``).
+synthesized netlist may reach. The tile's core is sized after the scan swap at
+56% starting utilization, which makes the tile 118.53 um square rather than the
+plan's 85 um. Four tiles to a column with three channels set the die at
+427.68 x 511.65 um (218,822 um2), within the limit of 221,500 um2
+(``Pichincha-FEC floorplan``, sections Tile and Top). These are the outlines of
+the signed-off layout (run record top-signoff).
 
 LANES
 -----
@@ -569,8 +572,12 @@ required. Five lanes would revisit a component every 12.8 cycles, which the
 Known limitations
 -----------------
 
-These behaviours are defined, modelled and tested, and they are weaknesses of
-the code's decoding rules rather than faults of the implementation.
+These behaviours are defined, modelled and tested. Only the first comes from
+the decoding rule itself. The two admission patterns come from how the stores
+organise their words: a decode that needs two words of one bank, or two words
+of one codeword macro, in the same cycle is withdrawn, and some error patterns
+make that happen at every try. A later change of the stores' organisation can
+remove them without touching the code.
 
 * A miscorrecting component becomes an anchor and vetoes the repair of its own
   errors. Four errors in one row can leave as six.
