@@ -62,3 +62,34 @@ endef
 SIM_THREADS    = --threads
 SIM_ZERO_START = --x-initial 0 -initreg 0
 SIM_VCD_ARRAYS = +vcd_arrays
+
+# Own proofs of sign-off mutants. PROOF_DIR holds the patched sources that
+# PROOF_MUTANT names. The mutant is synthesized once, and the golden RTL and
+# the mutant RTL are each proved against that netlist, so that a pass says
+# golden and mutant agree at every output of PROOF_TOP. PROOF_CONSTANTS holds
+# NAME=VALUE words, one a bit. An x of the RTL (a read past the end of an
+# array) must match whatever it holds, unlike in EQUIVALENCE. Each check
+# leaves its exit status in SIDE.status, which scripts/mutant_proofs.py judges.
+MUTANT_PROOF_JOB = tools/mutant_proof_job.yaml
+MUTANT_PROOF_CLOCKS = clk
+MUTANT_PROOF_RESET = rst: 1
+MUTANT_PROOF_WALL_SECONDS = 900
+space := $(eval) $(eval)
+proof_constants = $(subst $(space)',$(comma) ',$(strip $(foreach bit,$(PROOF_CONSTANTS),'$(subst =,': ,$(bit)))))
+define MUTANT_PROOF
+	@rm -rf $(PROOF_DIR)/in $(PROOF_DIR)/*.status && mkdir -p $(PROOF_DIR)/in
+	@$(GATESYN) ref --top $(PROOF_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --findings $(PROOF_DIR)/golden.findings \
+	    -o $(PROOF_DIR)/in/golden.v $(PROOF_GOLDEN) > $(PROOF_DIR)/golden_ref.log 2>&1
+	@$(GATESYN) ref --top $(PROOF_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --findings $(PROOF_DIR)/mutant.findings \
+	    -o $(PROOF_DIR)/in/mutant.v $(PROOF_MUTANT) > $(PROOF_DIR)/mutant_ref.log 2>&1
+	@$(GATESYN) --top $(PROOF_TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --same-polarity --threads $(NUM_CORES) \
+	    --stages $(PROOF_DIR)/in/stages -o $(PROOF_DIR)/in/net.v $(PROOF_MUTANT) > $(PROOF_DIR)/synth.log 2>&1
+	@for side in golden mutant; do \
+	    sed -e "s|@SIDE@|$$side|g" -e "s|@TOP@|$(PROOF_TOP)|" -e "s|@CLOCKS@|$(MUTANT_PROOF_CLOCKS)|" \
+	        -e "s|@CONSTANTS@|$(proof_constants)|" -e "s|@RESET@|$(MUTANT_PROOF_RESET)|" \
+	        -e "s|@WALL@|$(MUTANT_PROOF_WALL_SECONDS)|" -e "s|@THREADS@|$(NUM_CORES)|" \
+	        -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))|" \
+	        $(MUTANT_PROOF_JOB) > $(PROOF_DIR)/$$side.yaml; \
+	    (cd $(PROOF_DIR) && $(EQCHECK) --config $$side.yaml > $$side.log 2>&1; echo $$? > $$side.status); \
+	done
+endef
