@@ -305,50 +305,145 @@ because the new grid then falls on the old one and only the frame phase moves.
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
 
-The mutant check of sign-off leaves the survivors below, which change no output
-under any input. Its own proof does not finish on the whole top, so they are
-still counted as survivors. The other mutants of its last run were caught.
+Sign-off draws the top's mutants from the RTL's text and its default seed, so
+the draw below holds until the RTL changes. Of the 30 mutants drawn over all modules the
+runs catch 25, where 26 are needed, and of the 20 drawn in control logic they
+catch 14, exactly the 14 needed. Sign-off's own proof, which would replace a
+survivor that changes no output, is killed while it folds constants on the
+flattened top (exit -9, over 20 GB), and its search for differences that no
+output uses did not finish in 15 minutes. No survivor was replaced.
 
-====================== ========================== ==============================
-module                 mutant                     why no port shows it
-====================== ========================== ==============================
-``fec_tile_fold``      bit 202 of ``shadow[0]``   that read takes one of slots 0
-                       stuck in the read for ship to 3 (slot 3 XOR t), and bit
-                       slot 3 of tile 2           202 lies in slot 11
-``fec_schedule``       ``mirror_clear`` set       slot 7 of the mirror is
-                       during reset               cleared while reset holds, and
-                                                  every slot is cleared again at
-                                                  X + 40 before its window reads
-                                                  it
-``fec_schedule``       ``broadcast_load`` stuck   the broadcast register also
-                       at 1                       loads between turns, and a
-                                                  tile uses it only at E3 of its
-                                                  own turns, after the load at
-                                                  E2
-``fec_mbist``          ``position[2]`` inverted   640 is a multiple of 8, so the
-                       in the compare with        compare with 639 does not
-                       ``LAST_COMMAND``           depend on bit 2
-``fec_bank_engine``    the anchor flag of entry 1 the flag is written and never
-                       of bank 23 taken from the  read, and BIST writes every
-                       wrong component            word before it reads it
-``fec_delta_crossbar`` tile 0 port 3 inverted in  that select keeps only port 0
-                       the select of bank 2       of the tile's four valid bits
-``fec_tile_fold``      ``valid`` stuck at 1 in    the extra terms fall in frames
-                       tile 3                     without a window, which
-                                                  restart at word 0 and whose
-                                                  shipment no combine load takes
-``fec_sram_64x64``     read enable stuck at 1     read data is used only at the
-                       outside BIST               edge after a requested read,
-                                                  and the macro holds it
-                                                  otherwise
-``fec_tile``           ``tile[1]`` stuck at 0 in  ``tile_id[1]`` is 0 in both
-                       tiles 4 and 5
-``fec_sram_32x46``     ``address[5]`` inverted in the bank walks the same 32
-                       ``in_range`` of bank 26    words in the same order, 32
-                                                  commands later in each
-                                                  element, so a working macro
-                                                  passes the same way
-====================== ========================== ==============================
+None of the eleven survivors changes a port of the top in any cycle, so no run
+can catch one and no run was added. Five of them are proved equivalent to the
+RTL by our own proofs (below), module by module. The other six change the
+outputs of their module, and only logic further out hides the change, so a
+proof would need the whole top with its tiles and macro models. These six are
+misses.
+
+===== ======= ====================== ============================= =================================
+no.   draw    module                 mutant                        verdict and evidence
+===== ======= ====================== ============================= =================================
+2     all     ``fec_tile_fold``      bit 202 of ``shadow[0]``      proved equivalent
+                                     stuck at 0 in the read for    (``fold_ship_bit202``, no
+                                     ship slot 3 (tile 2)          assumption). That read takes
+                                                                   slot 3 XOR t, one of slots 0 to
+                                                                   3, and bit 202 lies in slot 11.
+7     all     ``fec_schedule``       ``mirror_clear`` set during   miss. The mirror also clears
+                                     reset                         ``clear_slot`` in reset and at
+                                                                   the first edge after it. Every
+                                                                   slot is cleared again at
+                                                                   X + 40 of its next window,
+                                                                   before the broadcast, the fail
+                                                                   check or an anchor flag reads
+                                                                   it.
+10    all     ``fec_mbist``          ``position[2]`` inverted in   proved equivalent
+                                     the compare with              (``mbist_last_command``, no
+                                     ``LAST_COMMAND`` (639)        assumption). 640 is a multiple
+                                                                   of 8, so the compare does not
+                                                                   depend on bit 2.
+19    all     ``fec_bank_engine``    anchor flag of component 55   miss. The flag goes into the
+                                     in bank 23 taken from         macro and is never read. The
+                                     component 119                 tiles and the RMW take only the
+                                     (``rmw_upper`` stuck at 1)    syndrome bits, and BIST writes
+                                                                   every word before it reads it.
+27    all     ``fec_delta_crossbar`` tile 0 port 3 inverted in     proved equivalent
+                                     the valid select of bank 2    (``delta_crossbar_bank2``, no
+                                                                   assumption). Bank 2 keeps port 0
+                                                                   of the selected tile.
+98    control ``fec_tile_fold``      ``valid`` stuck at 1 in tile  miss. Tile 3 also folds and
+                                     3                             ships in frames without a
+                                                                   window. A window restarts the
+                                                                   accumulators at word 0, and the
+                                                                   combine loads only after a
+                                                                   window frame, whose shipment is
+                                                                   unchanged.
+102   control ``fec_sram_64x64``     read enable stuck at 1        miss. The macro reads at every
+                                     outside BIST                  edge, but the codeword store
+                                     (``u_codeword_2_0``)          uses its read data only at the
+                                                                   edge after a requested read,
+                                                                   which returns the same word.
+103   control ``fec_tile``           ``tile[1]`` stuck at 0 in     proved equivalent
+                                     tile 5                        (``tile_id_bit1``, with
+                                                                   ``tile_id[1]`` = 0)
+105   control ``fec_tile``           ``tile[1]`` stuck at 0 in     proved equivalent, by the same
+                                     tile 4                        proof
+106   control ``fec_sram_32x46``     ``address[5]`` inverted in    miss. The bank walks the same 32
+                                     ``in_range`` (bank 26)        words in the same order, 32
+                                                                   commands later in each element,
+                                                                   so a working macro passes and
+                                                                   ends holding the same words.
+109   control ``fec_schedule``       ``broadcast_load`` stuck at   miss. The broadcast register
+                                     1                             also loads between turns. A tile
+                                                                   decides at E4 with the copy it
+                                                                   took at E3, after the load at
+                                                                   E2.
+===== ======= ====================== ============================= =================================
+
+The numbers are those of ``mutants/mutants.csv`` in the sign-off folder. The
+control bar is met with no margin, so a new survivor in control logic would
+fail it.
+
+We tried mutant 7 once on the whole top, with the tiles and macros as black
+boxes (their pins compared), ``scan_en`` and ``test_mode`` at 0 and both
+clocks named. The equivalence checker was still undecided when its 15 minutes
+ran out. Showing that the slot which the mutant clears is not read before its
+next clear takes the frame records and the cycle counter along. Mutants 19 and 109 change the
+pins of a macro or a tile, so they cannot pass with those as black boxes.
+
+Own proofs
+^^^^^^^^^^
+
+``make mutant-proofs`` proves every case of ``tests/cases/mutants/cases.txt``
+that is listed as equivalent. A case names the module, a patch of the RTL that
+writes the mutant, and the module inputs that the top ties, each with its
+reason. ``scripts/mutant_proofs.py`` copies the RTL, applies the patch and runs
+the proof recipe of ``tools/tools.mk``. The mutant is synthesized, and the
+equivalence checker proves both the RTL and the mutant's own RTL equal to that
+netlist, so together they show that the mutant and the RTL agree at every
+output of the module. Both checks start after four clock edges of reset and
+leave every input free except the stated ones. An x of the RTL (a read past
+the end of an array, which ``fec_mbist``, ``fec_tile_fold`` and ``fec_tile``
+hold) must match whatever it holds.
+
+The only assumption is ``tile_id[1]`` = 0 for ``fec_tile``. The top ties
+``tile_id`` to ``3'd4`` in ``u_tile4`` and ``3'd5`` in ``u_tile5``, so the one
+proof covers mutants 103 and 105.
+
+==================== ====================== ================= ====== ==========
+case                 module                 assumption        time   result
+==================== ====================== ================= ====== ==========
+mbist_last_command   ``fec_mbist``          none              3 s    equivalent
+delta_crossbar_bank2 ``fec_delta_crossbar`` none              11 s   equivalent
+fold_ship_bit202     ``fec_tile_fold``      none              12 s   equivalent
+tile_id_bit1         ``fec_tile``           ``tile_id[1]`` 0  45 s   equivalent
+==================== ====================== ================= ====== ==========
+
+``make mutant-proofs-selftest`` runs the cases listed as different, mutants of
+the same modules that do change an output. Each must be found different, while
+its own RTL is still proved equal to its netlist.
+
+======================= ====================================== ====== =========
+case                    mutant                                 time   result
+======================= ====================================== ====== =========
+mbist_last_command_bit7 ``position[7]`` inverted in the same   5 s    different
+                        compare, so position 640 still sends
+                        a command
+delta_crossbar_bank26   tile 0 port 3 inverted in the select   12 s   different
+                        of bank 26, which keeps port 3
+tile_id_bit1_free       ``tile[1]`` stuck at 0 with            170 s  different
+                        ``tile_id`` free
+tile_id_bit0            ``tile[0]`` stuck at 0 with            241 s  different
+                        ``tile_id[0]`` = 1, as in tile 5
+======================= ====================================== ====== =========
+
+The two ``fec_tile`` cases ran beside another check of four threads, which
+slowed them. The main target was also seen to fail with the bit 7 case listed as
+equivalent. It stops with status 2 when the case list is missing or holds a
+line it cannot read, when a patch does not apply or changes nothing, and when
+a check cannot run, which was seen with a patch that does not fit and a module
+that does not exist. An undecided proof (15 minutes at most) fails as well.
+Results go to ``build/mutant_proofs``, one folder per case with its logs and
+job files.
 
 Four-state checks
 -----------------
