@@ -176,3 +176,98 @@ A trial package can be collected before a passing run with
 ``python3 scripts/handoff.py collect --allow-open --allow-modified``, which
 takes a report with the verdict OPEN and committed files with changes in the
 work tree. The manifest then shows those files as modified.
+
+Abstract of the top
+-------------------
+
+The chip places the top from a LEF and three Liberty views, which are
+committed in ``views/pichincha_fec/`` (``pichincha_fec.lef`` and
+``pichincha_fec_{slow,typical,fast}.lib``). ``make LEVEL=pichincha_fec
+abstract`` writes them from the finished database and its extracted wires
+(``6_final.spef``), and ``make LEVEL=pichincha_fec copy-views`` copies them
+over the committed ones. The first line of each file names its generator, so
+that the built and the committed file are equal byte for byte, and sign-off's
+rebuilt check fails on a stale copy.
+
+The LEF gives the outline (427.68 by 511.65 um), every signal pin on its own
+layer (M6 on the west and east edges, M5 and M7 on the south edge) and an
+obstruction over the whole outline on M1 to M7. M8 and M9 carry only the
+power grid. Its straps there (2 um wide, one of each rail every 6.25 um) are
+the supply pins of their rail, and the rest of both layers is left open for
+the chip's grid. The layout tool's abstract writer gives the supply pins on
+M9 alone and closes M8 and M9 like the layers below, so ``flow/abstract.tcl``
+replaces each rail's pin by the database's special wires on the layers in
+``VIEW_SUPPLY_LAYERS`` and takes the obstructions off those layers.
+
+=========== ==================== ====================
+rail        shapes on M8         shapes on M9
+=========== ==================== ====================
+VDD         80                   48
+VDD_SW      80                   19
+VSS         243                  68
+=========== ==================== ====================
+
+VSS has more shapes on M8 because each of its straps there is drawn in
+pieces, one in each domain and one across the switched region's edge.
+
+The Liberty views are written in full mode (``TIMING_MODE=full``), one corner
+in a session of its own, with the tile's view of the same corner and with no
+driving cell on the ports. They name ``VDD``, ``VDD_SW`` and ``VSS`` as the
+supply pins. Each input has a setup and a hold arc, and each
+output a clock-to-output arc, all against the clock at ``core_clk`` or
+``tck`` with the block's own tree inside. Setup and hold include the block's
+derates (5% either way). The clock-to-output arcs do not, and the chip
+derates them with its own. The views also hold arcs that the block's own
+constraints treat otherwise in full mode: those of the scan ports
+(``scan_out`` is false and ``scan_in`` has a second cycle), and the setup
+and recovery arcs of ``rst_n``, ``trst_n`` and ``pwr_sw_good``, which the
+constraints bound by a maximum delay without clock latency instead. The chip
+must set the same exceptions on those ports.
+
+The views take the tile's views, so they must be written again whenever the
+tile's views change.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make abstract-check`` holds the committed views to the final layout, and
+``make abstract-check-selftest`` shows it failing on damaged copies.
+
+============ ===================================== ========================================
+view         compared with                         rule
+============ ===================================== ========================================
+LEF          ``6_final.def`` of the top            same outline and pins, with each pin's
+                                                   direction, layer and shapes; every shape
+                                                   inside the outline; M1 to M7 closed
+                                                   whole and no other layer; the supply
+                                                   pins equal to the special wires on M8
+                                                   and M9; no signal wire on an open layer
+Liberty,     flat timing of both netlists with     every port arc at zero slew and 5 fF,
+slow and     their SPEF, full mode, no driving     within 2 ps or 0.5% of the flat value
+fast         cell                                  (``scripts/check_abstract.tcl``)
+============ ===================================== ========================================
+
+For setup and hold, the flat figure is the worst over all capturing
+registers of the data arrival from the port, less the clock's delay to the
+register, plus the register's own check. For clock to output it is the
+arrival at the port after the launching edge, timed without derates like the
+view. On the final layout the held arcs agreed within 0.3 ps for setup and
+hold and within 1 ps for clock to output, where the views' tables are
+interpolated at the load. The tolerance leaves twice that, and its share
+(4.6 ps on the longest delay, 920 ps at SS) covers the interpolation on long
+delays. A wrong corner or a moved arc is off by tens of ps or more. The arcs of the
+scan ports and of the asynchronous inputs are shown but not held, for the
+reasons above.
+
+================= ============= ============= ===============================
+corner            arcs held     largest       arcs shown, not held
+                                difference
+================= ============= ============= ===============================
+slow              4136          0.91 ps       132 (12 without a flat path)
+fast              4136          0.45 ps       132 (12 without a flat path)
+================= ============= ============= ===============================
+
+The self test moves ``in_valid`` 0.5 um north in a copy of the LEF and adds
+40 ps to its setup arc in a copy of the slow view, in
+``build/abstract-check/selftest/``. Both copies must fail on that pin, and
+the committed views must pass on the same flat timing.

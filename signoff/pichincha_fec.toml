@@ -187,3 +187,20 @@ built = "build/handoff-tables/bump_map.csv"
 [[rebuilt]]
 committed = "views/pichincha_fec/pin_list.csv"
 built = "build/handoff-tables/pin_list.csv"
+
+# the top's abstract for the chip (make LEVEL=pichincha_fec abstract copy-views)
+[[rebuilt]]
+committed = "views/pichincha_fec/pichincha_fec.lef"
+built = "build/flow/pichincha_fec/pichincha_fec.lef"
+
+[[rebuilt]]
+committed = "views/pichincha_fec/pichincha_fec_slow.lib"
+built = "build/flow/pichincha_fec/pichincha_fec_slow.lib"
+
+[[rebuilt]]
+committed = "views/pichincha_fec/pichincha_fec_typical.lib"
+built = "build/flow/pichincha_fec/pichincha_fec_typical.lib"
+
+[[rebuilt]]
+committed = "views/pichincha_fec/pichincha_fec_fast.lib"
+built = "build/flow/pichincha_fec/pichincha_fec_fast.lib"
