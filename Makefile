@@ -86,7 +86,7 @@ VIEWS = $(foreach corner,slow typical fast,$(OUT)/$(DESIGN_NAME)_$(corner).lib)
 view_libs = $(if $(filter slow,$(1)),$(SLOW_LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(TYP_LIB_FILES)))
 abstract: $(VIEWS)
 $(VIEWS): $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/2_$(ABSTRACT_STAGE).odb $(call stamps,flow/abstract.tcl $(FLOW_SHARED))
-	IN_DB=$< VIEW_DIR=$(OUT) VIEW_CORNER=$* LIB_FILES="$(call view_libs,$*)" VIEWS_WITHOUT_DRIVERS=1 \
+	IN_DB=$< VIEW_DIR=$(OUT) VIEW_CORNER=$* LIB_FILES="$(call view_libs,$*)" VIEWS_WITHOUT_DRIVERS=1 TIMING_MODE=full \
 	    $(if $(ABSTRACT_SPEF),VIEW_SPEF=$(ABSTRACT_SPEF)) \
 	    $(PNR) flow/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || (tail -30 $(OUT)/logs/abstract_$*.log; exit 1)
 
@@ -174,6 +174,10 @@ OWN_CHECKS += ir-sum
 OWN_CHECKS += bist-netlist
 OWN_CHECKS += ir-maps
 OWN_CHECKS += power-intent
+OWN_CHECKS += abstract-check
+OWN_CHECKS += abstract-check-selftest
+OWN_CHECKS += mutant-proofs
+OWN_CHECKS += mutant-proofs-selftest
 OWN_CHECKS += power-intent-selftest
 OWN_CHECKS += pichincha_fec:mode-constraints-selftest
 OWN_CHECKS += fec_tile:picture
@@ -189,7 +193,7 @@ signoff:
 	    if "$$@"; then result=pass; else result=FAIL; failed=1; fi; \
 	    summary="$$summary$$name: $$result\n"; }; \
 	step tile $(SUBMAKE) LEVEL=fec_tile gds abstract; \
-	step top $(SUBMAKE) LEVEL=pichincha_fec gds; \
+	step top $(SUBMAKE) LEVEL=pichincha_fec gds abstract; \
 	step signoff-fec_tile signoff run signoff/fec_tile.toml -j 4 $(SIGNOFF_FLAGS); \
 	step bumps python3 scripts/bumps.py; \
 	step handoff-tables $(SUBMAKE) handoff-tables; \
@@ -330,6 +334,77 @@ scan-shift:
 
 scan-shift-selftest:
 	$(SCAN_SHIFT) --selftest
+
+# The top's views, copied from the abstract's outputs to where they are
+# committed for the chip
+.PHONY: copy-views
+copy-views: $(VIEWS)
+	mkdir -p views/$(DESIGN_NAME)
+	cp $(OUT)/$(DESIGN_NAME).lef $(VIEWS) views/$(DESIGN_NAME)/
+
+# The top's committed views against its final layout: the LEF against the
+# DEF, and every port arc at slow and fast against flat timing in full mode,
+# within 2 ps or 0.5% of the flat value. The arcs of the scan ports and of the
+# asynchronous inputs are shown but not held: full mode holds scan_en low and
+# declares scan_out false, and the constraints bound the asynchronous inputs
+# by a maximum delay without clock latency, which the views' recovery arcs
+# do not follow.
+ABSTRACT_CHECK_DIR = build/abstract-check
+ABSTRACT_VIEWS     = views/pichincha_fec
+ABSTRACT_LEF       = python3 scripts/check_abstract.py pins --def $(FLAT_TOP)/6_final.def --closed M1-M7 --supply-layers M8 M9
+ABSTRACT_ARCS      = python3 scripts/check_abstract.py arcs --tolerance-ps 2 --tolerance-share 0.005 \
+                         --unheld scan_in scan_out rst_n trst_n pwr_sw_good
+ABSTRACT_FLAT      = TIMING_MODE=full DESIGN_NAME=pichincha_fec CHECK_BLOCK_MODULE=fec_tile $(FLAT_ENV) \
+                         $(PNR) scripts/check_abstract.tcl
+
+.PHONY: abstract-check abstract-check-selftest
+abstract-check:
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	$(ABSTRACT_LEF) --lef $(ABSTRACT_VIEWS)/pichincha_fec.lef
+	@for corner in slow fast; do \
+	    python3 scripts/check_abstract.py list --lib $(ABSTRACT_VIEWS)/pichincha_fec_$$corner.lib \
+	        -o $(ABSTRACT_CHECK_DIR)/arcs_$$corner.txt || exit 1; \
+	    CHECK_CORNER=$$corner CHECK_ARCS=$(ABSTRACT_CHECK_DIR)/arcs_$$corner.txt CHECK_OUT=$(ABSTRACT_CHECK_DIR)/flat_$$corner.txt \
+	        $(ABSTRACT_FLAT) > $(ABSTRACT_CHECK_DIR)/flat_$$corner.log 2>&1 \
+	        || { tail -20 $(ABSTRACT_CHECK_DIR)/flat_$$corner.log; exit 1; }; \
+	    $(ABSTRACT_ARCS) --lib $(ABSTRACT_VIEWS)/pichincha_fec_$$corner.lib --flat $(ABSTRACT_CHECK_DIR)/flat_$$corner.txt || exit 1; \
+	done
+
+# The same check on damaged copies, which must fail for the damage itself:
+# in_valid moved 0.5 um north in the LEF, and 40 ps added to its setup arc in
+# the slow Liberty. The committed views pass on the same flat timing.
+SELFTEST_DIR = $(ABSTRACT_CHECK_DIR)/selftest
+abstract-check-selftest:
+	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	python3 tests/cases/abstract/damage.py lef $(ABSTRACT_VIEWS)/pichincha_fec.lef $(SELFTEST_DIR)/moved_pin.lef --pin in_valid --move 0 0.5
+	python3 tests/cases/abstract/damage.py lib $(ABSTRACT_VIEWS)/pichincha_fec_slow.lib $(SELFTEST_DIR)/late_setup.lib \
+	    --pin in_valid --arc setup_rising --add 40
+	$(ABSTRACT_LEF) --lef $(ABSTRACT_VIEWS)/pichincha_fec.lef
+	! $(ABSTRACT_LEF) --lef $(SELFTEST_DIR)/moved_pin.lef > $(SELFTEST_DIR)/moved_pin.txt
+	grep 'pin in_valid: 1 shapes only in the LEF' $(SELFTEST_DIR)/moved_pin.txt
+	python3 scripts/check_abstract.py list --lib $(ABSTRACT_VIEWS)/pichincha_fec_slow.lib --ports in_valid -o $(SELFTEST_DIR)/arcs.txt
+	CHECK_CORNER=slow CHECK_ARCS=$(SELFTEST_DIR)/arcs.txt CHECK_OUT=$(SELFTEST_DIR)/flat.txt \
+	    $(ABSTRACT_FLAT) > $(SELFTEST_DIR)/flat.log 2>&1 || { tail -20 $(SELFTEST_DIR)/flat.log; exit 1; }
+	$(ABSTRACT_ARCS) --lib $(ABSTRACT_VIEWS)/pichincha_fec_slow.lib --flat $(SELFTEST_DIR)/flat.txt --ports in_valid
+	! $(ABSTRACT_ARCS) --lib $(SELFTEST_DIR)/late_setup.lib --flat $(SELFTEST_DIR)/flat.txt --ports in_valid > $(SELFTEST_DIR)/late_setup.txt
+	grep 'setup in_valid core_clk rise rise max: view' $(SELFTEST_DIR)/late_setup.txt
+	@echo "abstract check selftest: both damaged copies fail, the committed views pass"
+
+# Own proofs that survivors of the top's mutant check change no output, and
+# their self test on mutants of the same modules that do
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOF_CASES = tests/cases/mutants/cases.txt
+MUTANT_PROVE = $(MAKE) --no-print-directory mutant-proof
+.PHONY: mutant-proofs mutant-proofs-selftest mutant-proof
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --cases $(MUTANT_PROOF_CASES) --out $(MUTANT_PROOF_DIR) --expect equivalent --prove '$(MUTANT_PROVE)'
+
+mutant-proofs-selftest:
+	python3 scripts/mutant_proofs.py --cases $(MUTANT_PROOF_CASES) --out $(MUTANT_PROOF_DIR)/selftest --expect different --prove '$(MUTANT_PROVE)'
+
+# one case, as scripts/mutant_proofs.py prepares it
+mutant-proof:
+	$(MUTANT_PROOF)
 
 # Hand-off of both levels to the chip team, from their signed-off runs. The
 # tables are committed in views/pichincha_fec/ too, and sign-off's rebuilt
