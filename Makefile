@@ -406,6 +406,12 @@ mutant-proofs-selftest:
 mutant-proof:
 	$(MUTANT_PROOF)
 
+# failure rate and output BER against input BER from the reference model,
+# about 15 minutes on four processes (doc/data/performance.csv and the figure)
+.PHONY: performance
+performance:
+	python3 -m model.performance --seed 2024
+
 # Hand-off of both levels to the chip team, from their signed-off runs. The
 # tables are committed in views/pichincha_fec/ too, and sign-off's rebuilt
 # check compares those copies with the ones built here.

@@ -206,7 +206,229 @@ one of them shows up.
   back one edge per frame, so two iterations apart it moves by two edges, from
   the RMW write at offset 8 to the one at offset 6. Both tries of one owner can
   then be withdrawn. Over all 16,384 single errors, decoded in runs of 512
-  windows, six fail this way in low-power mode and none in full mode.
+  windows, six fail this way in low-power mode and none in full mode. Each of
+  them needs errors of the same row in the neighbouring windows: a single
+  error between clean windows never fails (section Performance).
+
+Performance
+-----------
+
+.. image:: images/decoder_performance.png
+
+The figure shows the window failure rate and the output BER against the input
+BER ``p`` in both modes. A window fails when any of its 16,384 output bits
+differs from the codeword sent, and the output BER is the number of wrong output
+bits over all output bits. Grey circles give the rate of flagged windows, those
+that the failed-window counter takes (a component that is not an anchor at
+X + 176, as in the threshold run). The two agree in full mode. In low-power mode
+the counter also takes many windows whose data is right, because a correction
+in the last of four iterations leaves its crossing component without an anchor.
+
+In full mode, windows with fewer than 25 errors failed only through the
+patterns described below (7 of the 46,080 windows with 25 to 48 errors failed
+outside them), and the failures near the threshold look much the same, a
+component that miscorrected and vetoed its own repair. Four errors in one
+component dominate down to BER 0.0003, and the crossed pairs in one codeword
+macro below that. In low-power mode the patterns set the floor only below BER 0.0001.
+Between 0.0001 and 0.001 most low-power failures are windows of five or more
+errors that keep one wrong bit whose two owners decode in the same turn. Each
+owner then gets two tries, because the hold-back priority changes every second
+iteration and low-power mode has four, and the window's other errors can use
+them up. In the windows we traced, one try was vetoed because the crossing
+component of another error had become an anchor, and the others were withdrawn
+for a busy flip register or a send slot at the reserved offsets. For example,
+with errors at ``A[59][5]``, ``A[18][55]``, ``A[57][18]``, ``A[85][20]`` and
+``A[26][12]``, ``A[18][55]`` stays wrong. The failure comes from the schedule
+and the word organisation, not from the code.
+
+Method
+~~~~~~
+
+From BER 0.001 up to 0.0034 we decode random codewords with independent bit
+errors directly, 96 windows back to back to a run, so that every window meets
+each of the 24 frame numbers equally often. Below BER 0.001 failures are too
+rare to count this way, so we condition on the number of errors ``k`` in a
+window and sum over the binomial distribution of ``k``:
+
+::
+
+    P_fail(p) = sum_j N_j p^m_j q_j + sum_{k=1}^{48} Binom(k; 16384, p) r_k
+
+The first sum holds the floors of the patterns below. Pattern ``j`` has ``N_j``
+placements of ``m_j`` errors, and ``q_j`` is the fraction of windows that fail
+when they hold one placement alone. ``N_j p^m_j`` is the binomial sum of
+``N_j C(k, m_j) / C(16384, m_j)``, the expected number of placements among ``k``
+random errors, so the floors need no truncation. ``r_k`` is the rate of windows
+with exactly ``k`` errors that fail and hold none of the patterns (no stuck pair
+or triple and no component with four or more errors). It is measured on runs of
+96 windows that all carry ``k`` errors at random positions, 9,600 windows for
+each ``k`` up to 8, 4,800 up to 20 and 1,920 up to 48. The output BER is summed
+the same way, with the wrong bits that each pattern leaves. For the 95%
+interval we add the Wilson bounds of every measured ``q_j`` and ``r_k``, which
+is conservative, and the upper bound also takes the probability of more than
+48 errors. Below BER 0.0003 that upper bound is set by the windows with one to
+three errors, none of which failed outside the patterns, and it lies well above
+the estimate.
+
+The floor terms count every placement, so a component with five errors counts
+five times, and ``q_j`` comes from windows without other errors. Both methods
+were run at BER 0.001, 0.0012 and 0.0015. They agree within their intervals
+except in full mode at 0.0015 (24.6 errors a window), where the sum gives 1.8%
+against 1.0% counted directly. The table therefore takes direct results from
+BER 0.001 up.
+
+Known patterns
+~~~~~~~~~~~~~~
+
+Each pattern was found by brute force over the model's position map and word
+organisation (``model/performance.py``), and its count was also derived by
+hand. ``tests/test_model_performance.py`` checks that both agree and decodes
+examples of each through the port-level model. The counts do not depend on the
+frame number, because two words of a window lie in one set exactly when their
+numbers are equal modulo 3, and a bank address depends only on bit 6 of the
+component. Every listed placement that we decoded failed in both modes.
+
+============================== ===== ================ ============= =============
+pattern                        ``m`` placements       failed, full  failed,
+                                                                    low-power
+============================== ===== ================ ============= =============
+crossed pair in one macro      2     280              all 280       all 280
+stuck triple                   3     768              all 768       all 768
+stuck quadruple                4     403,634          480 of 480    480 of 480
+four errors in one component   4     22,373,457,920   15.3%         11.8%
+single error                   1     none             none          none
+============================== ===== ================ ============= =============
+
+The floors per window are then 280 ``p^2``, 768 ``p^3``, 403,634 ``p^4`` and, for
+four errors in one component, 3.43e9 ``p^4`` in full mode and 2.64e9 ``p^4`` in
+low-power mode. The 95% intervals of the last two fractions are 14.4 to 16.3%
+and 11.0 to 12.7% (5,760 windows each).
+
+Crossed pair in one macro. ``A[a][b]`` and ``A[b][a]`` both lie in components
+``a`` and ``b``, so each owner has to flip both. The bits are in words ``a div
+4`` and ``b div 4``, in macros ``2 (a mod 4) + b div 64`` and ``2 (b mod 4) + a
+div 64``, and in one set when the word numbers are equal modulo 3. That makes
+one macro and two words exactly when ``a`` and ``b`` are equal modulo 12 and in
+one half. Each half holds four residues modulo 12 with six members and eight
+with five, which gives 2 (4 C(6,2) + 8 C(5,2)) = 280 pairs. The failure comes
+from the codeword store's word organisation, not from the decoding rules.
+
+Stuck triple. Neighbours ``d`` and ``d + 1`` share three bits, ``A[d][d]``,
+``A[d][d+1]`` and ``A[d+1][d]``. With all three wrong, both owners hold three
+errors, which a double-error decoder never corrects, and no other component
+holds them (128 placements). This one comes from the code itself. The other 640
+are triangles of three components with one error between each pair, where the
+two flips of every component need two words of one bank or of one codeword
+macro. They come from the word organisation.
+
+Stuck quadruple. The corner pattern ``A[0][1]``, ``A[0][65]``, ``A[64][1]``,
+``A[64][65]`` is a rectangle with rows ``a``, ``a'`` and columns ``b``, ``b'``.
+The row owners send deltas to components ``b`` and ``b'``, which need two words
+of one bank when ``b`` and ``b'`` are equal modulo 32 and in different halves
+(128 column pairs). The column owners send deltas to ``a`` and ``a'`` under the
+same rule, or flip two words of one codeword macro when ``a`` and ``a'`` are
+equal modulo 12 (620 pairs, 32 of which are also bank pairs, so 716 row pairs).
+With four distinct components that leaves 88,912 rectangles. They are part of
+220,859 rings of four components that each hold two errors needing two words.
+The other 182,775 quadruples have one such component next to two components
+that share two more errors, so that both hold three. All of them come from the
+word organisation of the two stores.
+
+Four errors in one component. Two components share at most three bits, so the
+placements are 128 C(256,4). The extended BCH(256,239) component has 5,757,696
+codewords of weight 6 and each covers 15 patterns of weight 4, so the decoder
+flips two wrong bits for 49.4% of four-error patterns. If that decode comes
+before any other owner repairs one of the four errors, and the crossing
+components of the two wrong flips are not anchors yet, the component becomes
+an anchor, vetoes every repair, and six errors remain. The schedule lets this
+happen for about 31% of the miscorrected patterns in full mode. This is the row
+miscorrection of the known limitations, with the four errors anywhere in the
+component, and it comes from the decoding rules (a bounded-distance decoder
+with the anchor veto), not from the stores.
+
+Single error. A single error alone in a window is corrected in both modes at
+every frame number, so this pattern has no floor. The low-power case that the
+known limitations describe needed two tries of one owner two frames apart,
+which the priority change every second iteration removed
+(``Pichincha-FEC specification``, section Lane decision). None of the 9,600
+windows with one random error failed in either mode. A single error can still
+fail through its neighbours. ``python3 -m model.performance --singles`` decodes
+every bit at all 24 frame numbers with single errors of the same row in the
+neighbouring windows (393,216 windows a mode, 993 s on four processes). None
+fails in full mode, and in low-power mode 22 windows are flagged and 5 keep the
+error, all at frame number 23. With the same bit in consecutive windows, 524
+low-power windows were flagged and 158 kept the error. Decoded again with clean
+neighbours, none of these 546 fails.
+
+Results
+~~~~~~~
+
+The generator ran as
+
+::
+
+    python3 -m model.performance --seed 2024
+
+and decoded 484,976 windows in 901 s on four processes. It writes
+``doc/data/performance.csv`` and the figure. The CSV holds every point of the
+figure and the measured ``r_k`` for each ``k``. Intervals of the direct rows
+are Wilson score intervals, and those of the conditional rows are the
+conservative sums described above. The conditional rows use the 188,160 windows
+at fixed ``k`` and the planted runs.
+
+Full mode:
+
+======== =========== ======= ========= =================== ========= ========== ===============================
+BER      method      windows failed    95% interval        flagged   output BER dominant
+======== =========== ======= ========= =================== ========= ========== ===============================
+0.0034   direct      2,880   0.180     0.167 to 0.195      0.188     6.5e-5     miscorrection in one component
+0.0030   direct      2,880   0.117     0.106 to 0.129      0.121     4.1e-5     miscorrection in one component
+0.0026   direct      2,880   0.0740    0.0650 to 0.0841    0.0753    2.5e-5     miscorrection in one component
+0.0022   direct      3,840   0.0406    0.0348 to 0.0473    0.0414    1.4e-5     miscorrection in one component
+0.0018   direct      5,760   0.0217    0.0182 to 0.0258    0.0220    6.8e-6     miscorrection in one component
+0.0015   direct      7,680   0.0102    0.0081 to 0.0127    0.0102    3.2e-6     miscorrection in one component
+0.0012   direct      9,600   0.0064    0.0050 to 0.0082    0.0064    1.9e-6     miscorrection in one component
+0.0010   direct      11,520  0.0030    0.0021 to 0.0041    0.0030    8.4e-7     miscorrection in one component
+0.0007   conditional 188,160 9.6e-4    9.1e-4 to 1.7e-3    9.6e-4    2.8e-7     four in one component
+0.0005   conditional 188,160 2.8e-4    2.7e-4 to 8.7e-4    2.8e-4    7.6e-8     four in one component
+0.0003   conditional 188,160 5.3e-5    5.1e-5 to 4.8e-4    5.3e-5    1.2e-8     four in one component
+0.0002   conditional 188,160 1.7e-5    1.6e-5 to 4.1e-4    1.7e-5    3.1e-9     crossed pair
+0.0001   conditional 188,160 3.1e-6    3.1e-6 to 3.3e-4    3.1e-6    4.5e-10    crossed pair
+0.00005  conditional 188,160 7.2e-7    7.1e-7 to 2.2e-4    7.2e-7    9.2e-11    crossed pair
+0.00002  conditional 188,160 1.1e-7    1.1e-7 to 1.1e-4    1.1e-7    1.4e-11    crossed pair
+0.00001  conditional 188,160 2.8e-8    2.8e-8 to 6.1e-5    2.8e-8    3.4e-12    crossed pair
+======== =========== ======= ========= =================== ========= ========== ===============================
+
+Low-power mode:
+
+======== =========== ======= ========= =================== ========= ========== ===============================
+BER      method      windows failed    95% interval        flagged   output BER dominant
+======== =========== ======= ========= =================== ========= ========== ===============================
+0.0034   direct      2,880   0.370     0.352 to 0.388      0.676     7.7e-5     uncorrected
+0.0030   direct      2,880   0.224     0.209 to 0.240      0.508     4.2e-5     uncorrected
+0.0026   direct      2,880   0.138     0.126 to 0.151      0.358     2.6e-5     uncorrected
+0.0022   direct      3,840   0.0776    0.0696 to 0.0865    0.221     1.4e-5     uncorrected
+0.0018   direct      5,760   0.0392    0.0345 to 0.0446    0.123     7.4e-6     uncorrected
+0.0015   direct      7,680   0.0221    0.0191 to 0.0257    0.0751    3.9e-6     uncorrected
+0.0012   direct      9,600   0.0083    0.0067 to 0.0104    0.0389    1.6e-6     uncorrected
+0.0010   direct      11,520  0.0058    0.0046 to 0.0074    0.0236    9.1e-7     uncorrected
+0.0007   conditional 188,160 1.8e-3    1.2e-3 to 3.1e-3    9.0e-3    2.9e-7     outside the patterns
+0.0005   conditional 188,160 6.6e-4    3.9e-4 to 1.5e-3    3.9e-3    9.0e-8     outside the patterns
+0.0003   conditional 188,160 1.7e-4    8.1e-5 to 6.8e-4    1.1e-3    1.8e-8     outside the patterns
+0.0002   conditional 188,160 6.2e-5    2.8e-5 to 4.8e-4    3.8e-4    5.7e-9     outside the patterns
+0.0001   conditional 188,160 8.3e-6    4.4e-6 to 3.3e-4    7.1e-5    7.5e-10    outside the patterns
+0.00005  conditional 188,160 1.0e-6    7.9e-7 to 2.3e-4    2.0e-5    1.1e-10    crossed pair
+0.00002  conditional 188,160 1.2e-7    1.1e-7 to 1.1e-4    4.3e-6    1.4e-11    crossed pair
+0.00001  conditional 188,160 2.8e-8    2.8e-8 to 6.1e-5    1.2e-6    3.4e-12    crossed pair
+======== =========== ======= ========= =================== ========= ========== ===============================
+
+"Miscorrection in one component" marks a failed window with a wrong flip whose
+wrong bits all lie in one component. "Uncorrected" marks one whose wrong bits
+are errors that were never flipped and form none of the stuck patterns. In
+low-power mode most of these are single bits left by withdrawn decodes, the
+same failures that make up ``r_k`` there (2 windows in 9,600 at five errors,
+24 in 4,800 at twenty). In full mode 7 windows failed outside the patterns, all
+with 25 or more errors.
 
 What the model leaves out
 -------------------------
