@@ -427,10 +427,13 @@ handoff-sdc:
 	python3 scripts/handoff.py sdc --level $(LEVEL) --pnr "$(PNR)" --db $(OUT)/2_$(lastword $(STAGES)).odb \
 	    --def $(OUT)/6_final.def --spef $(OUT)/6_final.spef --out build/handoff-tables/sdc
 
+# A package from a run whose verdict is OPEN needs HANDOFF_FLAGS=--allow-open,
+# and its manifest says so.
+HANDOFF_FLAGS ?=
 handoff: handoff-tables
 	$(MAKE) LEVEL=fec_tile handoff-sdc
 	$(MAKE) LEVEL=pichincha_fec handoff-sdc
-	python3 scripts/handoff.py collect --out build/handoff
+	python3 scripts/handoff.py collect --out build/handoff $(HANDOFF_FLAGS)
 
 # power intent of the top against its final netlist and DEF, and its self test on broken copies
 POWER_INTENT_TOP = build/flow/pichincha_fec$(SUFFIX)

@@ -60,9 +60,10 @@ Hand-off views
 
 The chip team gets one package of both levels, which ``make handoff``
 collects into ``build/handoff/`` from the last whole sign-off run of each
-level. It is made only from runs whose verdict is PASS. A missing view, or a
-file that differs from what its sign-off run read, fails the target, and no
-package is left behind.
+level. It is made only from runs whose verdict is PASS, unless
+``HANDOFF_FLAGS=--allow-open`` accepts an OPEN run, which the manifest then
+records. A missing view, or a file that differs from what its sign-off run
+read, fails the target, and no package is left behind.
 
 ========================= ===================================== ================================= ====================================
 view                      file in ``build/handoff/``            source                            state
@@ -124,18 +125,17 @@ side of its pad:
 .. code-block:: text
 
     rail,x_um,y_um,pad_um
-    VDD,5.285,11.535,16
+    VDD,11.535,11.535,16
 
 The DEF holds no bump shapes, so the bumps are placed by the lattice rules
 of ``scripts/bumps.py`` (Pichincha-FEC floorplan, section Bumps and IR
 sources). Should pads on the ``Pad`` layer appear in the DEF, they are taken
 instead and must fall on those same sites. The generator fails when a rail has
 no bump, when a bump is off its rail's 50 um lattice, when a pad has no M8 or
-M9 strap of its rail under it, and when the pads' source points differ from
-``signoff/pichincha_fec.power.toml``, which the IR analysis used. Pads that
-reach past the die edge are allowed but reported in a comment line. In the
-current layout the ten pads of the west VDD column reach 2.715 um past the
-west edge, and the DSP's bump plan must leave room for them.
+M9 strap of its rail under it, when a pad reaches past the die edge, and
+when the pads' source points differ from
+``signoff/pichincha_fec.power.toml``, which the IR analysis used. The
+lattice starts at the first strap crossing whose whole pad lies on the die.
 
 The pin list has one row for each signal pin, with its direction, its edge,
 its layer and the centre of its shape. The pins of each edge are listed in
