@@ -209,17 +209,19 @@ Bumps and IR sources
 The bumps stand on a 50 um lattice of the M8 and M9 straps. A supply rail has
 a bump at every eighth crossing of its own M8 and M9 straps, so one rail's
 bumps are 50 um apart in both directions, and the VDD_SW bumps over the
-switched column keep the lattice of the VDD bumps west of them. Ground has a
-lattice of its own, at the VSS crossing nearest to the middle of the
-supplies' first cell, so each VSS bump stands between four supply bumps.
+switched column keep the lattice of the VDD bumps west of them. The lattice
+starts at the first crossing whose whole 16 um pad lies on the die (11.5 um
+from the south-west corner). Ground has a lattice of its own, at the VSS
+crossing nearest to the middle of the supplies' first cell, so each VSS bump
+stands between four supply bumps.
 
-====== ========================== ========= ======= ==============
-rail   M9 columns (x)             M8 rows   bumps   source points
-====== ========================== ========= ======= ==============
-VDD    7 columns, 50 um apart     11 rows   77      1,881
-VDD_SW 2 columns, 50 um apart     11 rows   22      594
-VSS    9 columns, 50 um apart     10 rows   90      2,430
-====== ========================== ========= ======= ==============
+====== =============================== ========= ======= ==============
+rail   M9 columns (x)                  M8 rows   bumps   source points
+====== =============================== ========= ======= ==============
+VDD    6 columns, 11.5 to 261.5 um     10 rows   60      1,620
+VDD_SW 3 columns, 311.5 to 411.5 um    10 rows   30      720
+VSS    8 columns, 33.4 to 383.4 um     10 rows   80      2,160
+====== =============================== ========= ======= ==============
 
 M9 is thin, so a bump fed at a single point would force its whole current
 through one spot of the strap. Each bump is fed as its 16 um pad would be,
@@ -229,7 +231,7 @@ crossings in the DEF after the power grid stage and writes the points into
 ``signoff/pichincha_fec.power.toml``, which the top's sign-off configuration
 includes, so it must be run again after any change to the grid or the die
 (``make signoff`` does). Its unit tests (``tests/test_bumps.py``) fail on a
-missing rail and on straps off the bump lattice.
+missing rail, on straps off the bump lattice and on pads past the die edge.
 
 The static drop may reach 3% of the supply at 1.25 times the peak workload.
 The drops of the two levels add, so sign-off holds the top to 2.0% and the
