@@ -195,7 +195,7 @@ signoff:
 	step tile $(SUBMAKE) LEVEL=fec_tile gds abstract; \
 	step top $(SUBMAKE) LEVEL=pichincha_fec gds abstract; \
 	step signoff-fec_tile signoff run signoff/fec_tile.toml -j 4 $(SIGNOFF_FLAGS); \
-	step bumps python3 scripts/bumps.py; \
+	step bumps python3 scripts/bumps.py --lef $(MACRO_LEFS); \
 	step handoff-tables $(SUBMAKE) handoff-tables; \
 	step signoff-pichincha_fec signoff run signoff/pichincha_fec.toml -j 4 $(SIGNOFF_FLAGS); \
 	$(foreach check,$(OWN_CHECKS),step $(check) $(call own_check,$(check)); \
@@ -420,7 +420,7 @@ HANDOFF_TABLES = build/handoff-tables/bump_map.csv build/handoff-tables/pin_list
 .PHONY: handoff handoff-tables handoff-sdc
 handoff-tables: $(HANDOFF_TABLES)
 $(HANDOFF_TABLES) &: $(HANDOFF_DEF) $(call stamps,scripts/handoff_tables.py scripts/bumps.py signoff/pichincha_fec.power.toml)
-	python3 scripts/handoff_tables.py $(HANDOFF_DEF) --power signoff/pichincha_fec.power.toml --out build/handoff-tables
+	python3 scripts/handoff_tables.py $(HANDOFF_DEF) --power signoff/pichincha_fec.power.toml --lef $(MACRO_LEFS) --out build/handoff-tables
 
 # each sign-off mode's constraints of the level, resolved on its final layout
 handoff-sdc:

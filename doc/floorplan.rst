@@ -209,18 +209,21 @@ Bumps and IR sources
 The bumps stand on a 50 um lattice of the M8 and M9 straps. A supply rail has
 a bump at every eighth crossing of its own M8 and M9 straps, so one rail's
 bumps are 50 um apart in both directions, and the VDD_SW bumps over the
-switched column keep the lattice of the VDD bumps west of them. The lattice
-starts at the first crossing whose whole 16 um pad lies on the die (11.5 um
-from the south-west corner). Ground has a lattice of its own, at the VSS
-crossing nearest to the middle of the supplies' first cell, so each VSS bump
-stands between four supply bumps.
+switched column keep the lattice of the VDD bumps west of them. Every pad
+lies whole on the die, so the lattice can take any of 64 places (8 strap
+pitches in each direction), and ``scripts/bumps.py`` takes the one that
+brings every SRAM nearest to a bump of its rail: each is now within 24.1 um
+of one. Started at the first crossing instead, the lattice left the north-east
+banks 45 um from a VDD bump, and sign-off read 3.3% of drop there. Ground has
+a lattice of its own, at the VSS crossing nearest to the middle of the
+supplies' first cell, so each VSS bump stands between four supply bumps.
 
 ====== =============================== ========= ======= ==============
 rail   M9 columns (x)                  M8 rows   bumps   source points
 ====== =============================== ========= ======= ==============
-VDD    6 columns, 11.5 to 261.5 um     10 rows   60      1,620
-VDD_SW 3 columns, 311.5 to 411.5 um    10 rows   30      720
-VSS    8 columns, 33.4 to 383.4 um     10 rows   80      2,160
+VDD    6 columns, 36.5 to 286.5 um     10 rows   60      1,620
+VDD_SW 2 columns, 336.5 and 386.5 um   10 rows   20      540
+VSS    9 columns, 8.4 to 408.4 um      10 rows   90      2,430
 ====== =============================== ========= ======= ==============
 
 M9 is thin, so a bump fed at a single point would force its whole current

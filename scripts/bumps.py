@@ -66,6 +66,57 @@ def read_def(path):
     return units, die, boxes
 
 
+# macros' centres from the DEF's components, with their sizes from the LEFs
+def read_macros(def_path, lef_paths, units):
+    sizes = {}
+    for lef_path in lef_paths:
+        text = pathlib.Path(lef_path).read_text()
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
+            sizes[name] = (round(float(width) * units), round(float(height) * units))
+    if lef_paths and not sizes:
+        fail(f"no macro size in {' '.join(map(str, lef_paths))}")
+    text = pathlib.Path(def_path).read_text()
+    centres = []
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text, re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        centres.append((name, int(x) + width // 2, int(y) + height // 2))
+    if lef_paths and not centres:
+        fail(f"{def_path} places none of the macros of {' '.join(map(str, lef_paths))}")
+    return centres
+
+
+# The lattice's origin: of the first rail's crossings in the first cell of
+# the lattice, the one that brings every macro nearest to a bump of the rail
+# under it (the largest such distance is the least). Without macros the
+# first crossing is taken.
+def lattice_origin(sites, crossings, macros, lattice):
+    first = sites[RAILS[0]]
+    x0 = min(site[0] for site in first)
+    y0 = min(site[1] for site in first)
+    candidates = sorted((site[0], site[1]) for site in first if site[0] < x0 + lattice and site[1] < y0 + lattice)
+    owners = []
+    for name, x, y in macros:
+        rail = min(crossings, key=lambda rail: min(math.hypot(cx - x, cy - y) for cx, cy in crossings[rail]))
+        owners.append((name, x, y, rail))
+    best = None
+    for origin in candidates:
+        placed = {rail: [(x, y) for x, y, *_ in sites[rail]
+                         if (x - origin[0]) % lattice == 0 and (y - origin[1]) % lattice == 0] for rail in RAILS}
+        if not all(placed.values()):
+            continue
+        worst = max((min(math.hypot(bx - x, by - y) for bx, by in placed[rail]) for _, x, y, rail in owners), default=0)
+        if best is None or worst < best[0]:
+            best = (worst, origin)
+    if best is None:
+        fail("a supply rail has no crossing of its straps on the bump lattice from any origin")
+    return best
+
+
 # A path's ends are flush with its points, as the power grid writes them.
 def wires(words):
     index = 0
@@ -212,6 +263,7 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="pad side, um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the source points, um")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEFs of the macros that the lattice is placed for")
     args = parser.parse_args()
 
     if not args.def_file.is_file():
@@ -226,15 +278,24 @@ def main():
     lines = []
     summary = []
     lattice = round(args.pitch * units)
-    origin = None
+    supply_sites = {}
+    crossings = {}
+    for rail in RAILS:
+        supply_sites[rail] = bump_sites(boxes.get(rail, []), pad_area(die, pad))
+        crossings[rail] = [site[:2] for site in bump_sites(boxes.get(rail, []))]
+        if not supply_sites[rail]:
+            fail(f"{rail} has no crossing of its {ROW_LAYER} and {COLUMN_LAYER} straps")
+    macros = read_macros(args.def_file, args.lef, units)
+    worst, origin = lattice_origin(supply_sites, crossings, macros, lattice)
+    if macros:
+        print(f"bumps: lattice from ({um(origin[0], units)}, {um(origin[1], units)}), "
+              f"every one of {len(macros)} macros within {um(worst, units)} um of a bump of its rail")
     placed = []
     for rail in RAILS + [GROUND]:
         rail_boxes = boxes.get(rail, [])
         sites = bump_sites(rail_boxes, pad_area(die, pad))
         if not sites:
             fail(f"{rail} has no crossing of its {ROW_LAYER} and {COLUMN_LAYER} straps")
-        if origin is None:
-            origin = (min(site[0] for site in sites), min(site[1] for site in sites))
         rail_origin = origin
         if rail == GROUND:
             # the ground crossing nearest to the middle of the supplies' first cell

@@ -197,16 +197,22 @@ def pin_rows(pins, units, die):
 # Bumps where scripts/bumps.py puts them: the crossings of each rail's own
 # straps on one lattice of the bump pitch, and ground on its own lattice
 # nearest the middle of the supplies' first cell.
-def lattice_bumps(boxes, units, pitch, die, pad):
+def lattice_bumps(boxes, units, pitch, die, pad, macros):
     lattice = round(pitch * units)
-    origin = None
+    area = bumps.pad_area(die, pad)
+    supply_sites = {}
+    crossings = {}
+    for rail in bumps.RAILS:
+        supply_sites[rail] = bumps.bump_sites(boxes.get(rail, []), area)
+        crossings[rail] = [site[:2] for site in bumps.bump_sites(boxes.get(rail, []))]
+        if not supply_sites[rail]:
+            raise TableError(f"{rail} has no crossing of its {bumps.ROW_LAYER} and {bumps.COLUMN_LAYER} straps")
+    _, origin = bumps.lattice_origin(supply_sites, crossings, macros, lattice)
     found = {}
     for rail in bumps.RAILS + [bumps.GROUND]:
-        sites = bumps.bump_sites(boxes.get(rail, []), bumps.pad_area(die, pad))
+        sites = bumps.bump_sites(boxes.get(rail, []), area)
         if not sites:
             raise TableError(f"{rail} has no crossing of its {bumps.ROW_LAYER} and {bumps.COLUMN_LAYER} straps")
-        if origin is None:
-            origin = (min(site[0] for site in sites), min(site[1] for site in sites))
         rail_origin = origin
         if rail == bumps.GROUND:
             middle = (origin[0] + lattice // 2, origin[1] + lattice // 2)
@@ -296,7 +302,7 @@ def power_settings(power_file):
     return float(found.group(1)), float(found.group(2))
 
 
-def bump_rows(def_file, units, die, supplies, pad_shapes, power_file, pitch):
+def bump_rows(def_file, units, die, supplies, pad_shapes, power_file, pitch, lefs=()):
     expected = set(bumps.RAILS + [bumps.GROUND])
     errors = [f"the rail {rail} has no supply pin" for rail in sorted(expected - supplies)]
     errors += [f"the supply pin {name} is no bump rail" for name in sorted(supplies - expected)]
@@ -307,7 +313,7 @@ def bump_rows(def_file, units, die, supplies, pad_shapes, power_file, pitch):
     pad = round(pad_um * units)
     step = round(step_um * units)
     _, _, boxes = bumps.read_def(def_file)
-    sites = lattice_bumps(boxes, units, pitch, die, pad)
+    sites = lattice_bumps(boxes, units, pitch, die, pad, bumps.read_macros(def_file, list(lefs), units))
 
     if pad_shapes:
         drawn = shape_bumps(pad_shapes, units)
@@ -361,6 +367,7 @@ def main():
     parser.add_argument("--power", type=pathlib.Path, default=pathlib.Path("signoff/pichincha_fec.power.toml"),
                         help="the IR sources that scripts/bumps.py wrote")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEFs of the macros that the lattice is placed for")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff-tables"))
     parser.add_argument("--only", choices=["bumps", "pins"], help="write one of the two tables")
     args = parser.parse_args()
@@ -374,7 +381,7 @@ def main():
         pins_out, supplies, pin_pads = pin_rows(pins, units, die)
         if args.only != "pins":
             bumps_out, counts, origin, notes = bump_rows(args.def_file, units, die, supplies, pad_shapes + pin_pads,
-                                                         args.power, args.pitch)
+                                                         args.power, args.pitch, args.lef)
     except TableError as error:
         sys.exit(f"handoff_tables: FAIL: {args.def_file}:\n{error}")
 

@@ -102,3 +102,25 @@ def test_pads_stay_on_the_die(tmp_path):
     points = [(x, y) for rail in sources for _, x, y in sources[rail]]
     assert min(x for x, _ in points) >= 3.25 and min(y for _, y in points) >= 3.25
     assert (11.25, 11.25) in {(x, y) for _, x, y in sources["VDD"]}
+
+
+def test_lattice_follows_the_macros(tmp_path):
+    # one macro of 10 x 10 um at (80, 120) on VDD: the lattice moves so that
+    # a VDD bump stands within 2 um of its centre, where the first crossing
+    # would leave it about 19 um away
+    lef = tmp_path / "block.lef"
+    lef.write_text("MACRO BLOCK\n  CLASS BLOCK ;\n  SIZE 10.000 BY 10.000 ;\nEND BLOCK\n")
+    grid = strap_grid(GOOD).replace("END DESIGN", "COMPONENTS 1 ;\n- u_block BLOCK + FIXED ( 80000 120000 ) N ;\n"
+                                                   "END COMPONENTS\nEND DESIGN")
+    def_file = tmp_path / "grid.def"
+    def_file.write_text(grid)
+    out = tmp_path / "power.toml"
+    command = [sys.executable, str(ROOT / "scripts" / "bumps.py"), str(def_file), "--out", str(out)]
+    result = subprocess.run(command + ["--lef", str(lef)], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
+    within = float(result.stdout.split("within ")[1].split(" um")[0])
+    assert within < 2.0
+    result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
+    assert "within" not in result.stdout
+    assert (11.25, 11.25) in {(x, y) for _, x, y in tomllib.loads(out.read_text())["power"]["sources"]["VDD"]}

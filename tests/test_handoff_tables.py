@@ -190,7 +190,7 @@ def test_strap_lattice_off_the_pitch_fails(tmp_path):
     power = power_file(tmp_path)
     result, _ = run(tmp_path, layout(pitch=7.0), power)
     assert result.returncode != 0
-    assert "straps on the 50 um bump lattice" in result.stderr
+    assert "straps on the bump lattice" in result.stderr
 
 
 def test_pad_without_its_strap_fails(tmp_path):
