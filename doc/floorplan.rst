@@ -215,15 +215,17 @@ pitches in each direction), and ``scripts/bumps.py`` takes the one that
 brings every SRAM nearest to a bump of its rail: each is now within 24.1 um
 of one. Started at the first crossing instead, the lattice left the north-east
 banks 45 um from a VDD bump, and sign-off read 3.3% of drop there. Ground has
-a lattice of its own, at the VSS crossing nearest to the middle of the
-supplies' first cell, so each VSS bump stands between four supply bumps.
+a lattice of its own, taken the same way among the places whose pads keep
+4 um clear of every supply pad, so that every SRAM is within 28.0 um of a
+VSS bump. Placed at the middle of the supplies' first cell instead, it left
+the north-east banks 2.12% of drop on VSS.
 
 ====== =============================== ========= ======= ==============
 rail   M9 columns (x)                  M8 rows   bumps   source points
 ====== =============================== ========= ======= ==============
 VDD    6 columns, 36.5 to 286.5 um     10 rows   60      1,620
 VDD_SW 2 columns, 336.5 and 386.5 um   10 rows   20      540
-VSS    9 columns, 8.4 to 408.4 um      10 rows   90      2,430
+VSS    8 columns, 39.7 to 389.7 um     10 rows   80      2,160
 ====== =============================== ========= ======= ==============
 
 M9 is thin, so a bump fed at a single point would force its whole current

@@ -117,6 +117,31 @@ def lattice_origin(sites, crossings, macros, lattice):
     return best
 
 
+# Ground's own lattice origin: without macros, the ground crossing nearest
+# to the middle of the supplies' first cell. With macros, of the ground
+# crossings in one cell of the lattice whose pads keep clear of every supply
+# pad, the one that brings every macro nearest to a ground bump.
+def ground_origin(sites, origin, supply_bumps, macros, lattice, clearance):
+    middle = (origin[0] + lattice // 2, origin[1] + lattice // 2)
+    nearest = min(sites, key=lambda site: math.hypot(site[0] - middle[0], site[1] - middle[1]))
+    if not macros:
+        return nearest[:2]
+    x0 = min(site[0] for site in sites)
+    y0 = min(site[1] for site in sites)
+    best = None
+    for candidate in sorted((site[0], site[1]) for site in sites if site[0] < x0 + lattice and site[1] < y0 + lattice):
+        placed = [(x, y) for x, y, *_ in sites
+                  if (x - candidate[0]) % lattice == 0 and (y - candidate[1]) % lattice == 0]
+        if not placed or any(math.hypot(x - sx, y - sy) < clearance for x, y in placed for sx, sy in supply_bumps):
+            continue
+        worst = max(min(math.hypot(bx - x, by - y) for bx, by in placed) for _, x, y in macros)
+        if best is None or worst < best[0]:
+            best = (worst, candidate)
+    if best is None:
+        fail("no ground lattice keeps its pads clear of the supply pads")
+    return best[1]
+
+
 # A path's ends are flush with its points, as the power grid writes them.
 def wires(words):
     index = 0
@@ -298,10 +323,8 @@ def main():
             fail(f"{rail} has no crossing of its {ROW_LAYER} and {COLUMN_LAYER} straps")
         rail_origin = origin
         if rail == GROUND:
-            # the ground crossing nearest to the middle of the supplies' first cell
-            middle = (origin[0] + lattice // 2, origin[1] + lattice // 2)
-            nearest = min(sites, key=lambda site: math.hypot(site[0] - middle[0], site[1] - middle[1]))
-            rail_origin = (nearest[0], nearest[1])
+            supply_bumps = [(x, y) for _, other in placed for x, y, *_ in other]
+            rail_origin = ground_origin(sites, origin, supply_bumps, macros, lattice, pad + 4 * units)
         sites = [site for site in sites
                  if (site[0] - rail_origin[0]) % lattice == 0 and (site[1] - rail_origin[1]) % lattice == 0]
         if not sites:

@@ -215,9 +215,8 @@ def lattice_bumps(boxes, units, pitch, die, pad, macros):
             raise TableError(f"{rail} has no crossing of its {bumps.ROW_LAYER} and {bumps.COLUMN_LAYER} straps")
         rail_origin = origin
         if rail == bumps.GROUND:
-            middle = (origin[0] + lattice // 2, origin[1] + lattice // 2)
-            nearest = min(sites, key=lambda site: math.hypot(site[0] - middle[0], site[1] - middle[1]))
-            rail_origin = nearest[:2]
+            supply_bumps = [site for supply in bumps.RAILS for site in found[supply]]
+            rail_origin = bumps.ground_origin(sites, origin, supply_bumps, macros, lattice, pad + 4 * units)
         found[rail] = [site[:2] for site in sites
                        if (site[0] - rail_origin[0]) % lattice == 0 and (site[1] - rail_origin[1]) % lattice == 0]
         if not found[rail]:
