@@ -559,7 +559,7 @@ synthesized netlist may reach. The tile's core is sized after the scan swap at
 plan's 85 um. Four tiles to a column with three channels set the die at
 427.68 x 511.65 um (218,822 um2), within the limit of 221,500 um2
 (``Pichincha-FEC floorplan``, sections Tile and Top). These are the outlines of
-the signed-off layout (run record top-signoff).
+the signed-off layout (run record closure-signoff).
 
 LANES
 -----

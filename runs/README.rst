@@ -27,4 +27,8 @@ top-signoff                   pichincha_fec sign-off FAIL  +4.8     0         -2
 tile-signoff                  fec_tile      sign-off PASS  +41.6     0         +10.9 FF  n/a       0          same layout, again with --record
 top-signoff                   pichincha_fec global route   -243.1   -16.28    -62.1     14,366    n/a        wide straps over the SRAMs (not kept)
 top-signoff                   pichincha_fec sign-off FAIL  +61.9    0         +12.6 FF  n/a       0 (drc)    commit 16a0243, whole run: sdc (limit), mutants open
+closure-signoff               pichincha_fec GDS            +49.3    0         +19.3 FF  0         0 router   final outline, 218,822 um2 die, flow view
+closure-signoff               fec_tile      sign-off PASS  +53.0    0         +10.2 FF  n/a       0          whole make signoff, commit 3baaf41
+closure-signoff               pichincha_fec sign-off FAIL  +57.1    0         +16.0 FF  n/a       0 (drc)    same run: ir failed (3.30% VDD), mutants open
+closure-signoff               pichincha_fec IR only        n/a      n/a       n/a       n/a       n/a        commit becbb2b, new bump lattice: ir passes
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================

@@ -106,7 +106,7 @@ def main():
             ])
 
     header = ["mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS",
-              f"tile setup (vs {TILE_SETUP_SLOW:+})", f"tile hold (vs {TILE_HOLD_FAST:+} at FF)", "across edge"]
+              f"tile setup (vs {TILE_SETUP_SLOW:+.1f})", f"tile hold (vs {TILE_HOLD_FAST:+.1f} at FF)", "across edge"]
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     for row in [header, ["-" * width for width in widths]] + rows:
         print("  ".join(str(value).rjust(width) for value, width in zip(row, widths)))

@@ -12,69 +12,79 @@ IEEE 1149.1 TAP. Corrected words leave 190 cycles after they arrive, at one
 word per cycle, in full mode (eight iterations) and in low-power mode (tiles 4
 to 7 off, four iterations).
 
-![routed top level](doc/images/pichincha_fec_route.png)
+![routed top level, signal layers](doc/images/pichincha_fec_route.png)
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, on the top's layout of
-commit 16a0243 unless a row says otherwise. The tile (`fec_tile`) is signed
-off: SIGNOFF PASS, 26 checks, in a whole run with `--record`. The top
-(`pichincha_fec`) passed 27 checks of its whole run (constraints of 72f5f13)
-and failed sdc, where `scan_in` had no outside delay outside shift; the
-constraints of 4d7e908 mend that, and a run of lock, sdc, slack, constrained
-and exceptions on the same layout with them passed all five. The mutant check is open
-(see Status).
+Figures come from one `make signoff` from a clean checkout of commit 3baaf41
+(2 h 37 min, memory peak 46.5 GB), with the IR figures from a later IR run
+on the same layout at commit becbb2b, after the bump lattice moved (run
+record `runs/closure-signoff.rst`). The die is 427.68 x 511.65 um.
+
+- `fec_tile`: **SIGNOFF PASS**, 25 checks.
+- `pichincha_fec`: the whole run ended SIGNOFF FAIL with 27 checks passed, ir
+  failed (3.30% on VDD at the north-east banks) and mutants open. With the
+  bumps placed for the SRAMs, the IR run passed lock, power, ir and rebuilt.
+  The whole run has not been repeated since, so no single run gives the top
+  an OPEN verdict yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained | 512 Gb/s | 512 Gb/s | testbench run workload, RTL and final netlists |
 | latency, port to port | at most 200 cycles | 190 in both modes | testbench runs workload and lowpower |
 | decoder threshold (10% of windows failing, 8 iterations) | sets the peak workload | BER 0.00282 | reference model |
+| die area (goal) | at most 221,500 um2 | 218,822 um2 | top sign-off, check goals |
 | tile size (locked 52,000) | synthesized at most 1.5 x 52,000 | 50,568 synthesized | tile sign-off, check size |
-| top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 51,751, tiles excluded | top sign-off, check size |
-| core_clk setup, SS, extracted, tile | met | +41.6 ps | tile sign-off, check slack |
-| core_clk hold, FF, tile (full and shift) | met | +10.9 ps | tile sign-off, check slack |
-| core_clk setup, SS, top, every mode | met | +61.9 ps | top sign-off, check slack |
-| core_clk hold, top, every mode | met | +12.6 ps at FF | top sign-off, check slack |
-| clock skew and insertion, tile | within the sign-off bars | 19.1 ps, 259 ps at SS | tile sign-off, check clocks |
+| top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 51,456, tiles excluded | top sign-off, check size |
+| setup, SS, tile, every mode | met, with 25 ps kept | +53.0 ps | tile sign-off, check slack |
+| hold, FF, tile, every mode | met, with 5 ps kept | +10.2 ps | tile sign-off, check slack |
+| setup, SS, top, every mode | met, with 25 ps kept | +57.1 ps | top sign-off, check slack |
+| hold, FF, top, every mode | met, with 5 ps kept | +16.0 ps | top sign-off, check slack |
+| flat timing across the hierarchy | met, same margins | setup +40.8 ps, hold +10.4 ps | `make flat-timing` |
 | SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
-| static IR, tile share at the workload | at most 0.4% | 0.23% on VDD (17.7 mW) | tile sign-off, check ir |
-| static IR, top share at the workload | at most 2.0% | VDD 1.746%, VDD_SW 0.774%, VSS 1.623% (541.3 mW) | top sign-off, check ir |
-| static IR summed, 1.25 x peak | at most 3% | VDD 2.452%, VDD_SW 1.238% | `make ir-sum` |
-| DRC and LVS, tile | no class beyond a stock block's | pass | tile sign-off |
-| DRC and LVS, top | as above | pass (DRC on 467 of 2332 windows, as sign-off samples them) | top sign-off |
-| equivalence, top final netlist | proved | pass (equiv and rtl) | top sign-off |
+| static IR, tile at the workload | at most 0.4% | VDD 0.307%, VSS 0.293% (17.8 mW) | tile sign-off, check ir |
+| static IR, top at the workload | at most 2.0% | VDD 1.548%, VDD_SW 0.815%, VSS 1.593% (542.4 mW) | IR run at becbb2b |
+| static IR summed, 1.25 x peak | at most 3% | VDD 2.318%, VDD_SW 1.403% | `make ir-sum` on the IR run |
+| DRC and LVS, both levels | no class beyond a stock block's | pass (top DRC on 448 of 2236 windows, as sign-off samples them) | sign-off |
+| equivalence, final netlists | proved | pass (equiv and rtl) | sign-off |
 | memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
-| isolation and reset, four-state | no X into always-on flops or ports; no unknown control output | pass | `make x-checks` |
+| isolation, reset, power intent | clamps, enables, supplies, no X | pass | `make x-checks`, `make power-intent` |
 | scan shift, every chain | all 16 chains at 100 MHz | pass on the final netlists of both levels | `make scan-shift LEVEL=...` |
-| flat timing across the hierarchy | met | setup +30.8 ps, hold +11.0 ps at FF | `make flat-timing` |
-| mutants | 85% caught | tile pass; top 25 of 30 | sign-off, check mutants; `signoff/pending` |
+| top abstract against the layout | every arc within 2 ps or 0.5% | 4,136 arcs within 0.91 ps | `make abstract-check` |
+| mutants | 26 of 30 caught | tile pass; top 25 of 30 | sign-off, check mutants; `signoff/pending` |
+
+The worst endpoints of every mode are in `runs/closure-endpoints.rst`, and
+the decoder's failure rate and output BER against input BER in
+`doc/model.rst`, section Performance.
 
 ## Status
 
-Closed: the specification with its review table, the reference model, the RTL
-of every unit at full size, the self-checking testbench, coverage in CI, the
-four-state checks, both levels to GDS, the tile's sign-off, and on the top:
-detailed routing with no violations, equivalence with the RTL and the
-synthesized netlist, setup and hold in every mode, slew, static IR on all
-three rails, DRC and LVS, flat timing, the summed IR drop, memory BIST and
-scan shift on the final netlist. Stages are redone when their sources'
-content changes.
+Closed: the specification, the reference model with its performance curves,
+the RTL of every unit at full size, the self-checking testbench, coverage in
+CI, the four-state checks, both levels to GDS on the final outline, the
+tile's sign-off, and on the top: routing with no violations, equivalence,
+setup and hold with their margins in every mode and in flat timing, slew,
+static IR on all three rails (in the IR run), DRC and LVS, the power intent
+check, memory BIST and scan shift on the final netlist, the top's LEF and
+Liberty views with their check, and the bump map and pin list. The flow times each mode from its own constraints (`make
+mode-constraints`). Stages are redone when their sources' content changes.
 
-RTL freeze: the RTL of commit 16a0243 is frozen. No RTL file changed in the
-runs above, and no open item calls for an RTL change.
+RTL freeze: no RTL file changed since commit 16a0243.
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- The top's mutant check: 25 of 30, with a `tool:` row for the survivor proof
-  that runs out of memory or time.
-
-Also open: `make signoff` is written to rebuild both levels and run sign-off
-and every own check, but it has not yet been run whole from a clean checkout,
-so its first result is not recorded. The signed-off layout was built with
-the constraints of 72f5f13; `make` now rebuilds the top from those of
-4d7e908, whose only change is the scan_in exception, and that rebuilt layout
-has not had a sign-off run of its own.
+- The top's mutant check: 25 of 30 (`signoff/pending`). Three survivors are
+  proved equivalent by `make mutant-proofs`, but sign-off's own proof runs
+  out of memory and replaces none. Two (7 and 19) are misses that no port
+  shows and no own proof covers.
+- The whole `make signoff` was run before the bump lattice changed, and has
+  not been repeated. The IR check, the rebuilt views and the lock were
+  rerun on the same layout afterwards.
+- `make handoff` is written and tested on stand-in reports, but it takes
+  only runs whose verdict is PASS (or OPEN with `HANDOFF_FLAGS=--allow-open`),
+  and the top's last whole run is FAIL, so no package has been made.
+- No release run (`signoff run --release`) has been made, so release 1.0 is
+  not declared.
 
 ## Use
 
@@ -84,13 +94,14 @@ The test command, which CI runs on every landing:
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage` at both
 levels with the tile's mutants, the tile to GDS and the top to global placement
-with the floorplan check, equivalence of the tile's netlist against the RTL,
+with the floorplan check, the check that every mode's constraints read alone
+in the flow, equivalence of the tile's netlist against the RTL,
 `signoff run --early` on both levels, the scan shift simulation of both levels
 and the four-state checks. It needs the installed EDA tools described in `tools/README.rst` and
 the sign-off command `signoff`, which judges every result; `.ci/run` installs
 the Python packages it uses.
 
-Other targets: `make signoff` (both levels to GDS, sign-off and every own check, outside CI), `make tile` and `make top` (synthesis to global placement),
+Other targets: `make signoff` (both levels to GDS, sign-off with `--record` and every own check, outside CI; about 2 h 40 min and up to 47 GB of memory), `make handoff` (the chip team's package from the signed-off runs), `make performance` (decoder curves from the model), `make tile` and `make top` (synthesis to global placement),
 `make bench`, `make -C tests/unit all` (unit benches), `make -C tests/x_checks
 all` (four-state checks), `python3 -m model.cases --out tests/cases` (writes
 the testbench vectors from the model).
@@ -105,7 +116,7 @@ the testbench vectors from the model).
 | `doc/test_access.rst` | TAP instructions and memory BIST |
 | `doc/floorplan.rst` | floorplan, pins, power grid and their sizes |
 | `doc/integration.rst` | what the chip provides, and the state of the hand-off views |
-| `doc/model.rst` | the reference model, threshold run |
+| `doc/model.rst` | the reference model, threshold run, decoder performance |
 | `doc/verification.rst` | testbench runs, four-state checks, coverage of the review findings |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `runs/` | run table and records |
