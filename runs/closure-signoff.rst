@@ -155,9 +155,22 @@ currents by 0.149 puts the top's VDD drop between 0.149 x 1.548% = 0.23% and
 is about 1% of the power, the top's own named units under 1% each, and the
 cells that synthesis and the layout named (23.0 mW) carry no unit.
 
+Top run at the final commit
+---------------------------
+
+``signoff run signoff/pichincha_fec.toml -j 4 --record`` at commit 2104841,
+on the same layout with the new bumps, took 104 minutes and ended::
+
+    SIGNOFF OPEN pichincha_fec (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, faults, record
+
+Lock, rebuilt (the tables and the top's four views) and ir passed in it, and
+its figures equal those above. The own checks added after 3baaf41
+(abstract-check, mutant-proofs and their self tests) passed on the same
+layout.
+
 Not done
 --------
 
-The whole run was not repeated after the bump change, so the top's verdict
-at one commit is the whole run's FAIL on ir together with the later IR run.
-The mutant check stays open (see signoff/pending). No release run was made.
+``make signoff`` as a whole (both levels and every own check in one run) was
+not repeated after the bump change. The mutant check stays open with a plain
+miss row (see signoff/pending). No release run was made.

@@ -24,9 +24,10 @@ record `runs/closure-signoff.rst`). The die is 427.68 x 511.65 um.
 - `fec_tile`: **SIGNOFF PASS**, 25 checks.
 - `pichincha_fec`: the whole run ended SIGNOFF FAIL with 27 checks passed, ir
   failed (3.30% on VDD at the north-east banks) and mutants open. With the
-  bumps placed for the SRAMs, the IR run passed lock, power, ir and rebuilt.
-  The whole run has not been repeated since, so no single run gives the top
-  an OPEN verdict yet.
+  bumps placed for the SRAMs, a whole top run at commit 2104841 on the same
+  layout (104 min, `--record`) ended **SIGNOFF OPEN**: 29 checks passed, lock
+  and rebuilt among them, and only mutants open. Its pending row is a plain
+  miss, not a `tool:` row.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,7 +44,7 @@ record `runs/closure-signoff.rst`). The die is 427.68 x 511.65 um.
 | flat timing across the hierarchy | met, same margins | setup +40.8 ps, hold +10.4 ps | `make flat-timing` |
 | SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
 | static IR, tile at the workload | at most 0.4% | VDD 0.307%, VSS 0.293% (17.8 mW) | tile sign-off, check ir |
-| static IR, top at the workload | at most 2.0% | VDD 1.548%, VDD_SW 0.815%, VSS 1.593% (542.4 mW) | IR run at becbb2b |
+| static IR, top at the workload | at most 2.0% | VDD 1.548%, VDD_SW 0.815%, VSS 1.593% (542.4 mW) | top sign-off at 2104841 |
 | static IR summed, 1.25 x peak | at most 3% | VDD 2.318%, VDD_SW 1.403% | `make ir-sum` on the IR run |
 | DRC and LVS, both levels | no class beyond a stock block's | pass (top DRC on 448 of 2236 windows, as sign-off samples them) | sign-off |
 | equivalence, final netlists | proved | pass (equiv and rtl) | sign-off |
@@ -77,9 +78,10 @@ Open:
   proved equivalent by `make mutant-proofs`, but sign-off's own proof runs
   out of memory and replaces none. Two (7 and 19) are misses that no port
   shows and no own proof covers.
-- The whole `make signoff` was run before the bump lattice changed, and has
-  not been repeated. The IR check, the rebuilt views and the lock were
-  rerun on the same layout afterwards.
+- The whole `make signoff` (both levels and the own checks) was run before
+  the bump lattice changed and has not been repeated. The top's sign-off was
+  repeated whole at 2104841 on the same layout, and the own checks added
+  since (abstract check, mutant proofs) passed there too.
 - `make handoff` is written and tested on stand-in reports, but it takes
   only runs whose verdict is PASS (or OPEN with `HANDOFF_FLAGS=--allow-open`),
   and the top's last whole run is FAIL, so no package has been made.
