@@ -65,6 +65,11 @@ level. It is made only from runs whose verdict is PASS, unless
 records. A missing view, or a file that differs from what its sign-off run
 read, fails the target, and no package is left behind.
 
+The package of release 1.0 was made so from the whole sign-off run at commit
+3f33d3c (run record ``Release 1.0``): 53 files, 1.1 GB, with the tile's
+files from its SIGNOFF PASS run and the top's from its SIGNOFF OPEN run,
+whose one open item is the mutant check (``Pichincha-FEC release notes``).
+
 ========================= ===================================== ================================= ====================================
 view                      file in ``build/handoff/``            source                            state
 ========================= ===================================== ================================= ====================================

@@ -311,7 +311,16 @@ runs catch 25, where 26 are needed, and of the 20 drawn in control logic they
 catch 14, exactly the 14 needed. Sign-off's own proof, which would replace a
 survivor that changes no output, is killed while it folds constants on the
 flattened top (exit -9, over 20 GB), and its search for differences that no
-output uses did not finish in 15 minutes. No survivor was replaced.
+output uses did not finish in 15 minutes. No survivor was replaced. Repeated
+by hand from the proof's own input (``mutants/proofs/proof.json`` of the run
+at commit 2104841), with nothing else running, the same netlist step ended
+after 18 min 22 s at a peak of 26.4 GB. Sign-off starts the proof and the
+search side by side, each on a netlist of that size, and the two together
+need more than the machine's 47 GB. With one core (``-j 1``, run record
+``Release 1.0``) it ran them one after the other and both netlist steps
+finished, but the search reported the design too large and each survivor's
+proof ended undecided at its limit of 20 s of CPU time, so again no survivor
+was replaced.
 
 None of the eleven survivors changes a port of the top in any cycle, so no run
 can catch one and no run was added. Five of them are proved equivalent to the

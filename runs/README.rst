@@ -32,4 +32,8 @@ closure-signoff               fec_tile      sign-off PASS  +53.0    0         +1
 closure-signoff               pichincha_fec sign-off FAIL  +57.1    0         +16.0 FF  n/a       0 (drc)    same run: ir failed (3.30% VDD), mutants open
 closure-signoff               pichincha_fec IR only        n/a      n/a       n/a       n/a       n/a        commit becbb2b, new bump lattice: ir passes
 closure-signoff               pichincha_fec sign-off OPEN  +57.1    0         +16.0 FF  n/a       0 (drc)    commit 2104841, whole top run: mutants open
+release-1.0                   fec_tile      sign-off PASS  +53.0    0         +10.2 FF  n/a       0          whole make signoff, commit 3f33d3c
+release-1.0                   pichincha_fec sign-off OPEN  +57.1    0         +16.0 FF  n/a       0 (drc)    same run: mutants open
+release-1.0                   fec_tile      release PASS   +53.0    0         +10.2 FF  n/a       0          --release on the same build
+release-1.0                   pichincha_fec release FAIL   +57.1    0         +16.0 FF  n/a       0 (drc)    --release on the same build: mutants fail
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================

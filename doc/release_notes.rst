@@ -1,0 +1,192 @@
+Pichincha-FEC release notes
+===========================
+
+Release 1.0
+-----------
+
+============================ ==================================================
+version                      1.0
+commit                       3f33d3c (tag ``v1.0``)
+release runs                 ``fec_tile``: SIGNOFF PASS, 27 checks;
+                             ``pichincha_fec``: SIGNOFF FAIL, 30 checks
+                             passed, mutants failed (the open item)
+whole sign-off               ``make signoff`` from a clean checkout of the same
+                             commit: ``fec_tile`` SIGNOFF PASS (26 checks),
+                             ``pichincha_fec`` SIGNOFF OPEN (29 checks passed,
+                             mutants open), every own check passed
+hand-off package             ``make handoff HANDOFF_FLAGS=--allow-open`` on the
+                             build of that run: 53 files, 1.1 GB, with
+                             ``MANIFEST.tsv``
+============================ ==================================================
+
+The release runs are ``signoff run --release`` at both levels on the build of
+the whole run, which apply the release bars: an item that stands on the
+pending list fails there, where an ordinary run calls it open. Figures below
+come from the whole run (run record ``Release 1.0`` in ``runs/``), and each
+names the check or target that gave it.
+
+The tile is signed off. The top is not: 29 of its checks passed, four had
+nothing to judge, and one, the mutant check, is open (25 of 30 mutants
+caught, 26 needed), so it fails the release bars. Of its five survivors over
+all modules, three (2, 10 and 27) are proved equivalent to the RTL by the
+project's own proofs (``make mutant-proofs``), but sign-off's own proof,
+which would replace them, is ended for want of memory: it runs its proof and
+its search side by side, and the proof's netlist step alone took 26.4 GB and
+18 min. With one core (``-j 1``) the two ran one after the other, but each
+survivor's proof stopped undecided at its limit of 20 s of CPU time, and the
+search called the design too large. The other two (7 and 19) change no port in any cycle by the reasoning
+given in ``Pichincha-FEC verification``, section Sign-off mutants, but no
+proof covers them, so they count as misses. No design or draw was changed
+for them.
+
+What the chip team receives
+---------------------------
+
+The package that ``make handoff`` collects holds, for both levels, the GDS
+(the top with its tiles merged and the SRAMs as empty cells of the kit's
+names), the final netlists, one SPEF for every corner, the constraints of
+each mode resolved on the final layout, the LEF and Liberty views at SS, TT
+and FF, the IR maps and short excerpts of the sign-off reports; and for the
+top also the UPF, the bump map and the pin list. Its manifest gives each file's size, checksum,
+commit and the run that made it. ``Pichincha-FEC integration notes``, section
+Hand-off views, gives each view with its state, and what the chip must
+provide (clocks, resets, the regulator's handshake, scan and BIST).
+
+Targets
+-------
+
+================================ ======================= ===========================================
+target                           limit                   measured (source)
+================================ ======================= ===========================================
+throughput, sustained            512 Gb/s                512 Gb/s (bench, RTL and final netlists)
+latency, port to port            at most 200 cycles      190 in both modes (bench)
+die area (goal)                  at most 221,500 um2     218,822 um2, 427.68 x 511.65 um (goals)
+tile size                        at most 1.5 x 52,000    50,568 synthesized (size)
+top size, tiles excluded         at most 1.5 x 40,000    51,456 synthesized (size)
+setup at SS, every mode          met, 25 ps kept         tile +53.0 ps, top +57.1 ps (slack)
+hold at FF, every mode           met, 5 ps kept          tile +10.2 ps, top +16.0 ps (slack)
+flat timing, every mode          same margins            setup +40.8 ps, hold +10.4 ps (own check)
+static IR, tile, workload        at most 0.4%            VDD 0.307%, VSS 0.293% at 17.8 mW (ir)
+static IR, top, workload         at most 2.0%            VDD 1.548%, VDD_SW 0.815%, VSS 1.593% at
+                                                         542.4 mW (ir)
+static IR summed, 1.25 x peak    at most 3%              VDD 2.318%, VDD_SW 1.403% (own check)
+SLVT share                       at most 25% of cells    0% (own check)
+DRC, LVS, equivalence            pass                    pass at both levels
+memory BIST, scan shift          pass                    pass on the final netlists (own checks)
+top abstract against the layout  2 ps or 0.5% an arc     4,136 arcs within 0.91 ps (own check)
+mutants                          26 of 30, 14 of 20      tile pass; top 25 of 30 and 14 of 20
+================================ ======================= ===========================================
+
+Names in brackets are sign-off's checks unless they say own check. The
+workload's power comes from its simulation at TT. The decoder's threshold
+(input BER 0.00282 at 10% of windows failing, eight iterations) comes from
+the reference model.
+
+Closed
+------
+
+* The specification, the reference model with its performance curves, and
+  the RTL of every unit at full size, frozen since commit 16a0243.
+* The self-checking testbench, coverage, the four-state checks (isolation,
+  reset, power intent), memory BIST on the RTL and on the top's final
+  netlist, and scan shift of all 16 chains on both final netlists.
+* Both levels to GDS on the final outline, with no router violations.
+* The tile's sign-off, whole and at the release bars.
+* On the top: equivalence, setup and hold with their margins in every mode
+  and in flat timing, slew and capacitance, static IR on all three rails,
+  DRC and LVS, the constraints' checks, and the rebuilt views.
+* The top's LEF and Liberty views with their check against flat timing, the
+  bump map and pin list, the power-intent check against the layout, and the
+  hand-off package.
+
+Open
+----
+
+* The top's mutant check, as above. It is the only item that keeps the top
+  from SIGNOFF PASS.
+
+Known limitations
+-----------------
+
+Of the decoder (``Pichincha-FEC specification``, section Known limitations,
+with the rates in ``Pichincha-FEC reference model``, section Performance):
+
+* A miscorrecting component becomes an anchor and vetoes the repair of its
+  own errors; four errors in one row can leave as six. This sets the failures
+  near the threshold and dominates in full mode down to an input BER of about
+  0.0003.
+* Four errors at ``A[0][1]``, ``A[0][65]``, ``A[64][1]`` and ``A[64][65]``
+  are never corrected: all four decodes need two words of one bank in one
+  cycle and none is admitted. This comes from the syndrome store's word
+  organisation, not from the code.
+* A crossed pair ``A[a][b]`` and ``A[b][a]`` with ``a`` and ``b`` equal
+  modulo 12 and in the same half is never corrected, since both owners need
+  two words of one codeword macro. A window has 280 such pairs, which sets
+  a floor of about 280 p^2 on the window failure rate below an input BER of
+  about 0.0003.
+* In low-power mode (four iterations) a wrong bit whose two owners decode in
+  the same turn can run out of tries when the window holds five or more
+  errors; this dominates low-power failures between input BERs of 0.0001 and
+  0.001.
+* The failed-window counter is an upper bound: a correction in a window's
+  last iteration leaves its crossing component without an anchor, and the
+  window is counted although its data is right.
+
+Of the implementation:
+
+* The SRAMs are the kit's register-file abstracts (``fakeregfile_32x46`` and
+  ``fakeregfile_64x64``). Their layout is not in the kit, so the top's GDS
+  holds them as empty cells, and the chip team merges the memories' own
+  layout at the same cell names. Sign-off counts each SRAM at about 5.53 mW
+  from its Liberty view at the workload's pin activity, plus the
+  specification's 1.2 mW (64x64) or 0.8 mW (32x46). With the specification's
+  figures alone the SRAMs would take 0.149 of that, and the top's VDD drop
+  would lie between 0.23% and 1.548% (run record Closure on the final outline,
+  section Power and the SRAMs). The sign-off figure stands.
+* The kit has one set of extraction rules, at nominal RC, which sign-off uses
+  at every corner; each level therefore has one SPEF.
+* Every scan flop inverts (the kit's scan flop has only an inverted output),
+  so each chain's polarity comes from the netlist.
+* Memory BIST destroys the memories' contents and runs with no traffic.
+* DRC is judged on the windows that sign-off samples with its default seed:
+  448 of the top's 2,236 and 36 of the tile's 144 in the whole run. Markers
+  in rules that stock blocks break too are counted and not judged (454,281
+  at the top, 14,831 at the tile).
+
+Rebuilding
+----------
+
+From a clean checkout with ``build/`` linked to an empty folder:
+
+=========================== ===================================================
+command                     what it does
+=========================== ===================================================
+``make signoff``            both levels from RTL to GDS, the top's abstract,
+                            ``signoff run --record`` at both levels and every
+                            own check; 2 h 57 min at 3f33d3c with the release
+                            runs sharing the machine, 2 h 37 min alone at
+                            3baaf41; the machine's 47 GB fill up at the
+                            top's survivor proof
+``make handoff``            the package above, from the runs of that build
+                            (``HANDOFF_FLAGS=--allow-open`` accepts a level
+                            whose verdict is OPEN)
+``make ci``                 the test command that CI runs (model tests, RTL
+                            sign-off checks, the tile to GDS, the top to global
+                            placement, scan shift and the four-state checks);
+                            about 16 min
+``make performance``        the decoder's curves from the reference model
+                            (about 15 min)
+=========================== ===================================================
+
+Tools
+-----
+
+The project needs the machine's ``signoff`` command (1.6d), which judges
+every result and alone signs off; synthesis, the router, the simulator and
+the equivalence checker named with their versions in ``tools/README.rst``;
+OpenROAD's ``openroad`` and ``sta`` for the flow's OpenROAD scripts; Yosys
+with ``read_slang``; KLayout 0.30.8 and its Python module for the GDS stream
+and the pictures; Verilator for the benches that sign-off runs; Python 3.11
+with NumPy, pytest and matplotlib (``.ci/run`` installs the Python packages);
+and the ASAP7 kit with OpenROAD-flow-scripts' ASAP7 platform in
+``$FLOW_HOME``.

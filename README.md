@@ -16,18 +16,17 @@ to 7 off, four iterations).
 
 ## Targets and results
 
-Figures come from one `make signoff` from a clean checkout of commit 3baaf41
-(2 h 37 min, memory peak 46.5 GB), with the IR figures from a later IR run
-on the same layout at commit becbb2b, after the bump lattice moved (run
-record `runs/closure-signoff.rst`). The die is 427.68 x 511.65 um.
+Figures come from one `make signoff` from a clean checkout of commit 3f33d3c,
+with `build/` linked to an empty folder (2 h 57 min; run record
+`runs/release-1.0.rst`), and from the release runs on that build. The
+die is 427.68 x 511.65 um.
 
-- `fec_tile`: **SIGNOFF PASS**, 25 checks.
-- `pichincha_fec`: the whole run ended SIGNOFF FAIL with 27 checks passed, ir
-  failed (3.30% on VDD at the north-east banks) and mutants open. With the
-  bumps placed for the SRAMs, a whole top run at commit 2104841 on the same
-  layout (104 min, `--record`) ended **SIGNOFF OPEN**: 29 checks passed, lock
-  and rebuilt among them, and only mutants open. Its pending row is a plain
-  miss, not a `tool:` row.
+- `fec_tile`: **SIGNOFF PASS**, 26 checks (27 in the release run, where the
+  record check compares).
+- `pichincha_fec`: **SIGNOFF OPEN**, 29 checks passed and only mutants open
+  (`signoff/pending`). Its pending row is a plain miss, not a `tool:` row.
+  Under the release bars, which fail an open item, the same check fails the
+  release run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -44,9 +43,9 @@ record `runs/closure-signoff.rst`). The die is 427.68 x 511.65 um.
 | flat timing across the hierarchy | met, same margins | setup +40.8 ps, hold +10.4 ps | `make flat-timing` |
 | SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
 | static IR, tile at the workload | at most 0.4% | VDD 0.307%, VSS 0.293% (17.8 mW) | tile sign-off, check ir |
-| static IR, top at the workload | at most 2.0% | VDD 1.548%, VDD_SW 0.815%, VSS 1.593% (542.4 mW) | top sign-off at 2104841 |
-| static IR summed, 1.25 x peak | at most 3% | VDD 2.318%, VDD_SW 1.403% | `make ir-sum` on the IR run |
-| DRC and LVS, both levels | no class beyond a stock block's | pass (top DRC on 448 of 2236 windows, as sign-off samples them) | sign-off |
+| static IR, top at the workload | at most 2.0% | VDD 1.548%, VDD_SW 0.815%, VSS 1.593% (542.4 mW) | top sign-off, check ir |
+| static IR summed, 1.25 x peak | at most 3% | VDD 2.318%, VDD_SW 1.403% | `make ir-sum` |
+| DRC and LVS, both levels | no class beyond a stock block's | pass (DRC on the windows that sign-off samples: 448 of 2,236 at the top, 36 of 144 at the tile) | sign-off |
 | equivalence, final netlists | proved | pass (equiv and rtl) | sign-off |
 | memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
 | isolation, reset, power intent | clamps, enables, supplies, no X | pass | `make x-checks`, `make power-intent` |
@@ -56,7 +55,7 @@ record `runs/closure-signoff.rst`). The die is 427.68 x 511.65 um.
 
 The worst endpoints of every mode are in `runs/closure-endpoints.rst`, and
 the decoder's failure rate and output BER against input BER in
-`doc/model.rst`, section Performance.
+Pichincha-FEC reference model, section Performance.
 
 ## Status
 
@@ -65,28 +64,58 @@ the RTL of every unit at full size, the self-checking testbench, coverage in
 CI, the four-state checks, both levels to GDS on the final outline, the
 tile's sign-off, and on the top: routing with no violations, equivalence,
 setup and hold with their margins in every mode and in flat timing, slew,
-static IR on all three rails (in the IR run), DRC and LVS, the power intent
-check, memory BIST and scan shift on the final netlist, the top's LEF and
-Liberty views with their check, and the bump map and pin list. The flow times each mode from its own constraints (`make
-mode-constraints`). Stages are redone when their sources' content changes.
+static IR on all three rails, DRC and LVS, the power intent check, memory
+BIST and scan shift on the final netlist, the top's LEF and Liberty views
+with their check, the bump map and pin list, and the hand-off package. The
+flow times each mode from its own constraints (`make mode-constraints`).
+Stages are redone when their sources' content changes.
 
 RTL freeze: no RTL file changed since commit 16a0243.
 
 Open:
 
-- The top's mutant check: 25 of 30 (`signoff/pending`). Three survivors are
-  proved equivalent by `make mutant-proofs`, but sign-off's own proof runs
-  out of memory and replaces none. Two (7 and 19) are misses that no port
-  shows and no own proof covers.
-- The whole `make signoff` (both levels and the own checks) was run before
-  the bump lattice changed and has not been repeated. The top's sign-off was
-  repeated whole at 2104841 on the same layout, and the own checks added
-  since (abstract check, mutant proofs) passed there too.
-- `make handoff` is written and tested on stand-in reports, but it takes
-  only runs whose verdict is PASS (or OPEN with `HANDOFF_FLAGS=--allow-open`),
-  and the top's last whole run is FAIL, so no package has been made.
-- No release run (`signoff run --release`) has been made, so release 1.0 is
-  not declared.
+- The top's mutant check: 25 of 30 caught, 26 needed (`signoff/pending`).
+  Three survivors (2, 10 and 27) are proved equivalent by
+  `make mutant-proofs`, but sign-off's own proof, which would replace them,
+  is killed for want of memory at `-j 4`: it starts its proof and its search
+  side by side, and the proof's netlist step alone took 26.4 GB and 18 min.
+  At `-j 1` the two ran one after the other and finished, but each
+  survivor's proof stopped undecided at its 20 s limit, and the search
+  called the design too large (run record `runs/release-1.0.rst`). Two
+  survivors (7 and 19) are misses that no port shows and no own proof
+  covers (Pichincha-FEC verification, section Sign-off mutants). The top is
+  therefore not signed off, and it fails the release bars on this item.
+
+## Release
+
+Version **1.0** is commit 3f33d3c (tag `v1.0`). On it, from a clean
+checkout, `make signoff` ran whole, and `signoff run --release` ran at both
+levels on the same build (run record `runs/release-1.0.rst`):
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `fec_tile` | SIGNOFF PASS, 26 checks | **SIGNOFF PASS**, 27 checks (39 min) |
+| `pichincha_fec` | SIGNOFF OPEN, 29 checks passed, mutants open | SIGNOFF FAIL: 30 checks passed (record among them), mutants failed as the open item (1 h 40 min) |
+
+- Closed and open: as in Status above. The tile is signed off. The top is
+  not: its one open item, the mutant check, fails the release bars. Every
+  other check of the top passed in both runs.
+- Targets: the table above, from these runs.
+- Rebuilding from a clean checkout: link `build/` to an empty folder and run
+  `make signoff` (2 h 57 min with the release runs sharing the machine, and
+  2 h 37 min alone at commit 3baaf41; the machine's 47 GB fill up at the top's
+  survivor proof, whose processes the kernel ends, as recorded). Then
+  `make handoff HANDOFF_FLAGS=--allow-open` collects the package (53 files,
+  1.1 GB, 33 s), since the top's verdict is OPEN.
+- Tools: `signoff` 1.6d, the project's sign-off, where only SIGNOFF PASS
+  is signed off; synthesis, the router, the simulator and the equivalence
+  checker, with their versions in `tools/README.rst`; OpenROAD (`openroad`,
+  `sta`), Yosys with `read_slang`, KLayout 0.30.8 with its Python module,
+  Verilator, and Python 3.11 with NumPy, pytest and matplotlib; the ASAP7
+  kit and OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`.
+
+The release notes for the chip team, with the known limitations, are in
+`doc/release_notes.rst` (Pichincha-FEC release notes).
 
 ## Use
 
@@ -121,5 +150,6 @@ the testbench vectors from the model).
 | `doc/model.rst` | the reference model, threshold run, decoder performance |
 | `doc/verification.rst` | testbench runs, four-state checks, coverage of the review findings |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
+| `doc/release_notes.rst` | release 1.0 for the chip team: verdicts, targets, open items, known limitations, rebuilding |
 | `runs/` | run table and records |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
