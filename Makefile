@@ -154,6 +154,7 @@ ci:
 	$(MAKE) LEVEL=pichincha_fec scan-shift
 	$(MAKE) -C tests/x_checks isolation reset-x
 	$(MAKE) vt-share
+	$(MAKE) mutant-invariants mutant-invariants-selftest
 
 # sign-off of both levels from the committed files, then the own checks
 # Every step runs even when one before it failed, and a summary line gives
@@ -178,6 +179,10 @@ OWN_CHECKS += abstract-check
 OWN_CHECKS += abstract-check-selftest
 OWN_CHECKS += mutant-proofs
 OWN_CHECKS += mutant-proofs-selftest
+OWN_CHECKS += mutant-invariants
+OWN_CHECKS += mutant-invariants-selftest
+OWN_CHECKS += anchor-flag-fanout
+OWN_CHECKS += anchor-flag-fanout-selftest
 OWN_CHECKS += power-intent-selftest
 OWN_CHECKS += pichincha_fec:mode-constraints-selftest
 OWN_CHECKS += fec_tile:picture
@@ -298,8 +303,9 @@ mode-constraints: $(OUT)/2_place.odb
 mode-constraints-selftest: $(OUT)/2_place.odb
 	$(MODE_CHECK) --read-mode read_mode --work build/modes/$(LEVEL)-reread --expect-differ
 
-# The ten worst setup and hold endpoints of the level's final layout, every
-# mode at the slow and the fast corner, with the level's views of its blocks.
+# The ten worst endpoints of each clock and path group of the level's final
+# layout, setup at the slow corner and hold at the fast one in every mode,
+# with the level's views of its blocks.
 # Both levels and flat timing keep these margins, in ps, with OCV and the
 # uncertainties in.
 MARGIN_SETUP = 25
@@ -401,6 +407,32 @@ mutant-proofs:
 
 mutant-proofs-selftest:
 	python3 scripts/mutant_proofs.py --cases $(MUTANT_PROOF_CASES) --out $(MUTANT_PROOF_DIR)/selftest --expect different --prove '$(MUTANT_PROVE)'
+
+# Bench runs with checkers of the invariants that hide survivors 7 and 19 of the
+# top's mutant check, and their self test on broken copies of the RTL
+.PHONY: mutant-invariants mutant-invariants-selftest
+mutant-invariants:
+	$(MAKE) -C tests/mutant_invariants run
+
+mutant-invariants-selftest:
+	$(MAKE) -C tests/mutant_invariants selftest
+
+# Anchor flags (bits 17 and 40) of the syndrome banks in the final netlists.
+# They may reach only their bank's bist_fail data input and the tile's
+# read_data pins of the same bit, which the tile leaves unconnected.
+ANCHOR_FLAG_DIR ?= build/anchor_flags
+ANCHOR_FLAG_INPUTS = --top build/flow/pichincha_fec$(SUFFIX)/6_final.v --tile build/flow/fec_tile$(SUFFIX)/6_final.v
+ANCHOR_FLAG_LIBS = --lib $(SLOW_LIB_FILES) --macro-lib $(MACRO_LIBS) --tile-lib build/flow/fec_tile$(SUFFIX)/fec_tile_slow.lib
+.PHONY: anchor-flag-fanout anchor-flag-fanout-selftest
+anchor-flag-fanout:
+	@mkdir -p $(ANCHOR_FLAG_DIR)
+	python3 scripts/anchor_flag_fanout.py $(ANCHOR_FLAG_INPUTS) $(ANCHOR_FLAG_LIBS) > $(ANCHOR_FLAG_DIR)/fanout.txt; \
+	    status=$$?; cat $(ANCHOR_FLAG_DIR)/fanout.txt; exit $$status
+
+# The same check on damaged copies of both netlists, which it must refuse
+# with the damage named. The undamaged pair passes first.
+anchor-flag-fanout-selftest:
+	python3 tests/cases/anchor_flags/selftest.py --work $(ANCHOR_FLAG_DIR)/selftest $(ANCHOR_FLAG_INPUTS) -- $(ANCHOR_FLAG_LIBS)
 
 # one case, as scripts/mutant_proofs.py prepares it
 mutant-proof:
