@@ -1,23 +1,50 @@
 #!/usr/bin/env python3
-"""Worst setup slack at the slow corner and worst hold slack at the fast one, every mode, against the margins."""
+"""Worst setup slack at the slow corner and worst hold slack at the fast one, by mode and path group, against the margins."""
 
 import argparse
 import pathlib
 import re
 import sys
 
-ROW = re.compile(r"^(\S+) .*\s(-?\d+\.\d+) \((MET|VIOLATED)\)$")
+HEADING = re.compile(r"^path group (.+)$")
+COLUMNS = re.compile(r"^\s*slack\s+required\s+arrival\s+endpoint, from startpoint$")
+ROW = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+) \(([^)]*)\), from (\S+) \(([^)]*)\)$")
+LIST_LENGTH = 10
 
 
-def sections(text):
-    found = {}
-    for check in ("setup", "hold"):
-        part = re.search(rf"^ten worst {check} endpoints$(.*?)(?=^ten worst |^end of report)", text, re.M | re.S)
-        if not part:
-            raise ValueError(f"no section of {check} endpoints")
-        rows = [ROW.match(line.strip()) for line in part.group(1).splitlines()]
-        found[check] = [(row.group(1), float(row.group(2))) for row in rows if row]
-    return found
+def read_lists(path, mode, corner, check):
+    """The report's lists as {heading: [(slack, endpoint), ...]}, or ValueError on anything unexpected."""
+    lines = path.read_text().splitlines()
+    if not lines or not re.match(rf"\S+, mode {re.escape(mode)}, {check} at the {corner} corner, wires ", lines[0]):
+        raise ValueError(f"the first line does not name mode {mode}, {check} at the {corner} corner")
+    if not lines[-1:] == ["end of report"]:
+        raise ValueError("the report is cut short")
+
+    lists = {}
+    rows = None
+    for number, line in enumerate(lines[1:-1], start=2):
+        if not line.strip() or COLUMNS.match(line):
+            continue
+        heading = HEADING.match(line)
+        if heading:
+            if heading.group(1) in lists:
+                raise ValueError(f"line {number}: path group {heading.group(1)} comes twice")
+            rows = lists[heading.group(1)] = []
+            continue
+        row = ROW.match(line)
+        if not row or rows is None:
+            raise ValueError(f"line {number}: cannot read {line.strip()!r}")
+        rows.append((float(row.group(1)), row.group(4)))
+
+    if not lists:
+        raise ValueError(f"no {check} path group")
+    for heading, rows in lists.items():
+        slacks = [slack for slack, _ in rows]
+        if not 1 <= len(rows) <= LIST_LENGTH:
+            raise ValueError(f"path group {heading} lists {len(rows)} endpoints")
+        if slacks != sorted(slacks):
+            raise ValueError(f"path group {heading} is not sorted by slack")
+    return lists
 
 
 def main():
@@ -29,30 +56,20 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    print(f"{'mode':10} {'setup, slow':>12} {'hold, fast':>12}  worst endpoints")
+    print(f"{'mode':10} {'check':6} {'slack':>9}  {'path group':36} endpoint")
     for mode in args.modes:
-        worst = {}
         for corner, check, margin in (("slow", "setup", args.setup_margin), ("fast", "hold", args.hold_margin)):
             path = args.folder / f"{mode}_{corner}.rpt"
             try:
-                text = path.read_text()
-                if not text.rstrip().endswith("end of report"):
-                    raise ValueError("the report is cut short")
-                rows = sections(text)[check]
+                lists = read_lists(path, mode, corner, check)
             except (OSError, ValueError) as error:
-                failures.append(f"{mode} {corner}: {path}: {error}")
+                failures.append(f"{mode} {check}: {path}: {error}")
                 continue
-            if not rows:
-                failures.append(f"{mode} {corner}: no {check} endpoint in {path}")
-                continue
-            endpoint, slack = min(rows, key=lambda row: row[1])
-            worst[check] = (slack, endpoint)
-            if slack < margin:
-                failures.append(f"{mode}: {check} slack {slack:.2f} ps at {endpoint}, under {margin:+.0f} ps")
-        setup = f"{worst['setup'][0]:.2f}" if "setup" in worst else "-"
-        hold = f"{worst['hold'][0]:.2f}" if "hold" in worst else "-"
-        names = ", ".join(worst[check][1] for check in ("setup", "hold") if check in worst)
-        print(f"{mode:10} {setup:>12} {hold:>12}  {names}")
+            for heading, rows in sorted(lists.items(), key=lambda item: item[1][0][0]):
+                slack, endpoint = rows[0]
+                print(f"{mode:10} {check:6} {slack:9.2f}  {heading:36} {endpoint}")
+                if slack < margin:
+                    failures.append(f"{mode}: {check} slack {slack:.2f} ps at {endpoint} ({heading}), under {margin:+.0f} ps")
 
     if failures:
         print("\n".join(["WORST ENDPOINTS FAIL"] + failures))
