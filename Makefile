@@ -259,8 +259,10 @@ flat-timing:
 	done; done; \
 	python3 scripts/flat_timing_summary.py $(FLAT_DIR) --modes $(FLAT_MODES) --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) || status=1; exit $$status
 
+# One tool at a time: at -j 4 the check starts two netlist steps of about 26 and
+# 22 GB side by side, and the kernel ends them on a 47 GB machine.
 mutants-top:
-	signoff run signoff/pichincha_fec.toml -j 4 --only bench,mutants --out build/signoff/pichincha_fec.mutants
+	signoff run signoff/pichincha_fec.toml -j 1 --only bench,mutants --out build/signoff/pichincha_fec.mutants
 
 # SLVT share over all levels: the top's own cells and eight copies of the tile's
 TOP_NETLIST ?= $(firstword $(wildcard build/flow/pichincha_fec/6_final.v) build/flow/pichincha_fec/2_place.v)

@@ -306,28 +306,64 @@ Sign-off mutants
 ~~~~~~~~~~~~~~~~
 
 Sign-off draws the top's mutants from the RTL's text and its default seed, so
-the draw below holds until the RTL changes. Of the 30 mutants drawn over all modules the
-runs catch 25, where 26 are needed, and of the 20 drawn in control logic they
-catch 14, exactly the 14 needed. Sign-off's own proof, which would replace a
-survivor that changes no output, is killed while it folds constants on the
-flattened top (exit -9, over 20 GB), and its search for differences that no
-output uses did not finish in 15 minutes. No survivor was replaced. Repeated
-by hand from the proof's own input (``mutants/proofs/proof.json`` of the run
-at commit 2104841), with nothing else running, the same netlist step ended
-after 18 min 22 s at a peak of 26.4 GB. Sign-off starts the proof and the
-search side by side, each on a netlist of that size, and the two together
-need more than the machine's 47 GB. With one core (``-j 1``, run record
-``Release 1.0``) it ran them one after the other and both netlist steps
-finished, but the search reported the design too large and each survivor's
-proof ended undecided at its limit of 20 s of CPU time, so again no survivor
-was replaced.
+the draw below holds until the RTL changes. Of the 30 mutants drawn over all
+modules the runs catch 25, where 26 are needed, and of the 20 drawn in control
+logic they catch 14, exactly the 14 needed. The top's pending row for this
+item is a ``tool:`` row: sign-off cannot decide the survivors on a design of
+this size, and our own checks stand in for its proof.
+
+Sign-off replaces a survivor when its proof shows that the survivor changes no
+output, or when a search shows that all it changes is a RAM's pins or reads
+that no output uses. Both start from a netlist of the whole top. That netlist
+is one flattened module with the RTL of all eight tiles, where only the SRAM
+macros are cut out: 77,843 cells, 19,657 flip-flop bits, and 223 RTL arrays
+of 36,696 bits with 12,193 read ports. Mapping those arrays to logic gives
+about 4.9 million multiplexer bits, nearly all of them in the tiles' fold
+accumulators, delta queues and flip queues, and that is where the netlist
+steps spend their time and memory (61% of the time in constant folding). The
+proof's model holds 56,238 flip-flops and 1.06 million AND nodes, and each
+survivor's miter twice that.
+
+================================ ============== ============= =====================================
+run                              netlist steps  survivors     outcome
+================================ ============== ============= =====================================
+whole ``make signoff``, ``-j 4`` side by side   none decided  the kernel ends both netlist steps
+                                                              (about 26 and 22 GB on 47 GB)
+``-j 1`` (run record Release     one after the  none decided  search: "the design is too large";
+1.0)                             other                        each proof stops at 20 s of CPU time
+``-j 1``, ``patience = 30``      one after the  none decided  as above; the proofs still run with
+(run record Sign-off mutants     other                        a limit of 20 s of CPU time
+with patience)
+================================ ============== ============= =====================================
+
+``patience`` multiplies the time-outs of the tools, but the survivor proofs
+run under a CPU limit of their own, which stayed at 20 s in the run with
+``patience = 30``, and the search reported the design too large in both
+``-j 1`` runs (its netlist file is 55 MB). Run by hand from the
+model and the script that sign-off wrote, with a limit of 600 or 900 s instead
+of 20 s, the same prover decides three of the five survivors of the draw over
+all modules:
+
+======== ============== ======================= ======== =======
+survivor CPU limit      result                  CPU time memory
+======== ============== ======================= ======== =======
+2        600 s          equivalent              528 s    0.86 GB
+10       900 s          equivalent              539 s    0.91 GB
+27       900 s          equivalent              548 s    0.86 GB
+7        900 s          undecided at the limit  898 s    1.05 GB
+19       900 s          undecided at the limit  898 s    0.91 GB
+======== ============== ======================= ======== =======
+
+Those hand runs show what more time would give, and they do not count as
+sign-off's verdict.
 
 None of the eleven survivors changes a port of the top in any cycle, so no run
 can catch one and no run was added. Five of them are proved equivalent to the
-RTL by our own proofs (below), module by module. The other six change the
-outputs of their module, and only logic further out hides the change, so a
-proof would need the whole top with its tiles and macro models. These six are
-misses.
+RTL by our own proofs (below), module by module. Survivors 7 and 19 of the
+draw over all modules have stand-ins of their own (below). The other four,
+all in the control draw, change the outputs of their module, and only logic
+further out hides the change, so a proof would need the whole top with its
+tiles and macro models. These four are misses.
 
 ===== ======= ====================== ============================= =================================
 no.   draw    module                 mutant                        verdict and evidence
@@ -337,24 +373,28 @@ no.   draw    module                 mutant                        verdict and e
                                      ship slot 3 (tile 2)          assumption). That read takes
                                                                    slot 3 XOR t, one of slots 0 to
                                                                    3, and bit 202 lies in slot 11.
-7     all     ``fec_schedule``       ``mirror_clear`` set during   miss. The mirror also clears
-                                     reset                         ``clear_slot`` in reset and at
-                                                                   the first edge after it. Every
-                                                                   slot is cleared again at
-                                                                   X + 40 of its next window,
-                                                                   before the broadcast, the fail
-                                                                   check or an anchor flag reads
-                                                                   it.
+7     all     ``fec_schedule``       ``mirror_clear`` set during   stand-in (``mirror_fresh_check``,
+                                     reset                         every bench run). The mirror
+                                                                   also clears ``clear_slot`` in
+                                                                   reset and at the first edge
+                                                                   after it. Every slot is cleared
+                                                                   again at X + 40 of its next
+                                                                   window, before the broadcast,
+                                                                   the fail check or an anchor
+                                                                   flag reads it.
 10    all     ``fec_mbist``          ``position[2]`` inverted in   proved equivalent
                                      the compare with              (``mbist_last_command``, no
                                      ``LAST_COMMAND`` (639)        assumption). 640 is a multiple
                                                                    of 8, so the compare does not
                                                                    depend on bit 2.
-19    all     ``fec_bank_engine``    anchor flag of component 55   miss. The flag goes into the
-                                     in bank 23 taken from         macro and is never read. The
-                                     component 119                 tiles and the RMW take only the
-                                     (``rmw_upper`` stuck at 1)    syndrome bits, and BIST writes
-                                                                   every word before it reads it.
+19    all     ``fec_bank_engine``    anchor flag of component 55   stand-in (``make
+                                     in bank 23 taken from         anchor-flag-fanout`` and
+                                     component 119                 ``bist_flag_check``). The flag
+                                     (``rmw_upper`` stuck at 1)    goes into the macro and is never
+                                                                   read. The tiles and the RMW take
+                                                                   only the syndrome bits, and BIST
+                                                                   writes every word before it
+                                                                   reads it.
 27    all     ``fec_delta_crossbar`` tile 0 port 3 inverted in     proved equivalent
                                      the valid select of bank 2    (``delta_crossbar_bank2``, no
                                                                    assumption). Bank 2 keeps port 0
@@ -453,6 +493,85 @@ a check cannot run, which was seen with a patch that does not fit and a module
 that does not exist. An undecided proof (15 minutes at most) fails as well.
 Results go to ``build/mutant_proofs``, one folder per case with its logs and
 job files.
+
+Stand-ins for survivors 7 and 19
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Survivors 7 and 19 change the state of the top without changing a port, and
+what hides each of them is an invariant of the whole top. We check those
+invariants in every bench run, and the part of survivor 19's argument that is
+structure on the final netlists. Both checks stand in for sign-off's proof
+while the command cannot decide these survivors.
+
+``make mutant-invariants`` runs the twelve bench runs in the simulator with
+two checkers bound into the RTL (``tests/mutant_invariants``). A run fails
+when a checker reports, when the bench does not end with ``BENCH PASS``, or
+when a checker prints no summary, and the check fails unless every kind of
+read occurs over the runs and BIST reads every bank.
+
+``mirror_fresh_check`` is bound into the top. It records for each of the
+eight mirror slots whether the schedule has cleared the slot since reset was
+released. A clear counts only when reset was low at the edge that set
+``mirror_clear``, so the clears that mutant 7 adds in reset never count. The
+check fails when the broadcast load at E2, the failure check or a bank
+engine's RMW write (which copies two anchor bits of the slot into the word)
+reads a slot that has not been cleared. The mutant changes nothing but the
+content of a slot before its first clear after reset, so in every cycle where
+the check holds the mutant's top behaves as the RTL.
+
+``bist_flag_check`` is bound into every ``fec_sram_32x46``. It fails when BIST
+reads a word before it has written both anchor flags (bits 17 and 40) of that
+word in the same BIST session, and when a bank holds a BIST read command while
+the datapath owns the macro. ``make anchor-flag-fanout`` adds the structure of
+the final netlists. From bits 17 and 40 of the read data of all 32 syndrome
+macros it walks forward through the logic, and the only endpoints allowed are
+the D input of the bank's own ``bist_fail`` register and the tile pins
+``read_data_a`` and ``read_data_b`` of the same bit. In the tile's final
+netlist those four ports must drive nothing. Together the two show that a flag
+written by the datapath reaches only the BIST compare, and that the compare
+sees only flags that BIST wrote itself, so the flag that mutant 19 alters
+never reaches a port.
+
+================================= ===========================================
+check                             result on the RTL and the release layouts
+================================= ===========================================
+``mirror_fresh_check``            pass in all 12 runs: 5,717 broadcast loads,
+                                  176 failure checks, 4,864 RMW flag copies
+``bist_flag_check``               pass: 1,193 BIST reads in each of the 32
+                                  banks (run mbist)
+``make anchor-flag-fanout``       pass: 160 endpoints, 64 at a ``bist_fail``
+                                  D input and 96 at tile pins; the four tile
+                                  ports have no load (12 s)
+================================= ===========================================
+
+The checks do not prove the survivors equivalent. The bench checkers hold the
+invariants in the twelve runs, with their resets, mode changes and four BIST
+runs, and not for every input sequence. BIST runs that the bench does not
+make, such as one that reset cuts short, are not covered. The fan-out check is structural: it takes every logic cell as
+passing every input to every output, so it can raise a false alarm but cannot
+show more than reachability. It reads the final netlists, while the mutant
+lives in the RTL; sign-off's equivalence checks relate the two.
+
+Each check was seen to fail. ``make mutant-invariants-selftest`` runs the
+twelve runs on three broken copies of the RTL, and
+``make anchor-flag-fanout-selftest`` runs the fan-out check on eleven damaged
+copies of the netlists, after the undamaged pair passes.
+
+================================================ ==============================
+broken copy                                      caught by
+================================================ ==============================
+the schedule never sets ``mirror_clear``         ``mirror_fresh_check``
+BIST writes leave bit 17 masked                  ``bist_flag_check``, read
+                                                 before write
+a bank decodes a read command outside BIST       ``bist_flag_check``, read
+                                                 outside BIST
+a flag also drives an RMW delta register,        ``make anchor-flag-fanout``,
+its own ``bist_fail`` SE or CLK pin, an output   each named with its path
+buffer, a codeword SRAM pin or a tile syndrome
+pin; a flag load on an unknown cell; a missing
+bank; a flag with no load; a tile port that
+drives a buffer or a register
+================================================ ==============================
 
 Four-state checks
 -----------------

@@ -1,6 +1,15 @@
 include = ["signoff/pichincha_fec.limits.toml", "signoff/pichincha_fec.power.toml"]
 design = "design.json"
 
+# Every tool's time-out, times 30. At its 20 s CPU limit each survivor proof of
+# the mutant check stopped before the prover had begun (reading the 56,238-flop
+# model and building the miter take about 25 s), and by hand one proof needed
+# 528 s, so 30 would give each proof 600 s if its limit followed patience. It
+# does not: the proofs kept 20 s (run record Sign-off mutants with patience).
+# The factor stays for the tools' time-outs when the top runs at -j 1, one tool
+# at a time, where drc alone took about two hours at -j 4.
+patience = 30
+
 [vars]
 results = "build/flow/pichincha_fec"
 tile = "build/flow/fec_tile"

@@ -24,9 +24,9 @@ die is 427.68 x 511.65 um.
 - `fec_tile`: **SIGNOFF PASS**, 26 checks (27 in the release run, where the
   record check compares).
 - `pichincha_fec`: **SIGNOFF OPEN**, 29 checks passed and only mutants open
-  (`signoff/pending`). Its pending row is a plain miss, not a `tool:` row.
-  Under the release bars, which fail an open item, the same check fails the
-  release run.
+  (`signoff/pending`). Under the release bars, which fail an open item, the
+  same check fails the release run. Since then its pending row has become a
+  `tool:` row, with own checks standing in for every survivor (see Status).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -74,17 +74,21 @@ RTL freeze: no RTL file changed since commit 16a0243.
 
 Open:
 
-- The top's mutant check: 25 of 30 caught, 26 needed (`signoff/pending`).
-  Three survivors (2, 10 and 27) are proved equivalent by
-  `make mutant-proofs`, but sign-off's own proof, which would replace them,
-  is killed for want of memory at `-j 4`: it starts its proof and its search
-  side by side, and the proof's netlist step alone took 26.4 GB and 18 min.
-  At `-j 1` the two ran one after the other and finished, but each
-  survivor's proof stopped undecided at its 20 s limit, and the search
-  called the design too large (run record `runs/release-1.0.rst`). Two
-  survivors (7 and 19) are misses that no port shows and no own proof
-  covers (Pichincha-FEC verification, section Sign-off mutants). The top is
-  therefore not signed off, and it fails the release bars on this item.
+- The top's mutant check: 25 of 30 caught, 26 needed. Its pending row in
+  `signoff/pending` is a `tool:` row, because the command cannot decide the
+  five survivors on a design of this size. At `-j 4` the kernel ends its
+  proof's and search's netlist steps, which run side by side (25.8 and
+  21.8 GB). At `-j 1`, also with `patience = 30`, both finish, but the
+  search calls the design too large and every survivor's proof stops at a
+  CPU limit of 20 s that patience does not raise (run record
+  `runs/mutants-patience.rst`). Run by hand with 600 to 900 s, the same
+  prover proves survivors 2, 10 and 27 equivalent. Own checks stand in for
+  all five: `make mutant-proofs` (2, 10, 27), `make mutant-invariants` (7,
+  19) and `make anchor-flag-fanout` (19), each with a self test; Pichincha-FEC
+  verification, section Sign-off mutants, says what each shows and what it
+  does not. The top is therefore not signed off, and it fails the release
+  bars on this item. `make mutants-top` runs the check alone at `-j 1` (about
+  65 min).
 
 ## Release
 
@@ -102,9 +106,11 @@ levels on the same build (run record `runs/release-1.0.rst`):
   other check of the top passed in both runs.
 - Targets: the table above, from these runs.
 - Rebuilding from a clean checkout: link `build/` to an empty folder and run
-  `make signoff` (2 h 57 min with the release runs sharing the machine, and
-  2 h 37 min alone at commit 3baaf41; the machine's 47 GB fill up at the top's
-  survivor proof, whose processes the kernel ends, as recorded). Then
+  `make signoff`. It took 2 h 37 min alone at commit 3baaf41 and 2 h 57 min
+  with the release runs sharing the machine here, and 4 h 48 min from a clean
+  checkout of 342f61b on another machine of this kind (exit 0, same verdicts
+  and figures), so plan 2.5 to 5 hours. The machine's 47 GB fill up at the
+  top's survivor proof, whose processes the kernel ends, as recorded. Then
   `make handoff HANDOFF_FLAGS=--allow-open` collects the package (53 files,
   1.1 GB, 33 s), since the top's verdict is OPEN.
 - Tools: `signoff` 1.6d, the project's sign-off, where only SIGNOFF PASS
@@ -132,7 +138,7 @@ and the four-state checks. It needs the installed EDA tools described in `tools/
 the sign-off command `signoff`, which judges every result; `.ci/run` installs
 the Python packages it uses.
 
-Other targets: `make signoff` (both levels to GDS, sign-off with `--record` and every own check, outside CI; about 2 h 40 min and up to 47 GB of memory), `make handoff` (the chip team's package from the signed-off runs), `make performance` (decoder curves from the model), `make tile` and `make top` (synthesis to global placement),
+Other targets: `make signoff` (both levels to GDS, sign-off with `--record` and every own check, outside CI; 2.5 to 5 hours and up to 47 GB of memory), `make handoff` (the chip team's package from the signed-off runs), `make performance` (decoder curves from the model), `make tile` and `make top` (synthesis to global placement),
 `make bench`, `make -C tests/unit all` (unit benches), `make -C tests/x_checks
 all` (four-state checks), `python3 -m model.cases --out tests/cases` (writes
 the testbench vectors from the model).
