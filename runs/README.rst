@@ -37,4 +37,5 @@ release-1.0                   pichincha_fec sign-off OPEN  +57.1    0         +1
 release-1.0                   fec_tile      release PASS   +53.0    0         +10.2 FF  n/a       0          --release on the same build
 release-1.0                   pichincha_fec release FAIL   +57.1    0         +16.0 FF  n/a       0 (drc)    --release on the same build: mutants fail
 mutants-patience              pichincha_fec mutants only   n/a      n/a       n/a       n/a       n/a        -j 1, patience 30: 25 of 30, none decided
+mutants-patience              pichincha_fec sign-off, -j 1 n/a      n/a       n/a       n/a       n/a        stopped at 2 h 44 min: 21 of 34 passed, drc 11 of 448 windows
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================

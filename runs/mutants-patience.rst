@@ -99,6 +99,32 @@ No order of the levels or own checks in ``make signoff`` keeps them apart,
 because both belong to one check of one run. Only the top's thread count
 does.
 
+A whole top run at ``-j 1``
+---------------------------
+
+To see whether a whole run can let the check finish, we ran the top's whole
+sign-off at ``-j 1`` on the build of release 1.0 (a clone of commit 9ae380e
+with ``build/`` linked to that build, its own ``--out``)::
+
+    signoff run signoff/pichincha_fec.toml -j 1 --out build/signoff/pichincha_fec.j1
+
+We stopped it after 2 h 43 min 46 s. By then 21 of its 34 checks had passed
+(the last ones corners, ir and coverage), the mutant check had finished both
+netlist steps one after the other and was at its proofs, and drc had finished
+11 of its 448 windows. With one tool at a time a window took between 1 and 19
+minutes, so drc alone would need more than a day, where it took under two
+hours at ``-j 4``. The peak was 26.4 GB for one process, but 43.1 GB in use on
+the machine at 17:08, when the proof's netlist step (21.8 GB) ran beside
+another process of the run at 20.7 GB.
+
+So no whole ``make signoff`` lets the check finish on this machine within a
+session. At ``-j 4`` the two netlist steps met, and ``-j 2`` lets two tools
+run at once, so they can meet there too (not run). At ``-j 1`` the top's
+sign-off takes more than a day. The whole run stays at ``-j 4``,
+where it took 2 h 37 min alone and 4 h 48 min on another machine of this
+kind, and ``make mutants-top`` runs the check alone at ``-j 1`` (65 min). Even
+when it finishes, the check cannot decide the survivors, as above.
+
 Not checked
 -----------
 

@@ -6,8 +6,8 @@ design = "design.json"
 # model and building the miter take about 25 s), and by hand one proof needed
 # 528 s, so 30 would give each proof 600 s if its limit followed patience. It
 # does not: the proofs kept 20 s (run record Sign-off mutants with patience).
-# The factor stays for the tools' time-outs when the top runs at -j 1, one tool
-# at a time, where drc alone took about two hours at -j 4.
+# The factor stays for the tools' time-outs when the check runs alone at -j 1
+# (make mutants-top), one tool at a time.
 patience = 30
 
 [vars]

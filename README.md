@@ -88,7 +88,9 @@ Open:
   verification, section Sign-off mutants, says what each shows and what it
   does not. The top is therefore not signed off, and it fails the release
   bars on this item. `make mutants-top` runs the check alone at `-j 1` (about
-  65 min).
+  65 min). No whole `make signoff` lets the check finish here: the top's
+  sign-off at `-j 1` was stopped after 2 h 44 min with drc at 11 of its 448
+  windows, so the whole run keeps `-j 4`.
 
 ## Release
 
@@ -133,8 +135,9 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage` at both
 levels with the tile's mutants, the tile to GDS and the top to global placement
 with the floorplan check, the check that every mode's constraints read alone
 in the flow, equivalence of the tile's netlist against the RTL,
-`signoff run --early` on both levels, the scan shift simulation of both levels
-and the four-state checks. It needs the installed EDA tools described in `tools/README.rst` and
+`signoff run --early` on both levels, the scan shift simulation of both levels,
+the four-state checks, and the bench runs with the mutant-invariant checkers
+and their self test. It needs the installed EDA tools described in `tools/README.rst` and
 the sign-off command `signoff`, which judges every result; `.ci/run` installs
 the Python packages it uses.
 
