@@ -105,6 +105,21 @@ Open
 * The top's mutant check, as above. It is the only item that keeps the top
   from SIGNOFF PASS.
 
+After the release, at commit ba9364b and with the same design, layouts and
+draw, the check's pending row became a ``tool:`` row. With
+``patience = 30`` at ``-j 1`` (run record ``Sign-off mutants with patience``)
+the check again caught 25 of 30: every survivor's proof kept its 20 s CPU
+limit and the search called the design too large. By hand the same prover,
+given 600 to 900 s, proves survivors 2, 10 and 27 equivalent. Own checks now
+stand in for all five survivors (``make mutant-proofs``,
+``make mutant-invariants`` and ``make anchor-flag-fanout``, each with a self
+test), as ``Pichincha-FEC verification``, section Sign-off mutants, describes.
+The verdicts do not change: the top is still not signed off and still fails
+the release bars on this item. A whole run cannot let the check finish on a
+machine of this kind: at ``-j 4`` its two netlist steps meet and the kernel
+ends them, and at ``-j 1`` the top's sign-off was stopped after 2 h 44 min
+with drc at 11 of its 448 windows.
+
 Known limitations
 -----------------
 
