@@ -71,7 +71,7 @@ def bank_word(syndrome0, anchor0, syndrome1, anchor1):
 
 
 class PichinchaFec:
-    def __init__(self, trace=None, check=True, record=False):
+    def __init__(self, trace=None, check=True, record=False, second_flip=False):
         self.trace_sink = trace
         self.check = check
         self.decisions = [] if record else None
@@ -84,7 +84,7 @@ class PichinchaFec:
         self.ring = [[0] * 64 for _ in range(3)]
         self.banks = [[0] * 32 for _ in range(32)]
         self.bank_owner = [[None] * 32 for _ in range(32)]
-        self.tiles = [Tile(t, self.decode_table) for t in range(8)]
+        self.tiles = [Tile(t, self.decode_table, second_flip) for t in range(8)]
         self.power = PowerControl()
         self.reset_registers()
 

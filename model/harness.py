@@ -27,7 +27,7 @@ class WindowResult:
 
 
 def decode_windows(received, lowpower=False, gap_frames=0, trace=None, check=True, model=None,
-                   record=False):
+                   record=False, second_flip=False):
     """Decode a list of received 128 x 128 windows, one per frame (or gap_frames apart)."""
     stimulus = vectors.Stimulus()
     stimulus.reset(4)
@@ -42,7 +42,7 @@ def decode_windows(received, lowpower=False, gap_frames=0, trace=None, check=Tru
     if lowpower:
         regulator.force_low(0, len(stimulus))
     if model is None:
-        model = PichinchaFec(trace=trace, check=check, record=record)
+        model = PichinchaFec(trace=trace, check=check, record=record, second_flip=second_flip)
     first = len(model.accepted)
     _, _, outputs = vectors.run(stimulus, regulator=regulator, model=model)
     windows = model.accepted[first:]

@@ -66,8 +66,11 @@ def _position_tables():
 CROSSING, POSITION_BIT, POSITION_OF, OWNERS = _position_tables()
 
 
-def two_words(frame=0):
-    """[k, p1, p2]: flips at p1 and p2 of k need two words of one bank or of one codeword macro."""
+def two_words(frame=0, second_flip=False):
+    """[k, p1, p2]: flips at p1 and p2 of k need two words of one bank or of one codeword macro.
+
+    With second_flip (release 1.1) two words of one macro are admitted and only banks remain.
+    """
     slot = frame % 8
     bank = CROSSING % 32
     bank_address = 2 * slot + (CROSSING >> 6)
@@ -82,6 +85,8 @@ def two_words(frame=0):
         return values[:, :, None] == values[:, None, :]
 
     banks = agree(bank) & differ(bank_address)
+    if second_flip:
+        return banks
     macros = agree(ring_set) & agree(macro) & differ(ring_address)
     return banks | macros
 

@@ -4,6 +4,9 @@ from . import code
 from .schedule import DELTA_SEND, FLIP_SEND, ring_location
 
 LANES = 4
+# the second flip register of release 1.1 sends one macro period after the first
+MACRO_PERIOD = 12
+LAST_FLIP_WRITE = 187
 ENTRY_MASK = (1 << 17) - 1
 
 
@@ -138,9 +141,10 @@ class Pulses:
 
 
 class Tile:
-    def __init__(self, index, decode_table):
+    def __init__(self, index, decode_table, second_flip=False):
         self.index = index
         self.decode_table = decode_table
+        self.second_flip = second_flip
         self.fold = code.Fold(index) if index < 4 else None
         self.reset()
 
@@ -149,6 +153,7 @@ class Tile:
         self.mirror = 0
         self.pending = [None] * 32
         self.flips = [None] * 24
+        self.second = None
         self.pulses = None
         self.fold_input = None
         self.fold_last = False
@@ -188,6 +193,9 @@ class Tile:
             if register is not None and register.send == edge:
                 sent.append((slot, register))
                 self.flips[slot] = None
+        if self.second is not None and self.second[1].send == edge:
+            sent.append(self.second)
+            self.second = None
         return sent
 
     # Lanes
@@ -287,6 +295,7 @@ class Tile:
                         reason = f"no send edge for bank {bank}"
                         break
             flip_updates = {}
+            second_update = None
             if reason is None:
                 for _, _, r, c, _ in flips:
                     stream = window.g0 + r // 4
@@ -295,8 +304,11 @@ class Tile:
                     key = 8 * codeword_set + macro
                     if key in flip_updates:
                         if flip_updates[key][0] != address:
-                            reason = f"two words of macro {codeword_set}.{macro}"
-                            break
+                            if not self.second_flip:
+                                reason = f"two words of macro {codeword_set}.{macro}"
+                                break
+                            second_update = (key, address, [c % 64])
+                            continue
                         flip_updates[key][1].append(c % 64)
                     else:
                         flip_updates[key] = (address, [c % 64])
@@ -305,6 +317,17 @@ class Tile:
                     if self.flips[key] is not None or key in taken_flips:
                         reason = f"flip register {key // 8}.{key % 8} busy"
                         break
+                    # a held second flip owns the macro's next slot
+                    if self.second is not None and self.second[0] == key:
+                        reason = f"flip register {key // 8}.{key % 8} busy with a second flip"
+                        break
+            if reason is None and second_update is not None:
+                key = second_update[0]
+                second_send = edge + flip_send[key] + MACRO_PERIOD
+                if self.second is not None:
+                    reason = "second flip register busy"
+                elif second_send + 2 > window.x + LAST_FLIP_WRITE:
+                    reason = f"second flip for macro {key // 8}.{key % 8} too late"
 
             if reason is not None:
                 pulses.withdraw |= 1 << lane
@@ -325,10 +348,18 @@ class Tile:
                 register.bits = bits
                 self.flips[key] = register
                 taken_flips.add(key)
+            if second_update is not None:
+                key, address, bits = second_update
+                register = FlipRecord(address, edge + flip_send[key] + MACRO_PERIOD, turn.e0, k, window)
+                register.bits = bits
+                self.second = (key, register)
             if trace is not None or decisions is not None:
                 sends = " ".join(f"bank {bank} at {edge + delta_send[bank]}" for bank in updates)
                 flip_text = " ".join(f"macro {key // 8}.{key % 8} at {edge + flip_send[key]}"
                                      for key in flip_updates)
+                if second_update is not None:
+                    key = second_update[0]
+                    flip_text += f" second {key // 8}.{key % 8} at {self.second[1].send}"
                 note(lane, k, "commit", positions, f"deltas {sends}, flips {flip_text}")
 
         if pulses.commit or pulses.withdraw:
