@@ -11,6 +11,8 @@ from . import code, harness, vectors
 from .fec import CLEAR, MODE, STATUS, PichinchaFec
 
 COMMAND = "python3 -m model.cases --out tests/cases"
+# Release 1.1: every run again under its admission rule, and the two-flip run
+COMMAND_RELEASE11 = "python3 -m model.cases --release 1.1 --out tests/cases/release11"
 
 # Regulator stand-in of every run: pwr_sw_good follows pwr_sw_req after this many cycles
 SUPPLY_DELAY = 12
@@ -33,12 +35,29 @@ SHARED_WORD_ERRORS = [(16, 2), (16, 7), (48, 10), (48, 15)]
 # is position 128 + k, the diagonal bit of component k - 1.
 DIAGONAL_PAIR_ERRORS = [(23, 23), (24, 6), (87, 87), (88, 67)]
 
+# Release 1.1 patterns: a crossed pair in one codeword macro, a word-organisation
+# triangle, five crossed pairs whose owners take turns on the second flip registers of
+# tiles 0 and 3, and rings of components (chain_errors) whose last decode needs two
+# words of one macro. The last turn that may take a second flip is 28, and the
+# turn-28 rings were picked so that their second flip is written at exactly X + 187 in
+# the frame they land on. The turn-31 rings are withdrawn there.
+CROSSED_PAIR = [(0, 12), (12, 0)]
+THIRD_WORD = CROSSED_PAIR + [(72, 3)]
+WORD_TRIANGLE = [(0, 60), (48, 0), (60, 48)]
+FIVE_PAIRS = [bit for a, b in [(0, 12), (32, 44), (1, 13), (33, 45), (2, 14)]
+              for bit in ((a, b), (b, a))]
+BOUND_CHAIN_FULL = [53, 9, 1, 56, 8, 24]
+BOUND_CHAIN_LOWPOWER = [24, 28, 57, 52, 16, 49]
+LATE_CHAIN_FULL = [127, 114, 111, 82, 70, 87, 91, 103, 79, 119]
+LATE_CHAIN_LOWPOWER = [111, 118, 107, 106, 94, 127, 119, 75]
+
 
 class Case:
-    def __init__(self, name, seed, summary):
+    def __init__(self, name, seed, summary, second_flip=False):
         self.name = name
         self.seed = seed
         self.summary = summary
+        self.second_flip = second_flip
         self.stimulus = vectors.Stimulus()
         self.regulator = vectors.Regulator(delay=SUPPLY_DELAY, initial=0)
         self.traffic = vectors.Traffic(seed)
@@ -74,14 +93,15 @@ class Case:
     def drain(self):
         self.stimulus.idle(260)
 
-    def run(self, trace=None):
-        self.model = PichinchaFec(trace=trace)
+    def run(self, trace=None, record=False):
+        self.model = PichinchaFec(trace=trace, record=record, second_flip=self.second_flip)
         self.accepted = self.model.accepted
         _, self.inputs, self.outputs = vectors.run(self.stimulus, self.regulator, model=self.model)
         return self
 
     def write(self, root):
-        vectors.write_case(root / self.name, COMMAND, self.inputs, self.outputs, self.stimulus.notes)
+        command = COMMAND_RELEASE11 if self.second_flip else COMMAND
+        vectors.write_case(root / self.name, command, self.inputs, self.outputs, self.stimulus.notes)
 
     def decoded(self):
         """(window, errors left) for every accepted window that came out."""
@@ -399,6 +419,37 @@ def stuck():
     return case
 
 
+def two_flips():
+    case = Case("two_flips", 112, "release 1.1 two-flip decodes in both modes: crossed pair, triangle, "
+                "a flip held back by a second, turns 28 and 31 before a mode change, five pairs",
+                second_flip=True)
+    case.start()
+    case.error_window(THIRD_WORD, "full: crossed pair, then A[72][3] for macro 0.0 while the second "
+                      "register holds it")
+    case.error_window(CROSSED_PAIR, "full: A[0][12] and A[12][0], two words of one macro")
+    case.error_window(WORD_TRIANGLE, "full: a triangle whose owners each need two words of one macro")
+    case.error_window(chain_errors(BOUND_CHAIN_FULL), "full: component 56 (tile 6) commits two words of "
+                      "one macro in turn 28, second flip written at X + 187")
+    case.error_window(FIVE_PAIRS, "full: five crossed pairs of tiles 0 and 3 in one window")
+    case.error_window(chain_errors(LATE_CHAIN_FULL), "full: component 82 (tile 4) needs two words of one "
+                      "macro in turn 31 and is withdrawn, errors stay")
+    case.config(MODE, 1, "MODE: enter low-power mode right after that window")
+    case.stimulus.empty_frame(1)
+    case.error_window(WORD_TRIANGLE, "low-power: the same triangle")
+    case.error_window(THIRD_WORD, "low-power: crossed pair, then A[72][3] for macro 0.0 while the second "
+                      "register holds it")
+    case.error_window(CROSSED_PAIR, "low-power: A[0][12] and A[12][0]")
+    case.error_window(chain_errors(BOUND_CHAIN_LOWPOWER), "low-power: component 52 commits two words of "
+                      "one macro in turn 28, second flip written at X + 187")
+    case.error_window(FIVE_PAIRS, "low-power: the five crossed pairs, not all corrected")
+    case.error_window(chain_errors(LATE_CHAIN_LOWPOWER), "low-power: component 94 needs two words of one "
+                      "macro in turn 31 and is withdrawn, errors stay")
+    case.config(MODE, 0, "MODE: leave low-power mode")
+    case.config(STATUS)
+    case.drain()
+    return case
+
+
 RUNS = {
     "clean": clean,
     "errors_low": errors_low,
@@ -414,15 +465,22 @@ RUNS = {
 }
 
 
+RUNS_RELEASE11 = dict(RUNS, two_flips=two_flips)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the model.")
     parser.add_argument("--out", default="tests/cases", type=pathlib.Path)
+    parser.add_argument("--release", choices=["1.0", "1.1"], default="1.0",
+                        help="admission rule of the runs; 1.1 adds the two-flip run")
     parser.add_argument("--trace", type=pathlib.Path, help="folder for a per-edge trace of each run")
     parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
     arguments = parser.parse_args(argv)
-    names = arguments.runs or list(RUNS)
+    runs = RUNS_RELEASE11 if arguments.release == "1.1" else RUNS
+    names = arguments.runs or list(runs)
     for name in names:
-        case = RUNS[name]()
+        case = runs[name]()
+        case.second_flip = arguments.release == "1.1"
         if arguments.trace:
             arguments.trace.mkdir(parents=True, exist_ok=True)
             with open(arguments.trace / f"{name}.trace", "w") as handle:

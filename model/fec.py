@@ -12,7 +12,7 @@ from .schedule import (
     FULL_BUSY, IDLE_EDGES, MIRROR_CLEAR, OUTPUT, READOUT, RESERVED_OFFSETS, delta_tile,
     flip_macros, ring_location,
 )
-from .tile import Tile, Turn, turn_geometry
+from .tile import LAST_FLIP_WRITE, Tile, Turn, turn_geometry
 
 ALL_ANCHORS = (1 << code.COMPONENTS) - 1
 ENTRY_MASK = (1 << 17) - 1
@@ -115,6 +115,7 @@ class PichinchaFec:
         self.rmw_registers = [None] * 32
         self.flip_registers = {}
         self.flip_rmw = {}
+        self.second_flips = set()
         self.readout_latch = None
         self.output = (0, 0, 0, 0)
         self.counters = dict.fromkeys(COUNTERS, 0)
@@ -239,6 +240,7 @@ class PichinchaFec:
         # Crossbars sample the tile registers whose send edge is now
         for tile in self.tiles:
             visible = not (clamped and tile.index >= 4)
+            held = tile.second[1] if tile.second is not None else None
             for bank, register in tile.release_pending(e):
                 if not visible:
                     continue
@@ -250,6 +252,11 @@ class PichinchaFec:
                     continue
                 if self.check and (key // 8, key % 8) not in flip_macros(tile.index, g):
                     self.fail(f"tile {tile.index} sends a flip outside its slot")
+                if self.check and key in self.flip_registers:
+                    self.fail(f"port of tile {tile.index} carries two flips for macro "
+                              f"{key // 8}.{key % 8} at one edge")
+                if self.check and register is held:
+                    self.second_flips.add(register)
                 self.flip_registers[key] = register
 
         # Tiles
@@ -457,6 +464,11 @@ class PichinchaFec:
 
     def check_flip(self, e, register, codeword_set, macro):
         window = register.window
+        if register in self.second_flips:
+            self.second_flips.discard(register)
+            if e > window.x + LAST_FLIP_WRITE:
+                self.fail(f"second flip for {window} written at X + {e - window.x}, "
+                          f"after X + {LAST_FLIP_WRITE}")
         owner = self.ring_owner[codeword_set][register.address]
         if owner is None:
             self.fail(f"flip for {window} written after its word was read out")

@@ -1,4 +1,4 @@
-"""Failure rate and output BER against input BER: python3 -m model.performance [--seed S]"""
+"""Failure rate and output BER against input BER: python3 -m model.performance [--seed S] [--second-flip]"""
 
 import argparse
 import math
@@ -19,6 +19,8 @@ MODES = ("full", "lowpower")
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CSV_PATH = ROOT / "doc" / "data" / "performance.csv"
 FIGURE_PATH = ROOT / "doc" / "images" / "decoder_performance.png"
+RELEASE11_CSV_PATH = ROOT / "doc" / "data" / "performance_release11.csv"
+RELEASE11_FIGURE_PATH = ROOT / "doc" / "images" / "decoder_performance_release11.png"
 
 # A run of 96 windows meets every frame number (0 to 23) four times.
 CHUNK = 96
@@ -197,27 +199,26 @@ def stuck_patterns(conflict=None):
     }
 
 
-_SMALL = None
+_SMALL = {}
 
 
-def small_patterns():
-    """Stuck pairs and triples as sets, built once per process."""
-    global _SMALL
-    if _SMALL is None:
-        conflict = two_words()
+def small_patterns(second_flip=False):
+    """Stuck pairs and triples as sets, built once per process and release."""
+    if second_flip not in _SMALL:
+        conflict = two_words(second_flip=second_flip)
         groups = owner_groups()
         triples = {tuple(bits) for bits in groups.values() if len(bits) == 3}
         triples |= stuck_triangles(conflict, groups, stuck_centres(conflict))
-        _SMALL = (stuck_pairs(conflict, groups), triples)
-    return _SMALL
+        _SMALL[second_flip] = (stuck_pairs(conflict, groups), triples)
+    return _SMALL[second_flip]
 
 
-def holds_pattern(errors):
+def holds_pattern(errors, second_flip=False):
     """Name of the first known pattern inside a set of error bits, or None."""
     load = np.bincount(OWNERS[errors].reshape(-1), minlength=code.COMPONENTS)
     if load.max() >= 4:
         return "four in one component"
-    pairs, triples = small_patterns()
+    pairs, triples = small_patterns(second_flip)
     suspects = sorted(int(bit) for bit in errors
                       if load[OWNERS[bit, 0]] >= 2 and load[OWNERS[bit, 1]] >= 2)
     for index, a in enumerate(suspects):
@@ -279,7 +280,7 @@ def error_bits(kind, key, generator):
     raise ValueError(kind)
 
 
-def failure_class(errors, result, sent):
+def failure_class(errors, result, sent, second_flip=False):
     wrong = np.flatnonzero((result.decoded ^ sent).reshape(-1))
     flipped = {r * SIZE + c for r, c in result.flipped}
     if flipped - set(errors.tolist()):
@@ -287,12 +288,12 @@ def failure_class(errors, result, sent):
         for bit in wrong[1:]:
             common &= set(OWNERS[bit].tolist())
         return "miscorrection in one component" if common else "miscorrections"
-    pattern = holds_pattern(wrong)
+    pattern = holds_pattern(wrong, second_flip)
     return f"stuck {pattern}" if pattern in ("pair", "triple") else "uncorrected"
 
 
 def run_job(job):
-    kind, mode, key, seed, placements = job
+    kind, mode, key, seed, placements, second_flip = job
     generator = np.random.default_rng(seed)
     encoder = code.encoder()
     sent, received, errors = [], [], []
@@ -304,17 +305,17 @@ def run_job(job):
         sent.append(codeword)
         received.append(codeword ^ noise.reshape(SIZE, SIZE))
         errors.append(bits)
-    results = harness.decode_windows(received, lowpower=mode == "lowpower")
+    results = harness.decode_windows(received, lowpower=mode == "lowpower", second_flip=second_flip)
     records = []
     for bits, result, codeword in zip(errors, results, sent):
         wrong = int((result.decoded ^ codeword).sum())
-        pattern = holds_pattern(bits) if kind == "count" else None
-        label = failure_class(bits, result, codeword) if kind == "direct" and wrong else None
+        pattern = holds_pattern(bits, second_flip) if kind == "count" else None
+        label = failure_class(bits, result, codeword, second_flip) if kind == "direct" and wrong else None
         records.append((len(bits), result.failed, wrong, pattern, label))
     return kind, mode, key, records
 
 
-def jobs(seed, scale, patterns):
+def jobs(seed, scale, patterns, second_flip=False):
     listed = []
     for mode_index, mode in enumerate(MODES):
         for index, (ber, windows) in enumerate(DIRECT_WINDOWS.items()):
@@ -336,13 +337,14 @@ def jobs(seed, scale, patterns):
                                placements[first:first + CHUNK]))
     # slow runs first so the pool does not end on one long chunk
     listed.sort(key=lambda job: -(job[2] if job[0] == "direct" else 0))
-    return listed
+    return [job + (second_flip,) for job in listed]
 
 
-def measure(seed, scale, processes, patterns):
+def measure(seed, scale, processes, patterns, second_flip=False):
     tallies = {}
+    work = jobs(seed, scale, patterns, second_flip)
     with multiprocessing.Pool(processes) as pool:
-        for kind, mode, key, records in pool.imap_unordered(run_job, jobs(seed, scale, patterns)):
+        for kind, mode, key, records in pool.imap_unordered(run_job, work):
             tallies.setdefault((kind, mode, key), []).extend(records)
     return tallies
 
@@ -365,13 +367,14 @@ def tally(records, with_patterns=True):
 
 
 def floor_terms(patterns):
-    """Placements, size and the planted run that gives P(fail | pattern)."""
-    return {
+    """Placements, size and the planted run that gives P(fail | pattern), for patterns that exist."""
+    terms = {
         "pair": (len(patterns["pairs"]), 2, "pairs"),
         "triple": (len(patterns["triples"]), 3, "triples"),
         "stuck quadruple": (len(patterns["quadruples"]), 4, "quadruples"),
         "four in one component": (MISCORRECTION_PLACEMENTS, 4, "miscorrection"),
     }
+    return {name: term for name, term in terms.items() if term[0]}
 
 
 def conditional_point(p, counts, planted, terms, metric):
@@ -404,7 +407,8 @@ def summarise(tallies, patterns):
     terms = floor_terms(patterns)
     summary = {}
     for mode in MODES:
-        planted = {name: tally(tallies[("planted", mode, name)])
+        # release 1.1 has no stuck pairs, so nothing is planted for them
+        planted = {name: tally(tallies.get(("planted", mode, name), []))
                    for name in ("pairs", "triples", "quadruples")}
         planted["miscorrection"] = tally(tallies[("miscorrection", mode, 4)])
         counts = {k: tally(tallies[("count", mode, k)], with_patterns=False)
@@ -447,7 +451,7 @@ def write_csv(summary, command, path=CSV_PATH):
                          f"{empty},{count['dominant']}")
         windows = sum(count["windows"] for count in summary[mode]["counts"].values())
         for point in summary[mode]["conditional"]:
-            floors = ",".join(f"{point['floors'][name]:.4e}" for name in FLOOR_NAMES)
+            floors = ",".join(f"{point['floors'].get(name, 0.0):.4e}" for name in FLOOR_NAMES)
             lines.append(f"{mode},conditional,{point['ber']:g},,{windows},,{point['rate']:.4e},"
                          f"{point['low']:.4e},{point['high']:.4e},{point['flagged']:.4e},"
                          f"{point['output_ber']:.4e},{floors},{point['dominant']}")
@@ -507,6 +511,66 @@ def plot(summary, patterns, path=FIGURE_PATH):
         ber_axis.set_ylabel(f"{mode}: output BER")
         ber_axis.set_ylim(1e-15, 1e-2)
         for axis in (rate_axis, ber_axis):
+            axis.set_xscale("log")
+            axis.set_yscale("log")
+            axis.grid(True, which="both", alpha=0.3)
+            axis.legend(fontsize=7, loc="lower right")
+    for axis in axes[1]:
+        axis.set_xlabel("input BER")
+    figure.tight_layout()
+    path.parent.mkdir(parents=True, exist_ok=True)
+    figure.savefig(path, dpi=110)
+
+
+def read_curves(path):
+    """Direct and conditional rows of a performance CSV by mode: (BER, rate, low, high, output BER)."""
+    curves = {mode: {"direct": [], "conditional": []} for mode in MODES}
+    for line in path.read_text().splitlines():
+        fields = line.split(",")
+        if line.startswith("#") or fields[0] not in MODES or fields[1] not in ("direct", "conditional"):
+            continue
+        curves[fields[0]][fields[1]].append(tuple(float(fields[i]) for i in (2, 6, 7, 8, 10)))
+    for mode in MODES:
+        if not curves[mode]["direct"] or not curves[mode]["conditional"]:
+            raise ValueError(f"{path} has no {mode} curve")
+    return curves
+
+
+def plot_releases(releases, path=RELEASE11_FIGURE_PATH):
+    """Failure rate and output BER of several releases, each from its CSV."""
+    import matplotlib
+    matplotlib.use("Agg")
+    from matplotlib import pyplot
+
+    styles = {"1.0": ("tab:blue", "o", "--"), "1.1": ("tab:red", "s", "-")}
+    figure, axes = pyplot.subplots(2, 2, figsize=(11, 8.5), sharex=True)
+    for release, csv_path in releases.items():
+        colour, marker, line = styles[release]
+        curves = read_curves(csv_path)
+        for row, mode in enumerate(MODES):
+            rate_axis, ber_axis = axes[row]
+            direct = np.array(curves[mode]["direct"])
+            conditional = np.array(curves[mode]["conditional"])
+            rate_axis.errorbar(direct[:, 0], direct[:, 1],
+                               yerr=[direct[:, 1] - direct[:, 2], direct[:, 3] - direct[:, 1]],
+                               fmt=marker, color=colour, markerfacecolor="none", capsize=3,
+                               label=f"{release} direct")
+            rate_axis.plot(conditional[:, 0], conditional[:, 1], linestyle=line, color=colour,
+                           label=f"{release} given k errors")
+            rate_axis.fill_between(conditional[:, 0], conditional[:, 2], conditional[:, 3],
+                                   color=colour, alpha=0.12)
+            ber_axis.plot(direct[:, 0], direct[:, 4], marker, color=colour, markerfacecolor="none",
+                          label=f"{release} direct")
+            ber_axis.plot(conditional[:, 0], conditional[:, 4], linestyle=line, color=colour,
+                          label=f"{release} given k errors")
+            rate_axis.set_ylabel(f"{mode}: window failure rate")
+            ber_axis.set_ylabel(f"{mode}: output BER")
+    fine = np.geomspace(1e-5, 4e-3, 50)
+    for row in axes:
+        row[0].set_ylim(1e-10, 1.5)
+        row[1].set_ylim(1e-15, 1e-2)
+        row[1].plot(fine, fine, linestyle=":", color="grey", label="output = input")
+        for axis in row:
             axis.set_xscale("log")
             axis.set_yscale("log")
             axis.grid(True, which="both", alpha=0.3)
@@ -587,11 +651,18 @@ def main(argv=None):
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--scale", type=float, default=1.0,
                         help="divide every window count by this, for a quick look")
-    parser.add_argument("--csv", type=pathlib.Path, default=CSV_PATH)
-    parser.add_argument("--figure", type=pathlib.Path, default=FIGURE_PATH)
+    parser.add_argument("--second-flip", action="store_true",
+                        help="release 1.1 admission, written beside the release 1.0 results")
+    parser.add_argument("--csv", type=pathlib.Path)
+    parser.add_argument("--figure", type=pathlib.Path)
+    parser.add_argument("--baseline", type=pathlib.Path, default=CSV_PATH,
+                        help="release 1.0 CSV drawn beside the release 1.1 curve")
     parser.add_argument("--singles", action="store_true",
                         help="only decode every single error at all 24 frame numbers")
     arguments = parser.parse_args(argv)
+    second_flip = arguments.second_flip
+    csv_path = arguments.csv or (RELEASE11_CSV_PATH if second_flip else CSV_PATH)
+    figure_path = arguments.figure or (RELEASE11_FIGURE_PATH if second_flip else FIGURE_PATH)
 
     start = time.time()
     if arguments.singles:
@@ -600,14 +671,19 @@ def main(argv=None):
         return 0
 
     command = f"python3 -m model.performance --seed {arguments.seed}"
+    if second_flip:
+        command += " --second-flip"
     if arguments.scale != 1:
         command += f" --scale {arguments.scale:g}"
-    patterns = stuck_patterns()
-    tallies = measure(arguments.seed, arguments.scale, arguments.processes, patterns)
+    patterns = stuck_patterns(two_words(second_flip=second_flip))
+    tallies = measure(arguments.seed, arguments.scale, arguments.processes, patterns, second_flip)
     summary = summarise(tallies, patterns)
     report(summary, patterns)
-    write_csv(summary, command, arguments.csv)
-    plot(summary, patterns, arguments.figure)
+    write_csv(summary, command, csv_path)
+    if second_flip:
+        plot_releases({"1.0": arguments.baseline, "1.1": csv_path}, figure_path)
+    else:
+        plot(summary, patterns, figure_path)
     windows = sum(len(records) for records in tallies.values())
     print(f"{windows} windows in {time.time() - start:.0f} s on {arguments.processes} processes")
     return 0

@@ -7,6 +7,9 @@ LANES = 4
 # the second flip register of release 1.1 sends one macro period after the first
 MACRO_PERIOD = 12
 LAST_FLIP_WRITE = 187
+# A second flip is sent at most 24 edges after E4 = X + 46 + (F mod 4) + 4 t
+# and written two edges later, so by X + 187 in every turn up to 28
+LAST_SECOND_TURN = 28
 ENTRY_MASK = (1 << 17) - 1
 
 
@@ -236,15 +239,31 @@ class Tile:
                     text += f": {reason}"
                 trace(text)
 
+        second_claimed = False
         for lane in range(LANES):
             half, entry_index = divmod(lane, 2)
             if not turn.valid[half]:
                 continue
             k = 4 * group + 2 * h + half + 64 * v + 32 * entry_index
-            if mirror >> k & 1:
-                continue
             entry = turn.data[half] >> (23 * entry_index) & ENTRY_MASK
             outcome, positions = self.decode_table[entry]
+
+            if mirror >> k & 1:
+                continue
+
+            # Release 1.1: the first lane of the turn that is not an anchor and whose
+            # decode needs two words of one macro claims the second register,
+            # whatever becomes of it
+            claimed_before = False
+            if self.second_flip and outcome not in (code.CLEAN, code.UNCORRECTABLE):
+                words = {}
+                for p in positions:
+                    r, c = FLIP_INFO[k][p][2:4]
+                    codeword_set, address = ring_location(window.g0 + r // 4)
+                    words.setdefault(8 * codeword_set + 2 * (r % 4) + c // 64, set()).add(address)
+                if any(len(addresses) > 1 for addresses in words.values()):
+                    claimed_before = second_claimed
+                    second_claimed = True
 
             if outcome == code.CLEAN:
                 pulses.commit |= 1 << lane
@@ -326,8 +345,11 @@ class Tile:
                 second_send = edge + flip_send[key] + MACRO_PERIOD
                 if self.second is not None:
                     reason = "second flip register busy"
-                elif second_send + 2 > window.x + LAST_FLIP_WRITE:
-                    reason = f"second flip for macro {key // 8}.{key % 8} too late"
+                elif claimed_before:
+                    reason = "second flip register claimed by an earlier lane"
+                elif turn.index > LAST_SECOND_TURN:
+                    # written by X + 187 only if admitted in turns 0 to 28
+                    reason = f"second flip for macro {key // 8}.{key % 8} in turn {turn.index}, too late"
 
             if reason is not None:
                 pulses.withdraw |= 1 << lane
