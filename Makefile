@@ -61,7 +61,7 @@ $(OUT)/cell_counts.rst: $(call stamps,$(VERILOG_FILES) $(SDC_FILE) tools/synth.t
 stage_script = $(or $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl flow/$(1).tcl)),flow/$(LEVEL)/$(1).tcl)
 STAGE_SCRIPTS = $(foreach stage,$(STAGES),$(call stage_script,$(stage)))
 FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/abstract.tcl,$(wildcard flow/*.tcl flow/$(LEVEL)/*.tcl tools/hooks/*.tcl)) \
-    tools/tools.mk flow/asap7.mk flow/$(LEVEL).mk $(SDC_FILE)
+    tools/tools.mk flow/asap7.mk flow/$(LEVEL).mk $(SDC_FILE) $(FLOW_EXTRA)
 
 define first_stage
 $(OUT)/2_$(1).odb: $(OUT)/1_synth.v $(call stamps,$(call stage_script,$(1)) $(FLOW_SHARED)) $(STAGE_DEPENDS)
@@ -155,6 +155,7 @@ ci:
 	$(MAKE) -C tests/x_checks isolation reset-x
 	$(MAKE) vt-share
 	$(MAKE) mutant-invariants mutant-invariants-selftest
+	$(MAKE) bench-release11
 
 # sign-off of both levels from the committed files, then the own checks
 # Every step runs even when one before it failed, and a summary line gives
@@ -486,6 +487,67 @@ power-intent:
 
 power-intent-selftest:
 	$(POWER_INTENT) --selftest --work $(POWER_INTENT_WORK) $(foreach case,$(wildcard tests/cases/power_intent/*.upf),--broken-upf $(case))
+
+# Release 1.1: the tile's RTL with the ECO patch applied, in a copy, so that
+# rtl/ and release 1.0 stay as they are. The 1.1 design files name the copy.
+ECO_RTL = build/eco/rtl
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL)/applied
+$(ECO_RTL)/applied: $(call stamps,eco/release11.patch $(wildcard rtl/*.sv))
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	cp rtl/*.sv $(ECO_RTL)/
+	patch -s -d $(ECO_RTL) -p1 --no-backup-if-mismatch < eco/release11.patch
+	touch $@
+
+# Release 1.1 in the model: the stuck patterns against release 1.0 and their
+# sweep over the frame numbers (about two minutes on four processes), and the
+# performance curve beside release 1.0's (about 15 minutes)
+.PHONY: release11-patterns performance-release11
+release11-patterns:
+	python3 -m model.release11
+
+performance-release11:
+	python3 -m model.performance --seed 2024 --second-flip
+
+# The release 1.1 bench: every run, with the tile's RTL patched, against the
+# model's release 1.1 vectors
+.PHONY: bench-release11
+bench-release11: eco-rtl
+	signoff run signoff/fec_tile_release11.toml -j 4 --only lock,design,bench --out build/signoff/bench-release11
+
+# Nets of RTL signals in the released tile's final netlist, each proven, from
+# which the ECO's map takes the points where its terms attach
+ECO_SIGNALS_DIR ?= build/eco_signals
+ECO_SIGNALS ?= 'g_lane[*].u_lane.eligible' 'g_lane[*].u_lane.candidate' 'g_lane[*].u_lane.macro_clash' \
+    'g_lane[*].u_lane.same_macro' u_admission.admit u_flip_queue.flip_ok
+.PHONY: eco-signals
+eco-signals:
+	@mkdir -p $(ECO_SIGNALS_DIR)
+	python3 scripts/eco_signals.py --netlist build/flow/fec_tile$(SUFFIX)/6_final.v --liberty $(SLOW_LIB_FILES) \
+	    --design designs/fec_tile.json --work $(ECO_SIGNALS_DIR)/work --threads 4 --tie scan_en=0 \
+	    --ignore-output 'scan_out[*]' --signal $(ECO_SIGNALS) --output $(ECO_SIGNALS_DIR)/fec_tile_signals.json
+
+# The release 1.1 tile's ECO stage reads the released tile's final database,
+# and the insertion commands that scripts/eco_insert.py writes from the
+# terms, synthesized alone, and their map.
+ifeq ($(LEVEL),fec_tile_release11)
+.PHONY: eco-map
+eco-map:
+	python3 scripts/eco_map.py eco/fec_tile_release11.json
+
+ECO_TERMS = $(OUT)/terms/synth.v
+$(ECO_TERMS): SYNTH_RECORD = $(OUT)/terms/run.json
+$(ECO_TERMS): $(call stamps,eco/fec_tile_eco_terms.sv eco/fec_tile_eco_terms.sdc tools/synth.tcl $(SYNTH_SETTINGS))
+	@mkdir -p $(OUT)/logs $(OUT)/terms
+	DESIGN_NAME=fec_tile_eco_terms VERILOG_FILES=eco/fec_tile_eco_terms.sv SDC_FILE=eco/fec_tile_eco_terms.sdc \
+	    RESULTS_DIR=$(OUT)/terms $(SYNTHESIZE) > $(OUT)/logs/eco_terms.log 2>&1 || (tail -30 $(OUT)/logs/eco_terms.log; exit 1)
+
+$(ECO_EDITS): $(ECO_TERMS) $(call stamps,eco/fec_tile_release11.json scripts/eco_insert.py)
+	python3 scripts/eco_insert.py --terms $(ECO_TERMS) --map eco/fec_tile_release11.json -o $@
+
+$(ECO_BASE_DB):
+	$(MAKE) LEVEL=fec_tile finish
+endif
 
 # Content stamps of what this level's rules read. The refresh stays at the
 # end of the file, after every rule that names a stamp.
