@@ -3,7 +3,7 @@
 include flow/fec_tile.mk
 
 DESIGN_JSON = designs/fec_tile_release11.json
-STAGES      = eco vt finish
+STAGES      = eco vt swap finish
 
 # The ECO starts from the released tile's final database, and inserts the
 # terms of eco/fec_tile_eco_terms.sv, synthesized alone, where the map says.

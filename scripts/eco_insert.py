@@ -67,6 +67,16 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def array_key(text):
+    # Tcl array keys may not hold brackets
+    return re.sub(r"[\[\]]", "_", text)
+
+
+def layout_name(text):
+    # the layout keeps brackets in names escaped, as the released netlist's are
+    return text.replace("[", "\\[").replace("]", "\\]")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--terms", required=True)
@@ -177,9 +187,9 @@ def main(argv=None):
     internal = sorted({net for _, _, pins in instances for net in pins.values()} - set(ports))
     lines.append("# new nets")
     for net in internal:
-        lines.append(f"set eco_net({net}) [odb::dbNet_create $eco_block {tcl_word(prefix + net)}]")
+        lines.append(f"set eco_net({array_key(net)}) [odb::dbNet_create $eco_block {tcl_word(layout_name(prefix + net))}]")
     for bit in outputs:
-        lines.append(f"set eco_net({bit}) [odb::dbNet_create $eco_block {tcl_word(prefix + bit)}]")
+        lines.append(f"set eco_net({array_key(bit)}) [odb::dbNet_create $eco_block {tcl_word(layout_name(prefix + bit))}]")
     lines.append("")
 
     lines.append("# new cells")
@@ -194,6 +204,7 @@ def main(argv=None):
                 break
         else:
             final = prefix + name
+        final = layout_name(final)
         if master != cell:
             registers.append(final)
         lines += [f"set master [$eco_db findMaster {master}]",
@@ -204,21 +215,21 @@ def main(argv=None):
             if net in port_index:
                 target = f"$eco_tap({port_index[net]})"
             elif net in output_index:
-                target = f"$eco_net({net})"
+                target = f"$eco_net({array_key(net)})"
             else:
-                target = f"$eco_net({net})"
+                target = f"$eco_net({array_key(net)})"
             lines.append(f"[$inst findITerm {pin}] connect {target}")
     lines.append("")
 
     lines.append("# loads moved to the new outputs")
     for bit in outputs:
         index = output_index[bit]
-        target = f"$eco_net({bit})"
+        target = f"$eco_net({array_key(bit)})"
         if takes[bit].get("invert"):
             name = prefix + "inv_out_" + re.sub(r"\W", "_", bit)
             lines += [f"set inst [odb::dbInst_create $eco_block [$eco_db findMaster {inverter}] {tcl_word(name)}]",
                       "lappend eco_new $inst",
-                      f"[$inst findITerm A] connect $eco_net({bit})",
+                      f"[$inst findITerm A] connect $eco_net({array_key(bit)})",
                       f"set eco_inverted [odb::dbNet_create $eco_block {tcl_word(name)}]",
                       "[$inst findITerm Y] connect $eco_inverted"]
             target = "$eco_inverted"

@@ -8,6 +8,11 @@ if {[info exists ::env(PRE_REPAIR_TCL)]} {
 }
 
 set reports [file rootname $::env(OUT_DB)]
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef ${reports}.spef
 foreach corner $::env(STAGE_CORNERS) {
@@ -32,4 +37,21 @@ foreach corner $::env(STAGE_CORNERS) {
 read_mode shift
 report_worst_slack -min
 
-save_stage
+# Extraction drops the router's patches from the database in memory, so the
+# swaps are written out and made on a copy of the routed database by the next
+# stage.
+set swaps [open ${reports}_swaps.tcl w]
+puts $swaps "# threshold swaps of the setup repair on the routed ECO"
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+        puts $swaps [list swap_master $name $master]
+        incr count
+    }
+}
+close $swaps
+puts "vt: $count cells swapped"
+file copy -force $::env(IN_DB) $::env(OUT_DB)
+file mtime $::env(OUT_DB) [clock seconds]
