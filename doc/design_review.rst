@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, in two rounds. Each row gives the failing case they
+requirements and the plan, in two rounds, and its change for release 1.1 in a
+third. Each row gives the failing case they
 showed, its severity, what the design does about it and the test or run that
 covers it. Run names are the testbench runs of ``Pichincha-FEC verification``,
 and model tests are in ``tests/``.
@@ -182,3 +183,72 @@ Second round
      - moderate
      - None yet: listed in the specification as a known limitation.
      - model test kept as an expected failure with the reason
+
+Third round: release 1.1
+------------------------
+
+The rows cover the change that admits decodes whose two flips need two words
+of one codeword macro (Pichincha-FEC specification, section Release 1.1:
+two-flip decodes). Release 1.1 bench runs are those of
+``tests/cases/release11``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - A second delta slot comes 8 edges after the first, and the send window
+       E5 to E12 is 8 edges wide, so a second write would meet E14 in about 2%
+       of tries. The corner quadruple A[0][1], A[0][65], A[64][1], A[64][65]
+       is never corrected in full mode.
+     - serious
+     - Deltas stay as in release 1.0. The bank-type quadruples stay, recounted
+       (198,136), and the corner quadruple stays a strict expected failure in
+       full mode.
+     - model search (make release11-patterns); model tests of the corner
+       quadruple as strict expected failures
+   * - 16
+     - The macro's own flip register is free at its send edge S1, and its next
+       slot for the tile is S1 + 12, the second register's. Crossed pair
+       A[0][12], A[12][0] plus A[72][3] in the next turn: both flips drive
+       port 0 at one edge, and the ORed port flips a wrong bit.
+     - serious
+     - While the second register holds a flip for macro m, the flip register of
+       m counts as busy.
+     - run two_flips (that case in both modes); the model's check of one flip
+       a port and edge, seen to fire with the rule removed; RTL assertion
+       ``a_one_flip`` in every release 1.1 bench run, which fired in run
+       two_flips on a copy of the RTL without the rule
+   * - 17
+     - A second flip can be written up to X + 199, but the top stops serving
+       tiles 4 to 7 after X + 189 on low-power entry and on a power fault.
+     - serious
+     - A second flip is admitted in turns 0 to 28 only, which writes it by
+       X + 187. This is stricter than a test of each flip's send edge; over the
+       crossed pairs and triangles at 24 frame numbers both rules gave the same
+       results.
+     - run two_flips (a turn-28 decode written at X + 187 and a turn-31 decode
+       withdrawn, each just before low-power entry); the model's check that
+       every second flip is written by X + 187
+   * - 18
+     - One shared second register: five crossed pairs in one tile's components,
+       such as (0,12), (32,44), (1,13), (33,45), (2,14), leave some pairs
+       uncorrected. Each pair alone is corrected.
+     - moderate
+     - Accepted and listed as a known limitation. The register goes to the
+       first lane of a turn whose component is not an anchor and needs it.
+     - model tests (strict expected failure with its reason); run two_flips
+   * - 19
+     - Re-placing the resynthesised flip-port and admission cones is not an
+       incremental ECO.
+     - moderate
+     - The ECO keeps those cones and inserts only the new registers and their
+       terms, at nets of the released netlist proven to carry the RTL's
+       signals. Released cells keep their places.
+     - sign-off of the 1.1 tile: frozen (cells added, removed, moved,
+       resized), equiv, rtl, slack (run record Release 1.1 tile ECO)

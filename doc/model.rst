@@ -430,6 +430,190 @@ same failures that make up ``r_k`` there (2 windows in 9,600 at five errors,
 24 in 4,800 at twenty). In full mode 7 windows failed outside the patterns, all
 with 25 or more errors.
 
+Release 1.1 admission
+---------------------
+
+Release 1.1 gives every tile a second flip register, so that a decode whose two
+flips fall in two words of one codeword macro can commit. Release 1.0 withdraws
+such a decode at every try (``Pichincha-FEC specification``, section Pending
+registers and admission). The model follows the new rule when it is built with
+``PichinchaFec(second_flip=True)``, and ``harness.decode_windows`` and
+``cases.Case`` take the same option. The default is release 1.0, and its runs
+and figures do not change.
+
+Rule
+~~~~
+
+A decode whose flips need two words of one macro is admitted when the release
+1.0 conditions hold for everything else and
+
+* the macro's own flip register is free and takes the first word;
+* the tile's second flip register is free and takes the second word;
+* no earlier lane of the same turn has claimed the second register;
+* the decode is in turn 28 or earlier.
+
+The second register sends 12 edges after the first flip's send edge, which is
+the tile's next crossbar slot for the same macro (Pichincha-FEC
+specification, section Flip crossbar), so at most 24 edges after E4. With E4
+at X + 46 + (F mod 4) + 4t in turn ``t``, a second flip from turn 28 is written
+by X + 187, the release 1.0 bound for the last flip write, and one from turn 29
+could land at X + 191. The top stops serving tiles 4 to 7 after X + 189 when it
+enters low-power mode or loses ``pwr_sw_good``, so such a flip would be lost
+without a count.
+
+While the second register holds a flip for macro ``m``, the flip register of
+macro ``m`` counts as busy. Its next slot is the second register's slot, and two
+flips on one port at one edge would be ORed into a wrong bit. The first lane of
+a turn whose decode needs two words of one macro and whose component is not an
+anchor claims the second register for that turn, even when its decode is then
+vetoed, held back or withdrawn, so that no lane waits on the checks of
+another.
+
+Two checks are added to the invariant checks above:
+
+================================================ ==============================
+check                                            at
+================================================ ==============================
+a flip port carries one flip at an edge          every send edge
+a flip of the second register is written by      every flip write
+X + 187
+================================================ ==============================
+
+``tests/test_model_release11.py`` breaks the model both ways and sees each
+check fire. With the busy rule removed, the crossed pair ``A[0][12]`` and
+``A[12][0]`` plus ``A[72][3]`` drives two flips for macro 0.0 on port 0 of tile
+0 at one edge. With second flips admitted in every turn, one from turn 31 is
+written after X + 187.
+
+Stuck patterns
+~~~~~~~~~~~~~~
+
+The search of section Known patterns, run on the new rule, finds no crossed
+pairs and no word-organisation triangles. The quadruples that remain all need
+two words of one bank somewhere, which release 1.1 leaves as it was.
+
+============================== ========== ==========
+pattern                        1.0        1.1
+============================== ========== ==========
+crossed pair in one macro      280        0
+stuck triple                   768        128
+neighbour triple               128        128
+word-organisation triangle     640        0
+stuck quadruple                403,634    198,136
+ring of four components        220,859    132,600
+with a double edge             182,775    65,536
+============================== ========== ==========
+
+The search counts do not tell how the patterns behave in the schedule, so we
+decoded each one in 24 consecutive windows that all hold the same pattern, one
+window at each frame number. A window is flagged when the failed-window counter
+takes it (a component that is not an anchor at X + 176) and wrong when its
+output differs from the codeword. As a baseline we took 640 random triangles
+``A[a][b]``, ``A[b][c]``, ``A[c][a]`` of distinct components (seed 7), none of
+them a stuck triple.
+
+=============================== ========= ======= ======= ======= ===== ======== ======== ========
+patterns                        mode      release windows flagged wrong flagged  flagged  wrong at
+                                                                        at every at some  some
+                                                                        frame    frame    frame
+=============================== ========= ======= ======= ======= ===== ======== ======== ========
+640 word-organisation triangles full      1.1     15,360  0       0     0        0        0
+640 word-organisation triangles low-power 1.1     15,360  550     134   0        138      56
+640 random triangles            low-power 1.0     15,360  656     259   1        124      61
+640 random triangles            low-power 1.1     15,360  585     195   0        112      53
+280 crossed pairs               full      1.1     6,720   0       0     0        0        0
+280 crossed pairs               low-power 1.1     6,720   55      8     0        18       3
+=============================== ========= ======= ======= ======= ===== ======== ======== ========
+
+In full mode every former stuck pair and triangle is corrected at every frame
+number. In low-power mode the word-organisation triangles fail about as often
+as random triangles, and none of them is flagged at all 24 frame numbers, so
+what is left there is the limit of four low-power iterations that every
+triangle meets, not the word organisation. Decoded back to back with a
+different pattern in each window, every crossed pair is corrected in both modes
+and 9 of the 640 triangles are flagged in low-power mode. The low-power crossed
+pairs that fail in the sweep, with the same pair in the neighbouring windows,
+were withdrawn mostly for a busy pending register or a missing delta send slot,
+and 47 of the 55 flagged windows still leave with correct data.
+``python3 -m model.release11`` writes both tables to
+``doc/data/release11_patterns.csv`` in about two minutes on four processes.
+
+What remains
+~~~~~~~~~~~~
+
+* Bank-type quadruples. The 198,136 quadruples need two words of one bank, and
+  the corner pattern ``A[0][1]``, ``A[0][65]``, ``A[64][1]``, ``A[64][65]``
+  still fails in full mode (a strict expected failure of the model tests). A
+  second delta slot would come
+  8 edges after the first and miss the E14 bound in some tries, so release 1.1
+  does not add one.
+* The 128 neighbour triples. Both owners hold three errors, which comes from
+  the code, not the stores.
+* Five crossed pairs of tiles 0 and 3 in one window, ``(0,12)``, ``(32,44)``,
+  ``(1,13)``, ``(33,45)`` and ``(2,14)``. Each pair alone is corrected, but the
+  five share one second register, and a lane that needs it claims it even when
+  its decode is then held back. Placed at each of the 24 frame numbers, the
+  window fails 22 times in full mode and 24 times in low-power mode, with 2 to
+  10 bits left. The model test keeps full correction in low-power mode as a
+  strict expected failure.
+* The low-power iteration limit. Low-power windows still fail through patterns
+  whose owners use up their tries, as the triangles above show.
+
+Performance
+~~~~~~~~~~~
+
+.. image:: images/decoder_performance_release11.png
+
+The figure draws the release 1.1 curves over those of release 1.0, from the same
+seed and so the same windows. Without the crossed-pair floor (280 ``p^2``) and
+the triangles, four errors in one component sets the full-mode floor at every
+BER. The 1.1 floors are 128 ``p^3`` for the neighbour triples and 198,136
+``p^4`` for the quadruples, and both fail in every planted window.
+
+========= ========= ================ ================ ===========================
+mode      BER       failed, 1.0      failed, 1.1      dominant in 1.1
+========= ========= ================ ================ ===========================
+full      0.00001   2.8e-8           3.5e-11          four in one component
+full      0.0001    3.1e-6           3.5e-7           four in one component
+full      0.0003    5.3e-5           2.8e-5           four in one component
+full      0.001     0.0030           0.0024           miscorrection in one
+                                                      component
+low-power 0.00001   2.8e-8           2.1e-10          outside the patterns
+low-power 0.0001    8.3e-6           5.5e-6           outside the patterns
+low-power 0.0003    1.7e-4           1.4e-4           outside the patterns
+low-power 0.001     0.0058           0.0048           uncorrected
+========= ========= ================ ================ ===========================
+
+From BER 0.001 up the direct results of the two releases agree within their
+intervals, because the failures there come from miscorrection and from the
+low-power iteration limit. The windows with ``k`` errors that count toward
+``r_k`` now exclude only the release 1.1 patterns, so former pairs and triangles
+among random errors are counted there. The generator ran as
+
+::
+
+    python3 -m model.performance --seed 2024 --second-flip
+
+and decoded 483,136 windows in 776 s on four processes. It writes
+``doc/data/performance_release11.csv`` and the figure, and reads the release 1.0
+curve from ``doc/data/performance.csv``.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+``python3 -m model.cases --release 1.1 --out tests/cases/release11`` writes
+every run again under the release 1.1 rule, and the run ``two_flips`` (936
+edges, 12 windows). In full mode it holds the crossed pair with ``A[72][3]``,
+the crossed pair alone, a word-organisation triangle, a ring of components
+whose last decode (component 56 on tile 6) commits two words of one macro in
+turn 28 with its second flip written at X + 187, the five crossed pairs, and a
+ring whose last decode (component 82 on tile 4) needs two words of one macro in
+turn 31 and is withdrawn. MODE enters low-power mode right after that window,
+and the same kinds of window follow in low-power mode (component 52 in turn
+28, component 94 in turn 31). Three windows come out with errors: the turn-31
+windows and one of the five-pair windows. ``tests/test_model_release11.py``
+checks these outcomes in the model.
+
 What the model leaves out
 -------------------------
 

@@ -495,16 +495,16 @@ puts it on the east port is 190 cycles in both modes, against the limit of 200.
 The input can take a window in every frame, so the sustained rate is one 512-bit
 word per cycle, 512 Gb/s at 1.0 GHz.
 
-================================== =======
-step                               edges
-================================== =======
+==================================== =======
+step                                 edges
+==================================== =======
 words written to the codeword store  1 to 32
 fold of the last word, shadow        33, 34
 ship, combine, bank writes           35 to 40
 turns, first to last (by phase)      42 to 169
 last commit, last flip written       173, 187
 word 0 read, output register         189, 190
-================================== =======
+==================================== =======
 
 The ring holds a word for at most 191 cycles. Word 0 is read 188 cycles after
 it is written, and the address is written again 192 cycles after.
@@ -568,6 +568,62 @@ The tile keeps ``LANES`` as a parameter, fixed at 4. Three lanes give 12 lanes i
 low-power mode, so 32 turns give only three iterations against the four
 required. Five lanes would revisit a component every 12.8 cycles, which the
 16-cycle delta loop cannot meet.
+
+Release 1.1: two-flip decodes
+-----------------------------
+
+Release 1.1 changes the tile only, as a functional ECO of its routed layout,
+and leaves ports, config and status words, macros, latency and rate as they
+are. In release 1.0 a decode whose two flips fall in two words of one codeword
+macro is withdrawn at every try (section Pending registers and admission). In
+release 1.1 each tile has a second flip register, which takes the second of
+those flips.
+
+A decode whose flips need two words of one macro is admitted when the release
+1.0 conditions hold for everything else and
+
+* the macro's flip register is free and takes the first flip, as in release 1.0;
+* the second flip register is free;
+* no earlier lane of the same turn needs the second register. The first lane of
+  a turn whose decode needs it and whose component is not an anchor claims it,
+  whether or not that lane is then admitted, so that no lane's admission waits
+  on another's;
+* the turn is 28 or earlier.
+
+The second register sends at the macro's next slot for the tile, 12 edges after
+the first flip's send edge (section Flip crossbar), so at most 24 edges after
+E4. With E4 at X + 46 + (F mod 4) + 4t in turn ``t``, a second flip from turn 28
+is written by X + 187, the release 1.0 bound, and none is admitted later. While
+the second register holds a flip for macro ``m``, the flip register of ``m``
+counts as busy for every lane, because the next slot of ``m`` is the second
+register's.
+
+The second register drives the tile's flip ports through port registers of its
+own, ORed into the release 1.0 port registers' outputs. At the first flip's
+slot they clear that flip's second bit and its valid flag, which the release
+1.0 record carries for a decode whose flips share a macro. Deltas are handled
+as in release 1.0.
+
+==================================== ======================= ====================
+pattern (per window)                 release 1.0             release 1.1
+==================================== ======================= ====================
+crossed pairs in one macro           280, never corrected    0
+word-organisation triangles          640, never corrected    0
+neighbour triples                    128                     128
+quadruples never corrected           403,634                 198,136
+==================================== ======================= ====================
+
+Release 1.1 adds these known limitations to those below.
+
+* Five crossed pairs of the components of one tile's turns, such as
+  ``(0,12)``, ``(32,44)``, ``(1,13)``, ``(33,45)`` and ``(2,14)``, share one
+  second register, and some of them stay wrong.
+* A lane whose decode needs the second register claims it even when the
+  decode is then vetoed or held back, so another such decode in the same turn
+  waits for a later iteration.
+* In low-power mode a word-organisation triangle can still run out of the four
+  iterations at some frame numbers, about as often as any triangle does
+  (Pichincha-FEC reference model, section Release 1.1 admission).
 
 Known limitations
 -----------------
