@@ -134,27 +134,37 @@ foreach inst [$block getInsts] {
     if {![string match *_clk [[$clock getNet] getName]]} continue
     lappend leaves [list {*}[eco_centre $inst] [$clock getNet] [$enable getNet]]
 }
+# A scan enable net takes at most two new loads: one more than that took two
+# released pins 5 ps over the slew limit after routing.
+set enable_loads {}
 foreach inst $eco_new {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} continue
     lassign [eco_centre $inst] x y
-    set best_distance inf
+    set best_clock_distance inf
+    set best_enable_distance inf
     foreach leaf $leaves {
         lassign $leaf leaf_x leaf_y clock_net enable_net
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [list $clock_net $enable_net]
+        if {$distance < $best_clock_distance} {
+            set best_clock_distance $distance
+            set best_clock $clock_net
+        }
+        if {$distance < $best_enable_distance
+            && (![dict exists $enable_loads $enable_net] || [dict get $enable_loads $enable_net] < 2)} {
+            set best_enable_distance $distance
+            set best_enable $enable_net
         }
     }
     $clock disconnect
-    $clock connect [lindex $best 0]
-    lappend eco_touched [lindex $best 0]
+    $clock connect $best_clock
+    lappend eco_touched $best_clock
     set enable [$inst findITerm SE]
     if {$enable ne "NULL"} {
         $enable disconnect
-        $enable connect [lindex $best 1]
-        lappend eco_touched [lindex $best 1]
+        $enable connect $best_enable
+        dict incr enable_loads $best_enable
+        lappend eco_touched $best_enable
     }
 }
 
