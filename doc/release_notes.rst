@@ -205,3 +205,22 @@ and the pictures; Verilator for the benches that sign-off runs; Python 3.11
 with NumPy, pytest and matplotlib (``.ci/run`` installs the Python packages);
 and the ASAP7 kit with OpenROAD-flow-scripts' ASAP7 platform in
 ``$FLOW_HOME``.
+
+Release 1.1, in progress
+------------------------
+
+Release 1.1 is not tagged. It changes the tile only, as a functional ECO of
+its routed layout, so that a decode whose two flips need two words of one
+codeword macro is admitted (Pichincha-FEC specification, section Release 1.1:
+two-flip decodes). Ports, config and status words, macros, latency and rate do
+not change. In the reference model it removes the 280 crossed pairs and the
+640 word-organisation triangles that release 1.0 never corrects, and at an
+input BER of 1e-5 the full-mode window failure rate falls from 2.8e-8 to
+3.5e-11 (Pichincha-FEC reference model, section Release 1.1 admission).
+
+So far the RTL patch, its bench runs and the tile's ECO stages have landed,
+and the 1.1 tile passed its sign-off (SIGNOFF PASS, 27 checks, setup
++39.5 ps, hold +9.1 ps, 1,163 cells added, none moved; run record
+``runs/release11-tile-eco.rst``). The top has not yet taken the new tile's views, and the
+1.1 levels have had no whole run from a clean checkout. Release 1.0 is
+unchanged and rebuilds from tag ``v1.0``.

@@ -38,4 +38,6 @@ release-1.0                   fec_tile      release PASS   +53.0    0         +1
 release-1.0                   pichincha_fec release FAIL   +57.1    0         +16.0 FF  n/a       0 (drc)    --release on the same build: mutants fail
 mutants-patience              pichincha_fec mutants only   n/a      n/a       n/a       n/a       n/a        -j 1, patience 30: 25 of 30, none decided
 mutants-patience              pichincha_fec sign-off, -j 1 n/a      n/a       n/a       n/a       n/a        stopped at 2 h 44 min: 21 of 34 passed, drc 11 of 448 windows
+release11-tile-eco            fec_tile 1.1  GDS (ECO)      +27.6    0         +9.65 FF  0         0 router   1,163 cells added, 0 moved, 87 swapped
+release11-tile-eco            fec_tile 1.1  sign-off PASS  +39.5    0         +9.1 FF   n/a       0          commit 9049624, --record, 27 checks
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================

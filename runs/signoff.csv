@@ -14,6 +14,21 @@ fec_tile,setup_slack_ns,0.052965
 fec_tile,synth_cells,50568
 fec_tile,timed_endpoints,34756
 fec_tile,wire_length_um,390823
+fec_tile_release11,bench_cycles,1225
+fec_tile_release11,bench_latency_cycles,190
+fec_tile_release11,bench_throughput_gbps,512
+fec_tile_release11,cell_area_um2,8375.23
+fec_tile_release11,core_area_um2,13542
+fec_tile_release11,die_area_um2,14049.4
+fec_tile_release11,excepted_endpoints,0
+fec_tile_release11,exceptions,4
+fec_tile_release11,hold_slack_ns,0.009071
+fec_tile_release11,period_ns,1
+fec_tile_release11,power_mw,18.2349
+fec_tile_release11,setup_slack_ns,0.039511
+fec_tile_release11,synth_cells,50725
+fec_tile_release11,timed_endpoints,34952
+fec_tile_release11,wire_length_um,433762
 pichincha_fec,bench_cycles,1225
 pichincha_fec,bench_latency_cycles,190
 pichincha_fec,bench_throughput_gbps,512

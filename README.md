@@ -92,6 +92,27 @@ Open:
   sign-off at `-j 1` was stopped after 2 h 44 min with drc at 11 of its 448
   windows, so the whole run keeps `-j 4`.
 
+Release 1.1 (in progress, no tag): the tile's functional ECO that admits
+decodes whose two flips need two words of one codeword macro (Pichincha-FEC
+specification, section Release 1.1: two-flip decodes).
+
+- Landed: the rule in the reference model, with its search and sweep
+  (crossed pairs 280 to 0 and word-organisation triangles 640 to 0, none left
+  in full mode; `make release11-patterns`) and the performance curve beside
+  release 1.0 (`make performance-release11`); the RTL as a patch that make
+  applies to a copy (`eco/release11.patch`, `make eco-rtl`); every bench run
+  again on release 1.1 vectors plus a two-flip run (`make bench-release11`, in
+  CI); the tile ECO as scripted stages on the released tile's routed database
+  (`make LEVEL=fec_tile_release11`) with its own sign-off configuration and a
+  `[frozen]` table (run record `runs/release11-tile-eco.rst`).
+- The 1.1 tile, `signoff run signoff/fec_tile_release11.toml -j 4 --record`
+  on the layout of commit 9049624: **SIGNOFF PASS**, 27 checks (bench,
+  coverage and mutants on the patched RTL, equiv, rtl, frozen, drc, lvs among
+  them), setup +39.5 ps at SS, hold +9.1 ps at FF; the ECO added 1,163 cells
+  and moved or removed none.
+- Open: the top has not taken the new tile's views; no whole run of the 1.1
+  levels from a clean checkout; no tag v1.1 and no 1.1 hand-off.
+
 ## Release
 
 Version **1.0** is commit 3f33d3c (tag `v1.0`). On it, from a clean
