@@ -39,10 +39,17 @@ top: tile
 # synthesis, which also reads the level's settings and design file
 SYNTH_SETTINGS = tools/tools.mk flow/asap7.mk flow/$(LEVEL).mk $(DESIGN_JSON)
 synth: $(OUT)/1_synth.v
+ifdef SYNTH_COPY
+# a level that keeps another level's netlist takes that level's synthesis
+$(OUT)/1_synth.v: $(SYNTH_COPY)
+	@mkdir -p $(OUT)/logs
+	cp $< $@
+else
 $(OUT)/1_synth.v: $(call stamps,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(SYNTH_SETTINGS)) $(SYNTH_DEPENDS)
 	@mkdir -p $(OUT)/logs $(OUT)/synth
 	RESULTS_DIR=$(OUT)/synth $(SYNTHESIZE) > $(OUT)/logs/1_synth.log 2>&1 || (tail -30 $(OUT)/logs/1_synth.log; exit 1)
 	cp $(OUT)/synth/synth.v $@
+endif
 
 # cell counts by unit, from a second synthesis that keeps every module
 counts: $(OUT)/cell_counts.rst
@@ -102,15 +109,16 @@ $(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb $(filter build/%,$(GDS_FI
 	klayout -zz -rd gds=$(basename $@)_stream.gds -rd datatypes=$(GDS_PIN_DATATYPES) -r scripts/gds_pin_metal.py >> $(OUT)/logs/gds.log 2>&1
 	mv $(basename $@)_stream.gds $@
 
-# pictures of the routed layout, and of the congestion that global route reports
+# pictures of the routed layout, and of the congestion that global route
+# reports, named after the level (the release 1.1 levels have no global route)
 PICTURE_LAYERS_fec_tile          = M1-M7
 PICTURE_LAYERS_pichincha_fec     = M2-M7
 PICTURE_DOMAINS_pichincha_fec    = --power-domain SWITCHED=VDD_SW
 PICTURE_CONGESTION_pichincha_fec = 1
-picture: doc/images/$(DESIGN_NAME)_route.png $(if $(PICTURE_CONGESTION_$(LEVEL)),doc/images/$(DESIGN_NAME)_congestion.png)
-doc/images/$(DESIGN_NAME)_route.png: $(OUT)/6_final.gds $(call stamps,scripts/layout_picture.py)
+picture: doc/images/$(LEVEL)_route.png $(if $(PICTURE_CONGESTION_$(LEVEL)),doc/images/$(DESIGN_NAME)_congestion.png)
+doc/images/$(LEVEL)_route.png: $(OUT)/6_final.gds $(call stamps,scripts/layout_picture.py)
 	$(PYTHON_EXE) scripts/layout_picture.py $< --def $(OUT)/6_final.def --lyt $(KLAYOUT_TECH_FILE) \
-	    --lef $(ADDITIONAL_LEFS) --layers $(PICTURE_LAYERS_$(LEVEL)) $(PICTURE_DOMAINS_$(LEVEL)) -o $@ \
+	    --lef $(ADDITIONAL_LEFS) --layers $(PICTURE_LAYERS_$(DESIGN_NAME)) $(PICTURE_DOMAINS_$(DESIGN_NAME)) -o $@ \
 	    > $(OUT)/logs/picture.log 2>&1 || (tail -30 $(OUT)/logs/picture.log; exit 1)
 
 doc/images/$(DESIGN_NAME)_congestion.png: $(OUT)/2_grt.odb $(call stamps,scripts/congestion_map.py scripts/layout_picture.py)
@@ -128,6 +136,22 @@ session:
 
 # constraint checks of both levels on their placed layouts, before routing
 SUFFIX = $(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
+
+# The release that make signoff, make handoff and the own checks of the final
+# layouts judge: 1.1, the levels of the tile's ECO, or RELEASE=1.0, the
+# released levels. The tag v1.0 holds release 1.0's own files.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+TILE_LEVEL = fec_tile
+TOP_LEVEL  = pichincha_fec
+else ifeq ($(RELEASE),1.1)
+TILE_LEVEL = fec_tile_release11
+TOP_LEVEL  = pichincha_fec_release11
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+TILE_OUT = build/flow/$(TILE_LEVEL)$(SUFFIX)
+TOP_OUT  = build/flow/$(TOP_LEVEL)$(SUFFIX)
 early:
 	signoff run signoff/fec_tile.toml --early build/flow/fec_tile$(SUFFIX)/2_place.def -D results=build/flow/fec_tile$(SUFFIX)
 	signoff run signoff/pichincha_fec.toml --early build/flow/pichincha_fec$(SUFFIX)/2_place.def \
@@ -165,10 +189,10 @@ ci:
 OWN_CHECKS  = check
 OWN_CHECKS += fec_tile:mode-constraints
 OWN_CHECKS += pichincha_fec:mode-constraints
-OWN_CHECKS += fec_tile:worst-endpoints
-OWN_CHECKS += pichincha_fec:worst-endpoints
-OWN_CHECKS += fec_tile:scan-shift
-OWN_CHECKS += pichincha_fec:scan-shift
+OWN_CHECKS += $(TILE_LEVEL):worst-endpoints
+OWN_CHECKS += $(TOP_LEVEL):worst-endpoints
+OWN_CHECKS += $(TILE_LEVEL):scan-shift
+OWN_CHECKS += $(TOP_LEVEL):scan-shift
 OWN_CHECKS += x-checks
 OWN_CHECKS += flat-timing
 OWN_CHECKS += vt-share
@@ -186,11 +210,20 @@ OWN_CHECKS += anchor-flag-fanout
 OWN_CHECKS += anchor-flag-fanout-selftest
 OWN_CHECKS += power-intent-selftest
 OWN_CHECKS += pichincha_fec:mode-constraints-selftest
-OWN_CHECKS += fec_tile:picture
-OWN_CHECKS += pichincha_fec:picture
+OWN_CHECKS += $(if $(filter 1.1,$(RELEASE)),same-layout same-layout-selftest)
+OWN_CHECKS += $(TILE_LEVEL):picture
+OWN_CHECKS += $(TOP_LEVEL):picture
 
 # Sign-off runs of the whole flow write their figures to runs/signoff.csv.
+# Release 1.1 builds the released levels' layouts that its ECO and its top
+# start from, and signs off only its own levels: release 1.0's verdicts are
+# those of its own runs.
 SIGNOFF_FLAGS ?= --record
+ifeq ($(RELEASE),1.1)
+RELEASE_STEPS = step eco-rtl $(SUBMAKE) eco-rtl; \
+	step tile-release11 $(SUBMAKE) LEVEL=fec_tile_release11 gds abstract; \
+	step top-release11 $(SUBMAKE) LEVEL=pichincha_fec_release11 gds abstract;
+endif
 SUBMAKE = $(MAKE)
 own_check = $(SUBMAKE) $(if $(findstring :,$(1)),LEVEL=$(subst :, ,$(1)),$(1))
 signoff:
@@ -200,32 +233,35 @@ signoff:
 	    summary="$$summary$$name: $$result\n"; }; \
 	step tile $(SUBMAKE) LEVEL=fec_tile gds abstract; \
 	step top $(SUBMAKE) LEVEL=pichincha_fec gds abstract; \
-	step signoff-fec_tile signoff run signoff/fec_tile.toml -j 4 $(SIGNOFF_FLAGS); \
+	$(RELEASE_STEPS) \
+	step signoff-$(TILE_LEVEL) signoff run signoff/$(TILE_LEVEL).toml -j 4 $(SIGNOFF_FLAGS); \
 	step bumps python3 scripts/bumps.py --lef $(MACRO_LEFS); \
 	step handoff-tables $(SUBMAKE) handoff-tables; \
-	step signoff-pichincha_fec signoff run signoff/pichincha_fec.toml -j 4 $(SIGNOFF_FLAGS); \
+	step signoff-$(TOP_LEVEL) signoff run signoff/$(TOP_LEVEL).toml -j 4 $(SIGNOFF_FLAGS); \
 	$(foreach check,$(OWN_CHECKS),step $(check) $(call own_check,$(check)); \
 	) printf "\nsignoff summary\n$$summary"; exit $$failed
 
-x-checks:
-	$(MAKE) -C tests/x_checks isolation reset-x
+x-checks: $(if $(filter 1.1,$(RELEASE)),eco-rtl)
+	$(MAKE) -C tests/x_checks isolation reset-x RTL_DIR=$(abspath $(X_CHECK_RTL)) BUILD=$(abspath build/xchecks/$(TOP_LEVEL))
+X_CHECK_RTL = $(if $(filter 1.1,$(RELEASE)),$(ECO_RTL),rtl)
 
 # summed static drop of both levels on VDD and VDD_SW, from their sign-off runs
 .PHONY: ir-sum
 ir-sum:
-	python3 scripts/ir_sum.py
+	python3 scripts/ir_sum.py --top build/signoff/$(TOP_LEVEL)/report.json --tile build/signoff/$(TILE_LEVEL)/report.json
 
 # pictures of the static drop from the sign-off runs, for the documents, against
 # the typical corner's 0.7 V that sign-off takes
-IR_MAPS = doc/images/fec_tile_ir_VDD.png doc/images/pichincha_fec_ir_VDD.png doc/images/pichincha_fec_ir_VDD_SW.png
+# (named after the levels)
+IR_MAPS = doc/images/$(TILE_LEVEL)_ir_VDD.png doc/images/$(TOP_LEVEL)_ir_VDD.png doc/images/$(TOP_LEVEL)_ir_VDD_SW.png
 .PHONY: ir-maps
 ir-maps:
-	python3 scripts/ir_map.py build/signoff/fec_tile/ir/VDD.voltage.csv --supply-v 0.7 -o doc/images/fec_tile_ir_VDD.png
-	python3 scripts/ir_map.py build/signoff/pichincha_fec/ir/VDD.voltage.csv --supply-v 0.7 -o doc/images/pichincha_fec_ir_VDD.png
-	python3 scripts/ir_map.py build/signoff/pichincha_fec/ir/VDD_SW.voltage.csv --supply-v 0.7 -o doc/images/pichincha_fec_ir_VDD_SW.png
+	python3 scripts/ir_map.py build/signoff/$(TILE_LEVEL)/ir/VDD.voltage.csv --supply-v 0.7 -o doc/images/$(TILE_LEVEL)_ir_VDD.png
+	python3 scripts/ir_map.py build/signoff/$(TOP_LEVEL)/ir/VDD.voltage.csv --supply-v 0.7 -o doc/images/$(TOP_LEVEL)_ir_VDD.png
+	python3 scripts/ir_map.py build/signoff/$(TOP_LEVEL)/ir/VDD_SW.voltage.csv --supply-v 0.7 -o doc/images/$(TOP_LEVEL)_ir_VDD_SW.png
 
 # memory BIST of every macro on the top's final netlist, and its self test with one broken macro
-BIST_NETLISTS = TOP_NETLIST=build/flow/pichincha_fec/6_final.v TILE_NETLIST=build/flow/fec_tile/6_final.v
+BIST_NETLISTS = TOP_NETLIST=$(TOP_OUT)/6_final.v TILE_NETLIST=$(TILE_OUT)/6_final.v
 .PHONY: bist-netlist bist-netlist-selftest
 bist-netlist:
 	$(MAKE) -C tests/gate_bist run $(BIST_NETLISTS)
@@ -235,8 +271,8 @@ bist-netlist-selftest:
 
 # flat timing of the top with the tiles as netlists, every mode at both corners
 FLAT_DIR   = build/flat
-FLAT_TILE  = build/flow/fec_tile$(SUFFIX)
-FLAT_TOP   = build/flow/pichincha_fec$(SUFFIX)
+FLAT_TILE  = $(TILE_OUT)
+FLAT_TOP   = $(TOP_OUT)
 FLAT_MODES = full lowpower shift mbist
 FLAT_FINAL = $(wildcard $(FLAT_TOP)/6_final.v)
 FLAT_TILE_SPEF ?= $(FLAT_TILE)/6_final.spef
@@ -258,7 +294,7 @@ flat-timing:
 	    TIMING_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) $(PNR) scripts/flat_timing.tcl \
 	        > $(FLAT_DIR)/logs/$${mode}_$$corner.log 2>&1 || { tail -5 $(FLAT_DIR)/logs/$${mode}_$$corner.log; status=1; }; \
 	done; done; \
-	python3 scripts/flat_timing_summary.py $(FLAT_DIR) --modes $(FLAT_MODES) --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) || status=1; exit $$status
+	python3 scripts/flat_timing_summary.py $(FLAT_DIR) --modes $(FLAT_MODES) --tile-level $(TILE_LEVEL) --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) || status=1; exit $$status
 
 # One tool at a time: at -j 4 the check starts two netlist steps of about 26 and
 # 22 GB side by side, and the kernel ends them on a 47 GB machine.
@@ -266,9 +302,9 @@ mutants-top:
 	signoff run signoff/pichincha_fec.toml -j 1 --only bench,mutants --out build/signoff/pichincha_fec.mutants
 
 # SLVT share over all levels: the top's own cells and eight copies of the tile's
-TOP_NETLIST ?= $(firstword $(wildcard build/flow/pichincha_fec/6_final.v) build/flow/pichincha_fec/2_place.v)
+TOP_NETLIST ?= $(firstword $(wildcard $(TOP_OUT)/6_final.v) $(TOP_OUT)/2_place.v)
 vt-share:
-	python3 scripts/vt_share.py --top $(TOP_NETLIST) --block fec_tile=build/flow/fec_tile/6_final.v \
+	python3 scripts/vt_share.py --top $(TOP_NETLIST) --block fec_tile=$(TILE_OUT)/6_final.v \
 	    --macro fakeregfile_32x46 --macro fakeregfile_64x64
 
 # own checks
@@ -289,9 +325,9 @@ READ_MODE_fec_tile         = read_mode
 TIMING_MODES_pichincha_fec = full lowpower shift mbist
 READ_MODE_pichincha_fec    = read_test_mode
 MODE_PROCS_pichincha_fec   = flow/pichincha_fec/stage_procs.tcl
-TIMING_MODES = $(TIMING_MODES_$(LEVEL))
-READ_MODE    = $(READ_MODE_$(LEVEL))
-MODE_PROCS   = $(MODE_PROCS_$(LEVEL))
+TIMING_MODES = $(TIMING_MODES_$(DESIGN_NAME))
+READ_MODE    = $(READ_MODE_$(DESIGN_NAME))
+MODE_PROCS   = $(MODE_PROCS_$(DESIGN_NAME))
 
 # Every mode as the stages read it, one after another, equals that mode read
 # alone. The selftest switches modes by rereading the constraints, which
@@ -327,8 +363,11 @@ worst-endpoints: $(OUT)/2_$(lastword $(STAGES)).odb
 	    --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) || status=1; exit $$status
 
 # Scan shift through every chain of the level's placed netlist; scan-shift-selftest adds broken copies
-SCAN_SHIFT_NETLIST ?= $(OUT)/2_place.v
-SCAN_SHIFT_TILE_NETLIST ?= $(TILE_DIR)/2_place.v
+# (the release 1.1 levels' final netlists, since their layouts start routed)
+SCAN_NETLIST_fec_tile_release11      = 6_final
+SCAN_NETLIST_pichincha_fec_release11 = 6_final
+SCAN_SHIFT_NETLIST ?= $(OUT)/$(or $(SCAN_NETLIST_$(LEVEL)),2_place).v
+SCAN_SHIFT_TILE_NETLIST ?= $(TILE_DIR)/$(or $(SCAN_NETLIST_$(notdir $(TILE_DIR))),2_place).v
 SCAN_SHIFT_fec_tile = --clock clk --hold rst=0
 SCAN_SHIFT_pichincha_fec = --clock core_clk --hold rst_n=1 --hold trst_n=0 --toggle pwr_sw_good:37 \
     --block fec_tile=$(SCAN_SHIFT_TILE_NETLIST) --models 'tb/macros/*.sv' --switched 'u_tile[4-7]' \
@@ -348,8 +387,8 @@ scan-shift-selftest:
 # committed for the chip
 .PHONY: copy-views
 copy-views: $(VIEWS)
-	mkdir -p views/$(DESIGN_NAME)
-	cp $(OUT)/$(DESIGN_NAME).lef $(VIEWS) views/$(DESIGN_NAME)/
+	mkdir -p views/$(LEVEL)
+	cp $(OUT)/$(DESIGN_NAME).lef $(VIEWS) views/$(LEVEL)/
 
 # The top's committed views against its final layout: the LEF against the
 # DEF, and every port arc at slow and fast against flat timing in full mode,
@@ -359,7 +398,7 @@ copy-views: $(VIEWS)
 # by a maximum delay without clock latency, which the views' recovery arcs
 # do not follow.
 ABSTRACT_CHECK_DIR = build/abstract-check
-ABSTRACT_VIEWS     = views/pichincha_fec
+ABSTRACT_VIEWS     = views/$(TOP_LEVEL)
 ABSTRACT_LEF       = python3 scripts/check_abstract.py pins --def $(FLAT_TOP)/6_final.def --closed M1-M7 --supply-layers M8 M9
 ABSTRACT_ARCS      = python3 scripts/check_abstract.py arcs --tolerance-ps 2 --tolerance-share 0.005 \
                          --unheld scan_in scan_out rst_n trst_n pwr_sw_good
@@ -424,8 +463,8 @@ mutant-invariants-selftest:
 # They may reach only their bank's bist_fail data input and the tile's
 # read_data pins of the same bit, which the tile leaves unconnected.
 ANCHOR_FLAG_DIR ?= build/anchor_flags
-ANCHOR_FLAG_INPUTS = --top build/flow/pichincha_fec$(SUFFIX)/6_final.v --tile build/flow/fec_tile$(SUFFIX)/6_final.v
-ANCHOR_FLAG_LIBS = --lib $(SLOW_LIB_FILES) --macro-lib $(MACRO_LIBS) --tile-lib build/flow/fec_tile$(SUFFIX)/fec_tile_slow.lib
+ANCHOR_FLAG_INPUTS = --top $(TOP_OUT)/6_final.v --tile $(TILE_OUT)/6_final.v
+ANCHOR_FLAG_LIBS = --lib $(SLOW_LIB_FILES) --macro-lib $(MACRO_LIBS) --tile-lib $(TILE_OUT)/fec_tile_slow.lib
 .PHONY: anchor-flag-fanout anchor-flag-fanout-selftest
 anchor-flag-fanout:
 	@mkdir -p $(ANCHOR_FLAG_DIR)
@@ -448,9 +487,9 @@ performance:
 	python3 -m model.performance --seed 2024
 
 # Hand-off of both levels to the chip team, from their signed-off runs. The
-# tables are committed in views/pichincha_fec/ too, and sign-off's rebuilt
+# tables are committed in views/$(TOP_LEVEL)/ too, and sign-off's rebuilt
 # check compares those copies with the ones built here.
-HANDOFF_DEF    = build/flow/pichincha_fec/6_final.def
+HANDOFF_DEF    = $(TOP_OUT)/6_final.def
 HANDOFF_TABLES = build/handoff-tables/bump_map.csv build/handoff-tables/pin_list.csv
 .PHONY: handoff handoff-tables handoff-sdc
 handoff-tables: $(HANDOFF_TABLES)
@@ -466,16 +505,16 @@ handoff-sdc:
 # and its manifest says so.
 HANDOFF_FLAGS ?=
 handoff: handoff-tables
-	$(MAKE) LEVEL=fec_tile handoff-sdc
-	$(MAKE) LEVEL=pichincha_fec handoff-sdc
-	python3 scripts/handoff.py collect --out build/handoff $(HANDOFF_FLAGS)
+	$(MAKE) LEVEL=$(TILE_LEVEL) handoff-sdc
+	$(MAKE) LEVEL=$(TOP_LEVEL) handoff-sdc
+	python3 scripts/handoff.py collect --release $(RELEASE) --out build/handoff/$(RELEASE) $(HANDOFF_FLAGS)
 
 # power intent of the top against its final netlist and DEF, and its self test on broken copies
-POWER_INTENT_TOP = build/flow/pichincha_fec$(SUFFIX)
+POWER_INTENT_TOP = $(TOP_OUT)
 POWER_INTENT_WORK ?= build/power_intent
 POWER_INTENT = python3 scripts/check_power_intent.py --upf upf/pichincha_fec.upf --top pichincha_fec \
     --netlist $(POWER_INTENT_TOP)/6_final.v --def $(POWER_INTENT_TOP)/6_final.def \
-    --lef $(SC_LEF) $(MACRO_LEFS) build/flow/fec_tile$(SUFFIX)/fec_tile.lef \
+    --lef $(SC_LEF) $(MACRO_LEFS) $(TILE_OUT)/fec_tile.lef \
     $(foreach tile,4 5 6 7,--clamp u_tile$(tile)=u_clamp_tile$(tile):clamp_tile$(tile)) --area PD_SW=SWITCHED \
     --signal 'u_power_control/clamp_enable=u_power_control.clamp_closed*' \
     --signal 'u_power_control/switched_reset=u_power_control.reset_held*' \
@@ -487,6 +526,26 @@ power-intent:
 
 power-intent-selftest:
 	$(POWER_INTENT) --selftest --work $(POWER_INTENT_WORK) $(foreach case,$(wildcard tests/cases/power_intent/*.upf),--broken-upf $(case))
+
+# The release 1.1 top keeps the released top's layout: its DEF and netlist
+# have the same bytes as release 1.0's. The self test moves one cell of a
+# copy of the DEF by one database unit, which the check must refuse.
+KEPT_TOP  = build/flow/pichincha_fec$(SUFFIX)
+KEPT_TOP11 = build/flow/pichincha_fec_release11$(SUFFIX)
+SAME_LAYOUT = python3 scripts/same_layout.py
+SAME_LAYOUT_DIR = build/same-layout
+.PHONY: same-layout same-layout-selftest
+same-layout:
+	$(SAME_LAYOUT) --pair $(KEPT_TOP)/6_final.def $(KEPT_TOP11)/6_final.def --pair $(KEPT_TOP)/6_final.v $(KEPT_TOP11)/6_final.v
+
+same-layout-selftest:
+	@mkdir -p $(SAME_LAYOUT_DIR)
+	python3 tests/cases/same_layout/move_cell.py $(KEPT_TOP11)/6_final.def $(SAME_LAYOUT_DIR)/moved.def
+	! $(SAME_LAYOUT) --pair $(KEPT_TOP)/6_final.def $(SAME_LAYOUT_DIR)/moved.def > $(SAME_LAYOUT_DIR)/moved.txt
+	grep -q '^DIFFERS: ' $(SAME_LAYOUT_DIR)/moved.txt
+	! $(SAME_LAYOUT) --pair $(KEPT_TOP)/6_final.def $(SAME_LAYOUT_DIR)/none.def > $(SAME_LAYOUT_DIR)/missing.txt
+	grep -q 'missing or empty' $(SAME_LAYOUT_DIR)/missing.txt
+	@echo "same layout selftest: the moved cell and the missing file fail"
 
 # Release 1.1: the tile's RTL with the ECO patch applied, in a copy, so that
 # rtl/ and release 1.0 stay as they are. The 1.1 design files name the copy.
