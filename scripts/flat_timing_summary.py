@@ -10,14 +10,14 @@ import sys
 RECORD = pathlib.Path("runs/signoff.csv")
 
 
-def tile_record():
+def tile_record(level):
     figures = {}
     for line in RECORD.read_text().splitlines()[1:]:
         name, figure, value = line.split(",")
-        if name == "fec_tile" and figure in ("setup_slack_ns", "hold_slack_ns"):
+        if name == level and figure in ("setup_slack_ns", "hold_slack_ns"):
             figures[figure] = 1000 * float(value)
     if len(figures) != 2:
-        raise SystemExit(f"flat timing: no tile slacks in {RECORD}")
+        raise SystemExit(f"flat timing: no slacks of {level} in {RECORD}")
     return figures["setup_slack_ns"], figures["hold_slack_ns"]
 
 
@@ -65,8 +65,9 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--setup-margin", type=float, default=0.0, help="least setup slack, ps")
     parser.add_argument("--hold-margin", type=float, default=0.0, help="least hold slack, ps")
+    parser.add_argument("--tile-level", default="fec_tile", help="the tile's row in the sign-off record")
     args = parser.parse_args()
-    TILE_SETUP_SLOW, TILE_HOLD_FAST = tile_record()
+    TILE_SETUP_SLOW, TILE_HOLD_FAST = tile_record(args.tile_level)
     margins = {"setup": args.setup_margin, "hold": args.hold_margin}
 
     failures = []

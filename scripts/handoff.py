@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off package of both levels, from their signed-off runs, with a manifest."""
+"""Hand-off package of both levels of a release, from their signed-off runs, with a manifest."""
 
 import argparse
 import hashlib
@@ -13,8 +13,17 @@ import sys
 import tempfile
 import tomllib
 
-LEVELS = ["fec_tile", "pichincha_fec"]
+TILE = "fec_tile"
 TOP = "pichincha_fec"
+LEVELS = [TILE, TOP]
+
+# Each release builds the two design levels in levels of its own, whose runs,
+# configs and pictures carry the release's level names. The package keeps the
+# design names.
+RELEASES = {"1.0": {TILE: "fec_tile", TOP: "pichincha_fec"},
+            "1.1": {TILE: "fec_tile_release11", TOP: "pichincha_fec_release11"}}
+SOURCE_LEVELS = sorted({source for levels in RELEASES.values() for source in levels.values()})
+
 CORNERS = ["slow", "typical", "fast"]
 SRAMS = "fakeregfile_32x46 and fakeregfile_64x64"
 
@@ -40,6 +49,8 @@ def git(*arguments):
 
 def modes_of(level):
     config = pathlib.Path(f"signoff/{level}.toml")
+    if not config.is_file():
+        raise HandoffError(f"no sign-off config {config}")
     modes = tomllib.loads(config.read_text()).get("mode", [])
     if not modes:
         raise HandoffError(f"{config} names no [[mode]]")
@@ -136,7 +147,7 @@ def resolve_sdc(args):
 
 # package contents
 
-def report_of(build, level, allow_open):
+def report_of(build, design, level, allow_open):
     path = build / "signoff" / level / "report.json"
     if not path.is_file():
         raise HandoffError(f"no sign-off report {path}")
@@ -144,11 +155,13 @@ def report_of(build, level, allow_open):
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise HandoffError(f"{path} is not JSON ({error})")
-    for key in ("version", "name", "verdict", "not_run", "checks", "inputs"):
+    for key in ("version", "name", "top", "verdict", "not_run", "checks", "inputs"):
         if key not in report:
             raise HandoffError(f"{path} has no {key}")
     if report["name"] != level:
         raise HandoffError(f"{path} is the report of {report['name']}, not {level}")
+    if report["top"] != design:
+        raise HandoffError(f"{path} signs off the design {report['top']}, not {design}")
     if report.get("early") or report["not_run"]:
         left = ", ".join(report["not_run"]) or "the routed checks"
         raise HandoffError(f"{path} is not a whole run ({left} not run)")
@@ -187,11 +200,13 @@ class Package:
         self.entries = []
         self.errors = []
         self.head = git("rev-parse", "HEAD")
-        self.modes = {level: [mode["name"] for mode in modes_of(level)] for level in LEVELS}
+        self.sources = RELEASES[args.release]
+        self.views = args.views or pathlib.Path("views") / self.sources[TOP]
+        self.modes = {level: [mode["name"] for mode in modes_of(self.sources[level])] for level in LEVELS}
         self.reports = {}
         for level in LEVELS:
             try:
-                self.reports[level] = report_of(self.build, level, args.allow_open)
+                self.reports[level] = report_of(self.build, level, self.sources[level], args.allow_open)
             except HandoffError as error:
                 self.errors.append(str(error))
 
@@ -200,7 +215,7 @@ class Package:
                              "after": after})
 
     def flow(self, level, name):
-        return self.build / "flow" / level / name
+        return self.build / "flow" / self.sources[level] / name
 
     # The manifest's commit is the last one of a committed file, or HEAD for
     # a built one. A committed file that differs from its commit fails unless
@@ -226,9 +241,9 @@ class Package:
         report = self.reports[level]
         key = str(path)
         if key not in report["inputs"]:
-            raise HandoffError(f"{path} was not read by the sign-off run of {level}")
+            raise HandoffError(f"{path} was not read by the sign-off run of {report['name']}")
         if report["inputs"][key] != digest(path):
-            raise HandoffError(f"{path} changed after the sign-off run of {level}")
+            raise HandoffError(f"{path} changed after the sign-off run of {report['name']}")
 
     def check(self, entry):
         source, level, tie = entry["source"], entry["level"], entry["tie"]
@@ -256,7 +271,7 @@ class Package:
                 raise HandoffError(f"{source} is newer than {report['path']}")
         elif tie == "built from the signed DEF":
             self.table(level, source)
-            commit = self.committed(level, self.args.views / source.name)
+            commit = self.committed(level, self.views / source.name)
         elif tie == "committed":
             commit = self.committed(level, source)
         elif tie == "drawn from the run":
@@ -283,15 +298,17 @@ class Package:
             raise HandoffError(f"{source} was not resolved on the signed layout {signed_def}")
         if not sources:
             raise HandoffError(f"{source} names no constraints file")
+        report = self.reports[level]
         for path, value in sources.items():
-            if self.reports[level]["inputs"].get(path) != value:
-                raise HandoffError(f"{source} was resolved from {path} other than the sign-off run of {level} read")
+            if report["inputs"].get(path) != value:
+                raise HandoffError(f"{source} was resolved from {path} other than the sign-off run of "
+                                   f"{report['name']} read")
 
     # make ir-maps draws the pictures after each whole run, and the same
     # drawing from this run's voltages must give the same bytes.
     def redraw(self, level, source):
         net = source.stem.split("_ir_", 1)[1]
-        voltages = self.build / "signoff" / level / "ir" / f"{net}.voltage.csv"
+        voltages = self.build / "signoff" / self.sources[level] / "ir" / f"{net}.voltage.csv"
         if not voltages.is_file():
             raise HandoffError(f"{source}: the run has no {voltages}")
         with tempfile.TemporaryDirectory() as folder:
@@ -304,7 +321,7 @@ class Package:
                 raise HandoffError(f"{source} was not drawn from {voltages}: run make ir-maps")
 
     def table(self, level, source):
-        committed = self.args.views / source.name
+        committed = self.views / source.name
         if not committed.is_file():
             raise HandoffError(f"missing {committed}, the committed copy of {source}")
         if committed.read_bytes() != source.read_bytes():
@@ -322,7 +339,7 @@ class Package:
             note = (f"the tile merged, the SRAMs ({SRAMS}) empty cells, as the kit has only their abstracts"
                     if level == TOP else "")
             # The GDS is streamed from the signed DEF, and the top's merges the tile's.
-            after = [self.flow(level, "6_final.def")] + ([self.flow("fec_tile", "6_final.gds")] if level == TOP else [])
+            after = [self.flow(level, "6_final.def")] + ([self.flow(TILE, "6_final.gds")] if level == TOP else [])
             self.add(f"gds/{level}.gds", self.flow(level, "6_final.gds"), level, "read by the run", note, after)
             self.add(f"netlist/{level}.v", self.flow(level, "6_final.v"), level, "written with the signed DEF",
                      "final netlist, without fill and decap cells")
@@ -331,18 +348,17 @@ class Package:
                      "one extraction with the kit's one rules file (rcx_patterns.rules, nominal RC), "
                      "which sign-off also uses at SS, TT and FF")
             for mode in self.modes.get(level, []):
-                self.add(f"sdc/{level}.{mode}.sdc", args.sdc / f"{level}.{mode}.sdc", level,
+                self.add(f"sdc/{level}.{mode}.sdc", args.sdc / f"{self.sources[level]}.{mode}.sdc", level,
                          "resolved from the signed constraints", f"mode {mode}, written by write_sdc")
 
-        tile = "fec_tile"
-        after = [self.flow(tile, "6_final.def")]
-        self.add(f"lef/{tile}.lef", self.flow(tile, f"{tile}.lef"), TOP, "read by the run", "tile abstract", after)
+        after = [self.flow(TILE, "6_final.def")]
+        self.add(f"lef/{TILE}.lef", self.flow(TILE, f"{TILE}.lef"), TOP, "read by the run", "tile abstract", after)
         for corner in CORNERS:
-            self.add(f"lib/{tile}_{corner}.lib", self.flow(tile, f"{tile}_{corner}.lib"), TOP, "read by the run",
+            self.add(f"lib/{TILE}_{corner}.lib", self.flow(TILE, f"{TILE}_{corner}.lib"), TOP, "read by the run",
                      "tile abstract", after)
-        self.add(f"lef/{TOP}.lef", args.views / f"{TOP}.lef", TOP, "committed", "top abstract")
+        self.add(f"lef/{TOP}.lef", self.views / f"{TOP}.lef", TOP, "committed", "top abstract")
         for corner in CORNERS:
-            self.add(f"lib/{TOP}_{corner}.lib", args.views / f"{TOP}_{corner}.lib", TOP, "committed",
+            self.add(f"lib/{TOP}_{corner}.lib", self.views / f"{TOP}_{corner}.lib", TOP, "committed",
                      "top abstract, full mode")
 
         for upf in sorted(pathlib.Path("upf").glob("*.upf")):
@@ -354,14 +370,16 @@ class Package:
             self.add(f"tables/{name}", args.tables / name, TOP, "built from the signed DEF")
 
         for level in LEVELS:
-            pictures = sorted(args.images.glob(f"{level}_ir_*.png"))
-            run_files = sorted(path for path in (self.build / "signoff" / level / "ir").glob("*") if path.is_file())
+            source = self.sources[level]
+            pictures = sorted(args.images.glob(f"{source}_ir_*.png"))
+            run_files = sorted(path for path in (self.build / "signoff" / source / "ir").glob("*") if path.is_file())
             if not pictures:
-                self.errors.append(f"missing {args.images}/{level}_ir_*.png")
+                self.errors.append(f"missing {args.images}/{source}_ir_*.png")
             if not run_files:
-                self.errors.append(f"missing {self.build}/signoff/{level}/ir/*")
+                self.errors.append(f"missing {self.build}/signoff/{source}/ir/*")
             for picture in pictures:
-                self.add(f"ir/{picture.name}", picture, level, "drawn from the run", "drawn by make ir-maps")
+                self.add(f"ir/{level}{picture.name[len(source):]}", picture, level, "drawn from the run",
+                         "drawn by make ir-maps")
             for path in run_files:
                 self.add(f"ir/{level}/{path.name}", path, level, "from the run")
 
@@ -396,8 +414,8 @@ class Package:
                          "verdict and each check's result"])
 
         dirty = git("status", "--porcelain", "--untracked-files=no")
-        lines = [f"# generated by scripts/handoff.py at commit {self.head}"
-                 + (" with changes in the work tree" if dirty else ""),
+        lines = [f"# generated by scripts/handoff.py at commit {self.head}, release {self.args.release}"
+                 + (", with changes in the work tree" if dirty else ""),
                  "# commit: the last commit of a committed file, or the package's own for a built one",
                  "\t".join(["file", "bytes", "sha256", "commit", "run", "source", "tie", "note"])]
         for file, commit, run, source, tie, note in rows:
@@ -413,8 +431,8 @@ def collect(args):
     package = Package(args)
     package.gather()
     count = package.write()
-    verdicts = ", ".join(f"{level} {report['verdict']}" for level, report in package.reports.items())
-    print(f"handoff: {args.out}: {count} files ({verdicts}), manifest {args.out}/MANIFEST.tsv")
+    verdicts = ", ".join(f"{report['name']} {report['verdict']}" for report in package.reports.values())
+    print(f"handoff: {args.out}: release {args.release}, {count} files ({verdicts}), manifest {args.out}/MANIFEST.tsv")
 
 
 def main():
@@ -422,7 +440,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     sdc = commands.add_parser("sdc", help="resolve each sign-off mode's constraints of one level")
-    sdc.add_argument("--level", required=True, choices=LEVELS)
+    sdc.add_argument("--level", required=True, choices=SOURCE_LEVELS)
     sdc.add_argument("--pnr", required=True, help="the layout tool's command line")
     sdc.add_argument("--db", type=pathlib.Path, required=True, help="the final stage's database")
     sdc.add_argument("--def", dest="def_file", type=pathlib.Path, required=True, help="the signed DEF")
@@ -432,10 +450,11 @@ def main():
     sdc.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff-tables/sdc"))
 
     package = commands.add_parser("collect", help="copy the views into the package and write its manifest")
+    package.add_argument("--release", required=True, choices=sorted(RELEASES))
     package.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build"))
     package.add_argument("--sdc", type=pathlib.Path, default=pathlib.Path("build/handoff-tables/sdc"))
     package.add_argument("--tables", type=pathlib.Path, default=pathlib.Path("build/handoff-tables"))
-    package.add_argument("--views", type=pathlib.Path, default=pathlib.Path(f"views/{TOP}"))
+    package.add_argument("--views", type=pathlib.Path, help="the top's committed views (views/TOP_LEVEL)")
     package.add_argument("--images", type=pathlib.Path, default=pathlib.Path("doc/images"))
     package.add_argument("--supply-v", type=float, default=0.7, help="the supply that make ir-maps draws against")
     package.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff"))

@@ -305,8 +305,9 @@ def stand_in_runs(tmp_path, verdict="PASS"):
 
 
 def package(tmp_path, build, views, sdc, tables, images, *options):
-    command = [sys.executable, str(ROOT / "scripts" / "handoff.py"), "collect", "--build", str(build), "--views",
-               str(views), "--sdc", str(sdc), "--tables", str(tables), "--images", str(images),
+    command = [sys.executable, str(ROOT / "scripts" / "handoff.py"), "collect", "--release", "1.0",
+               "--build", str(build), "--views", str(views), "--sdc", str(sdc), "--tables", str(tables),
+               "--images", str(images),
                "--out", str(tmp_path / "handoff"), "--allow-modified", *options]
     return subprocess.run(command, capture_output=True, text=True, timeout=120, cwd=ROOT)
 

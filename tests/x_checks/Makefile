@@ -15,7 +15,8 @@ MACROS = fakeregfile_32x46 fakeregfile_64x64
 SWITCHED = u_tile4 u_tile5 u_tile6 u_tile7
 SWITCHED_MODULE = fec_tile
 
-RTL_FILES = $(sort $(wildcard $(ROOT)/rtl/*.sv))
+RTL_DIR ?= $(ROOT)/rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 MACRO_FILES = $(sort $(wildcard $(ROOT)/tb/macros/*.sv))
 KIT_SEQUENTIAL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 KIT_SEQUENTIAL_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
