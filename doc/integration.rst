@@ -232,6 +232,19 @@ must set the same exceptions on those ports.
 The views take the tile's views, so they must be written again whenever the
 tile's views change.
 
+Release 1.1 keeps the top's layout and ports, and takes the release 1.1
+tile. Its views are committed in ``views/pichincha_fec_release11/`` and
+written by ``make LEVEL=pichincha_fec_release11 abstract copy-views``. The
+LEF, the bump map and the pin list are those of release 1.0 apart from the
+generator line. Of the 3,218 arcs of the slow view, 87 change (88 of the
+fast view's): the minimum period, pulse width and tree delays of
+``core_clk`` (the minimum period at SS goes from 950.7 to 968.6 ps, inside
+the tile) and the arcs of ``scan_in`` and ``scan_out``, whose chains pass
+through the tiles. No arc of a data, control or status port changes. The
+package of release 1.1 comes from ``make handoff`` with ``RELEASE=1.1``, the
+default, which reads the release 1.1 levels' runs, and ``RELEASE=1.0`` still
+collects release 1.0's from its own runs.
+
 Check of the views
 ~~~~~~~~~~~~~~~~~~
 

@@ -195,3 +195,9 @@ scan_out             8     out scan chain outputs
 The bank, macro and crossbar slot that a port serves at ``S`` follow from
 ``tile_id`` and ``G(S)`` as the specification defines them, so the ports carry
 no bank or macro number.
+
+In release 1.1 the tile's ports and their timing budgets stay as they are. A
+flip port can then also carry the flip of the tile's second flip register,
+in a cycle when the macro's own register sends nothing (Pichincha-FEC
+specification, section Release 1.1: two-flip decodes), so a port still
+carries at most one flip record a cycle.
