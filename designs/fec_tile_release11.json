@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=clean +cases=tests/cases/release11",
       "+test=workload +cases=tests/cases/release11",
-      "+test=two_flips +cases=tests/cases/release11",
+      "+test=review +cases=tests/cases/release11",
       "+test=mbist"
     ]
   },

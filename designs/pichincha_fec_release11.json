@@ -92,7 +92,6 @@
       "+test=framing +cases=tests/cases/release11",
       "+test=review +cases=tests/cases/release11",
       "+test=stuck +cases=tests/cases/release11",
-      "+test=two_flips +cases=tests/cases/release11",
       "+test=mbist"
     ]
   },

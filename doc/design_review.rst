@@ -220,10 +220,10 @@ two-flip decodes). Release 1.1 bench runs are those of
      - serious
      - While the second register holds a flip for macro m, the flip register of
        m counts as busy.
-     - run two_flips (that case in both modes); the model's check of one flip
-       a port and edge, seen to fire with the rule removed; RTL assertion
-       ``a_one_flip`` in every release 1.1 bench run, which fired in run
-       two_flips on a copy of the RTL without the rule
+     - run review of release 1.1 (that case in both modes); the model's check
+       of one flip a port and edge, seen to fire with the rule removed; RTL
+       assertion ``a_one_flip`` in every release 1.1 bench run, which fired in
+       the two-flip run on a copy of the RTL without the rule
    * - 17
      - A second flip can be written up to X + 199, but the top stops serving
        tiles 4 to 7 after X + 189 on low-power entry and on a power fault.
@@ -232,9 +232,9 @@ two-flip decodes). Release 1.1 bench runs are those of
        X + 187. This is stricter than a test of each flip's send edge; over the
        crossed pairs and triangles at 24 frame numbers both rules gave the same
        results.
-     - run two_flips (a turn-28 decode written at X + 187 and a turn-31 decode
-       withdrawn, each just before low-power entry); the model's check that
-       every second flip is written by X + 187
+     - run review of release 1.1 (a turn-28 decode written at X + 187 and a
+       turn-31 decode withdrawn, each just before low-power entry); the model's
+       check that every second flip is written by X + 187
    * - 18
      - One shared second register: five crossed pairs in one tile's components,
        such as (0,12), (32,44), (1,13), (33,45), (2,14), leave some pairs
@@ -242,7 +242,8 @@ two-flip decodes). Release 1.1 bench runs are those of
      - moderate
      - Accepted and listed as a known limitation. The register goes to the
        first lane of a turn whose component is not an anchor and needs it.
-     - model tests (strict expected failure with its reason); run two_flips
+     - model tests (strict expected failure with its reason); run review of
+       release 1.1
    * - 19
      - Re-placing the resynthesised flip-port and admission cones is not an
        incremental ECO.

@@ -602,17 +602,22 @@ Testbench runs
 ~~~~~~~~~~~~~~
 
 ``python3 -m model.cases --release 1.1 --out tests/cases/release11`` writes
-every run again under the release 1.1 rule, and the run ``two_flips`` (936
-edges, 12 windows). In full mode it holds the crossed pair with ``A[72][3]``,
+every run again under the release 1.1 rule. The bench allows twelve runs, so
+the two-flip decodes go into the run ``review``, ahead of the release 1.0
+review patterns (1,708 edges, 25 windows). An idle gap of 260 edges lets every
+window out between the parts, so the review patterns start a new grid and
+keep the frame numbers and the outcomes that they have alone, which
+``tests/test_model_release11.py`` checks. The two-flip part starts right after
+the reset, as follows. In full mode it holds the crossed pair with ``A[72][3]``,
 the crossed pair alone, a word-organisation triangle, a ring of components
 whose last decode (component 56 on tile 6) commits two words of one macro in
 turn 28 with its second flip written at X + 187, the five crossed pairs, and a
 ring whose last decode (component 82 on tile 4) needs two words of one macro in
 turn 31 and is withdrawn. MODE enters low-power mode right after that window,
 and the same kinds of window follow in low-power mode (component 52 in turn
-28, component 94 in turn 31). Three windows come out with errors: the turn-31
-windows and one of the five-pair windows. ``tests/test_model_release11.py``
-checks these outcomes in the model.
+28, component 94 in turn 31). Three windows of this part come out with
+errors: the turn-31 windows and one of the five-pair windows.
+``tests/test_model_release11.py`` checks these outcomes in the model.
 
 What the model leaves out
 -------------------------

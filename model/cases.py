@@ -11,7 +11,8 @@ from . import code, harness, vectors
 from .fec import CLEAR, MODE, STATUS, PichinchaFec
 
 COMMAND = "python3 -m model.cases --out tests/cases"
-# Release 1.1: every run again under its admission rule, and the two-flip run
+# Release 1.1: every run again under its admission rule, with the two-flip
+# decodes in the review run
 COMMAND_RELEASE11 = "python3 -m model.cases --release 1.1 --out tests/cases/release11"
 
 # Regulator stand-in of every run: pwr_sw_good follows pwr_sw_req after this many cycles
@@ -376,6 +377,13 @@ def review():
     case = Case("review", 110, "design review patterns: last-turn corrections in all four phases, "
                 "position 255, the square, two words of one bank, commit then read, known limitations")
     case.start()
+    review_windows(case)
+    case.config(STATUS)
+    case.drain()
+    return case
+
+
+def review_windows(case):
     for phase, errors in enumerate(last_turn_chains(case.seed)):
         case.error_window(errors, f"phase {phase}: a chain of step-3 components, last correction in turn 31")
     case.stimulus.empty_frame(2)
@@ -388,9 +396,6 @@ def review():
     case.error_window([(0, 32), (32, 0)], "A[0][32] and A[32][0]")
     case.error_window(row_miscorrection(), "four errors in row 0 that component 0 miscorrects (known limitation)")
     case.error_window([(0, 1), (0, 65), (64, 1), (64, 65)], "never admitted (known limitation)")
-    case.config(STATUS)
-    case.drain()
-    return case
 
 
 def stuck():
@@ -419,11 +424,26 @@ def stuck():
     return case
 
 
-def two_flips():
-    case = Case("two_flips", 112, "release 1.1 two-flip decodes in both modes: crossed pair, triangle, "
-                "a flip held back by a second, turns 28 and 31 before a mode change, five pairs",
-                second_flip=True)
+# The bench allows twelve runs, so release 1.1 puts its two-flip decodes ahead
+# of the review patterns in one run. The idle gap between the parts lets every
+# window out, and the review patterns then start a new grid, in the frames that
+# they have alone.
+def review_release11():
+    case = Case("review", 110, "release 1.1 two-flip decodes in both modes (crossed pair, triangle, a flip "
+                "held back by a second, turns 28 and 31 before a mode change, five pairs), then the design "
+                "review patterns of release 1.0", second_flip=True)
     case.start()
+    two_flip_windows(case)
+    case.config(STATUS)
+    case.stimulus.note("idle: every window out, then a new grid")
+    case.drain()
+    review_windows(case)
+    case.config(STATUS)
+    case.drain()
+    return case
+
+
+def two_flip_windows(case):
     case.error_window(THIRD_WORD, "full: crossed pair, then A[72][3] for macro 0.0 while the second "
                       "register holds it")
     case.error_window(CROSSED_PAIR, "full: A[0][12] and A[12][0], two words of one macro")
@@ -445,9 +465,6 @@ def two_flips():
     case.error_window(chain_errors(LATE_CHAIN_LOWPOWER), "low-power: component 94 needs two words of one "
                       "macro in turn 31 and is withdrawn, errors stay")
     case.config(MODE, 0, "MODE: leave low-power mode")
-    case.config(STATUS)
-    case.drain()
-    return case
 
 
 RUNS = {
@@ -465,14 +482,14 @@ RUNS = {
 }
 
 
-RUNS_RELEASE11 = dict(RUNS, two_flips=two_flips)
+RUNS_RELEASE11 = dict(RUNS, review=review_release11)
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the model.")
     parser.add_argument("--out", default="tests/cases", type=pathlib.Path)
     parser.add_argument("--release", choices=["1.0", "1.1"], default="1.0",
-                        help="admission rule of the runs; 1.1 adds the two-flip run")
+                        help="admission rule of the runs; 1.1 adds the two-flip decodes to the review run")
     parser.add_argument("--trace", type=pathlib.Path, help="folder for a per-edge trace of each run")
     parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
     arguments = parser.parse_args(argv)

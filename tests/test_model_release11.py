@@ -294,13 +294,18 @@ def test_release_10_search_unchanged_by_default():
 
 @pytest.fixture(scope="module")
 def bench():
-    return cases.RUNS_RELEASE11["two_flips"]().run(record=True)
+    return cases.RUNS_RELEASE11["review"]().run(record=True)
 
 
-def bench_windows(case):
+TWO_FLIP_PART = ("full:", "low-power:")
+
+
+def bench_windows(case, part=TWO_FLIP_PART):
     notes = dict(case.stimulus.notes)
     result = {}
     for window in case.accepted:
+        if not notes[window.x].startswith(part):
+            continue
         first = window.x + 190
         bits = code.words_bits([line[4] for line in case.outputs[first:first + 32]])
         wrong = {tuple(int(i) for i in bit) for bit in np.argwhere(bits ^ case.sent[window.x])}
@@ -345,8 +350,26 @@ def test_bench_two_words_in_turn_31_withdrawn(bench, component):
 
 def test_bench_enters_lowpower_after_the_turn_31_window(bench):
     order = [window.lowpower for window in bench.accepted]
-    assert order == [False] * 6 + [True] * 6
+    assert order[:12] == [False] * 6 + [True] * 6
+    assert not any(order[12:])
     last_full = bench.accepted[5]
     notes = dict(bench.stimulus.notes)
     assert "component 82" in notes[last_full.x]
     assert notes[last_full.x + 32].startswith("MODE: enter")
+
+
+# The review patterns after the two-flip decodes land in the frames they have
+# alone, and end as they do alone under the release 1.1 rule.
+def test_bench_review_part_as_alone(bench):
+    alone = cases.review()
+    alone.second_flip = True
+    alone.run(record=True)
+    review_part = tuple(note for _, note in alone.stimulus.notes if note.startswith(("phase", "A[", "component",
+                                                                                     "position", "the square",
+                                                                                     "four errors", "never")))
+    merged = bench_windows(bench, review_part)
+    single = bench_windows(alone, review_part)
+    assert len(merged) == len(single) == 13
+    for note, (window, wrong, _) in single.items():
+        other, other_wrong, _ = merged[note]
+        assert (other.frame % 24, other.lowpower, other_wrong) == (window.frame % 24, window.lowpower, wrong), note

@@ -101,7 +101,7 @@ specification, section Release 1.1: two-flip decodes).
   in full mode; `make release11-patterns`) and the performance curve beside
   release 1.0 (`make performance-release11`); the RTL as a patch that make
   applies to a copy (`eco/release11.patch`, `make eco-rtl`); every bench run
-  again on release 1.1 vectors plus a two-flip run (`make bench-release11`, in
+  again on release 1.1 vectors, the two-flip decodes in the review run (`make bench-release11`, in
   CI); the tile ECO as scripted stages on the released tile's routed database
   (`make LEVEL=fec_tile_release11`) with its own sign-off configuration and a
   `[frozen]` table (run record `runs/release11-tile-eco.rst`).
