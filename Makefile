@@ -163,7 +163,8 @@ bench:
 
 # what CI runs on every landing
 # The top's mutant check stays out of CI: its survivor proof needs more memory
-# than the machine has (see signoff/pending). The tile's runs in CI.
+# than the machine has (see signoff/pending). The tile's runs in CI. CI builds
+# release 1.0's levels to placement, and the release 1.1 bench on the patched RTL.
 ci:
 	python3 -m pytest -q tests -p no:cacheprovider
 	signoff run signoff/pichincha_fec.toml -j 4 --only lock,design,bench,coverage
@@ -177,7 +178,7 @@ ci:
 	$(MAKE) LEVEL=fec_tile scan-shift
 	$(MAKE) LEVEL=pichincha_fec scan-shift
 	$(MAKE) -C tests/x_checks isolation reset-x
-	$(MAKE) vt-share
+	$(MAKE) RELEASE=1.0 vt-share
 	$(MAKE) mutant-invariants mutant-invariants-selftest
 	$(MAKE) bench-release11
 
