@@ -248,8 +248,11 @@ X_CHECK_RTL = $(if $(filter 1.1,$(RELEASE)),$(ECO_RTL),rtl)
 
 # summed static drop of both levels on VDD and VDD_SW, from their sign-off runs
 .PHONY: ir-sum
+# (the peak workload is the bench run of that name, with the release's vectors)
+IR_SUM_WORKLOAD = test=workload$(if $(filter 1.1,$(RELEASE)),$(comma)cases=release11)
 ir-sum:
-	python3 scripts/ir_sum.py --top build/signoff/$(TOP_LEVEL)/report.json --tile build/signoff/$(TILE_LEVEL)/report.json
+	python3 scripts/ir_sum.py --top build/signoff/$(TOP_LEVEL)/report.json --tile build/signoff/$(TILE_LEVEL)/report.json \
+	    --workload '$(IR_SUM_WORKLOAD)'
 
 # pictures of the static drop from the sign-off runs, for the documents, against
 # the typical corner's 0.7 V that sign-off takes
