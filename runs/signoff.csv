@@ -46,3 +46,20 @@ pichincha_fec,setup_slack_ns,0.057123
 pichincha_fec,synth_cells,51456
 pichincha_fec,timed_endpoints,112610
 pichincha_fec,wire_length_um,2.16152e+06
+pichincha_fec_release11,bench_cycles,1225
+pichincha_fec_release11,bench_latency_cycles,190
+pichincha_fec_release11,bench_throughput_gbps,512
+pichincha_fec_release11,cell_area_um2,10567.1
+pichincha_fec_release11,core_area_um2,90132.2
+pichincha_fec_release11,die_area_um2,218822
+pichincha_fec_release11,excepted_endpoints,658
+pichincha_fec_release11,exceptions,21
+pichincha_fec_release11,hold_slack_ns,0.016039
+pichincha_fec_release11,max_delays_ns,1
+pichincha_fec_release11,multicycles,3
+pichincha_fec_release11,period_ns,1
+pichincha_fec_release11,power_mw,545.537
+pichincha_fec_release11,setup_slack_ns,0.041974
+pichincha_fec_release11,synth_cells,51456
+pichincha_fec_release11,timed_endpoints,112610
+pichincha_fec_release11,wire_length_um,2.16152e+06
