@@ -1,6 +1,87 @@
 Pichincha-FEC release notes
 ===========================
 
+Release 1.1
+-----------
+
+============================ ==================================================
+version                      1.1 (tag ``v1.1``)
+whole sign-off               ``make signoff`` from a clean checkout of commit
+                             2f0ac80: ``fec_tile_release11`` SIGNOFF PASS (27
+                             checks), ``pichincha_fec_release11`` SIGNOFF OPEN
+                             (29 checks passed, mutants and frozen open),
+                             28 of 29 own checks passed (ir-sum failed on
+                             an error of its make target, mended after the
+                             run, and passed on the same build)
+release runs                 ``fec_tile_release11``: SIGNOFF PASS, 28 checks;
+                             ``pichincha_fec_release11``: SIGNOFF FAIL, 30
+                             checks passed, mutants and frozen failed (the
+                             open items)
+hand-off package             ``make handoff HANDOFF_FLAGS=--allow-open`` on
+                             the whole run's build: 53 files, 1.1 GB, with
+                             ``MANIFEST.tsv``, in ``build/handoff/1.1``
+============================ ==================================================
+
+Release 1.1 changes the tile only, as a functional ECO of its routed layout,
+so that a decode whose two flips need two words of one codeword macro is
+admitted (Pichincha-FEC specification, section Release 1.1: two-flip
+decodes). A second flip register in each tile takes the second word's flip
+and writes it at the macro's next slot, by X + 187 as before. Ports, config
+and status words, macros, latency and rate do not change, and the top keeps
+release 1.0's layout whole. In the reference model the 280 crossed pairs and
+the 640 word-organisation triangles that release 1.0 never corrects are gone,
+and at an input BER of 1e-5 the full-mode window failure rate falls from
+2.8e-8 to 3.5e-11 (Pichincha-FEC reference model, section Release 1.1
+admission).
+
+The tile is signed off. The top is not, for two open items, both on the
+pending list as ``tool:`` rows. The mutant check draws the same five
+survivors as in release 1.0, which the command cannot decide at this size
+and which our own checks cover as before. The frozen check stops because the
+top's final DEF has the same bytes as release 1.0's, its start, and
+``make same-layout`` compares the two layouts byte for byte in its place.
+
+================================ ======================= ===========================================
+target                           limit                   measured in release 1.1 (source)
+================================ ======================= ===========================================
+throughput, latency              512 Gb/s, 200 cycles    512 Gb/s, 190 cycles in both modes (bench)
+tile size                        at most 1.5 x 52,000    50,725 synthesized (size)
+setup at SS, every mode          met, 25 ps kept         tile +39.5 ps, top +42.0 ps (slack)
+hold at FF, every mode           met, 5 ps kept          tile +9.1 ps, top +16.0 ps (slack)
+flat timing, every mode          same margins            setup +27.6 ps, hold +9.7 ps (own check)
+static IR, tile, workload        at most 0.4%            VDD 0.313%, VSS 0.299% at 18.2 mW (ir)
+static IR, top, workload         at most 2.0%            VDD 1.548%, VDD_SW 0.833%, VSS 1.593% at
+                                                         545.5 mW (ir)
+static IR summed, 1.25 x peak    at most 3%              VDD 2.326%, VDD_SW 1.433% (own check)
+DRC, LVS, equivalence            pass                    pass at both levels
+ECO frozen figures (tile)        at most 2,500 cells     1,163 added, none moved or removed, 87
+                                                         resized, 26,201 nets rerouted (frozen)
+mutants                          26 of 30, 14 of 20      tile 28 of 30 and 15 of 20; top 25 of 30
+                                                         and 15 of 20
+================================ ======================= ===========================================
+
+The package holds the same files as release 1.0's, from the release 1.1
+levels' runs: the new tile's GDS, netlist, SPEF, LEF and Liberty, the top's
+GDS with the new tile merged, and the top's Liberty views, in which only the
+arcs of ``core_clk`` and the scan ports change (Pichincha-FEC integration
+notes, section Abstract of the top).
+
+Known limitations that change in release 1.1 (Pichincha-FEC specification,
+section Known limitations):
+
+* The crossed pairs and word-organisation triangles of release 1.0 are
+  corrected in both modes.
+* The second flip register is one per tile. The first lane of a turn that
+  needs it claims it, even when that lane is then vetoed or held back. Five
+  crossed pairs in one tile's components, such as (0,12), (32,44), (1,13),
+  (33,45) and (2,14), leave some pairs uncorrected: in the model at 22 of 24
+  frame numbers in full mode and at all 24 in low-power mode. Each pair alone
+  is corrected.
+* A second flip is admitted in turns 0 to 28 only, so that it is written by
+  X + 187.
+* The corner quadruple ``A[0][1]``, ``A[0][65]``, ``A[64][1]``,
+  ``A[64][65]`` is still never corrected in full mode.
+
 Release 1.0
 -----------
 
@@ -205,22 +286,3 @@ and the pictures; Verilator for the benches that sign-off runs; Python 3.11
 with NumPy, pytest and matplotlib (``.ci/run`` installs the Python packages);
 and the ASAP7 kit with OpenROAD-flow-scripts' ASAP7 platform in
 ``$FLOW_HOME``.
-
-Release 1.1, in progress
-------------------------
-
-Release 1.1 is not tagged. It changes the tile only, as a functional ECO of
-its routed layout, so that a decode whose two flips need two words of one
-codeword macro is admitted (Pichincha-FEC specification, section Release 1.1:
-two-flip decodes). Ports, config and status words, macros, latency and rate do
-not change. In the reference model it removes the 280 crossed pairs and the
-640 word-organisation triangles that release 1.0 never corrects, and at an
-input BER of 1e-5 the full-mode window failure rate falls from 2.8e-8 to
-3.5e-11 (Pichincha-FEC reference model, section Release 1.1 admission).
-
-So far the RTL patch, its bench runs and the tile's ECO stages have landed,
-and the 1.1 tile passed its sign-off (SIGNOFF PASS, 27 checks, setup
-+39.5 ps, hold +9.1 ps, 1,163 cells added, none moved; run record
-``runs/release11-tile-eco.rst``). The top has not yet taken the new tile's views, and the
-1.1 levels have had no whole run from a clean checkout. Release 1.0 is
-unchanged and rebuilds from tag ``v1.0``.

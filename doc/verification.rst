@@ -432,6 +432,17 @@ The numbers are those of ``mutants/mutants.csv`` in the sign-off folder. The
 control bar is met with no margin, so a new survivor in control logic would
 fail it.
 
+Release 1.1's top (``signoff/pichincha_fec_release11.toml``) holds the patched
+tile RTL, and its draw over all modules gives the same 30 mutants (two of
+them on lines that the patch moved): 25 caught, and survivors 2, 7, 10, 19
+and 27 with the same changes as above, so the same own checks stand for them. Its
+control draw catches 15 of 20. The survivors there are 99, 103, 105, 107 and
+108, the same changes as 98, 102, 103, 105 and 106 above (105 and 107 now in
+the patched ``fec_tile``, whose ``tile`` register is unchanged). The control
+draw also takes two mutants of the second flip register's grant, both
+caught, and no longer holds release 1.0's survivor 109. The survivor proofs
+and the search were again ended by the kernel (run record Release 1.1).
+
 We tried mutant 7 once on the whole top, with the tiles and macros as black
 boxes (their pins compared), ``scan_en`` and ``test_mode`` at 0 and both
 clocks named. The equivalence checker was still undecided when its 15 minutes

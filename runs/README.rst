@@ -40,4 +40,10 @@ mutants-patience              pichincha_fec mutants only   n/a      n/a       n/
 mutants-patience              pichincha_fec sign-off, -j 1 n/a      n/a       n/a       n/a       n/a        stopped at 2 h 44 min: 21 of 34 passed, drc 11 of 448 windows
 release11-tile-eco            fec_tile 1.1  GDS (ECO)      +27.6    0         +9.65 FF  0         0 router   1,163 cells added, 0 moved, 87 swapped
 release11-tile-eco            fec_tile 1.1  sign-off PASS  +39.5    0         +9.1 FF   n/a       0          commit 9049624, --record, 27 checks
+release-1.1                   top 1.1       GDS (kept)     +31.4    0         +19.3 FF  0         0 router   1.0 top's layout, 1.1 tile's views
+release-1.1                   top 1.1       sign-off       n/a      n/a       n/a       n/a       n/a        commit 447a0d4: ended by the kernel
+release-1.1                   fec_tile 1.1  sign-off PASS  +39.5    0         +9.1 FF   n/a       0          whole make signoff, commit 2f0ac80
+release-1.1                   top 1.1       sign-off OPEN  +42.0    0         +16.0 FF  n/a       0 (drc)    same run: mutants, frozen open
+release-1.1                   fec_tile 1.1  release PASS   +39.5    0         +9.1 FF   n/a       0          --release, build of 447a0d4
+release-1.1                   top 1.1       release FAIL   +42.0    0         +16.0 FF  n/a       0 (drc)    --release: mutants, frozen fail
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================
