@@ -116,8 +116,8 @@ exit 2, since the own check ir-sum failed on an error of its make target,
 mended in 22cbdd8 and passed on the same build),
 and `signoff run --release` ran at both 1.1 levels on the build of an earlier
 whole run of commit 447a0d4, whose final DEFs, netlists, SPEFs and views have
-the same bytes (the two commits differ only in the CI target). The tag adds the run records and
-documents to 2f0ac80.
+the same bytes (the two commits differ only in the CI target). The tag adds to 2f0ac80 the run records,
+documents and pictures, and the ir-sum fix of 22cbdd8.
 
 | level | `make signoff` | `signoff run --release` |
 |---|---|---|
