@@ -40,7 +40,8 @@ change at any time. The regulator must keep ``VDD_SW`` on while
 ``pwr_sw_req`` is high, and it may drop it once the block has lowered the
 request. An unexpected fall of ``pwr_sw_good`` is handled (the clamps close at
 once and the affected windows are counted), but the data of those windows is
-lost. ``test_mode`` holds the clamps open, so ``VDD_SW`` must be on for scan.
+lost: their words still leave at X + w + 190 (Pichincha-FEC specification,
+section Fixed cycles of one window), and may be wrong. ``test_mode`` holds the clamps open, so ``VDD_SW`` must be on for scan.
 The UPF is ``upf/pichincha_fec.upf``.
 
 Test

@@ -32,7 +32,7 @@ tdi                   1     in     TAP data in
 tdo                   1     out    TAP data out
 trst_n                1     in     TAP reset, asynchronous, active low
 scan_en               1     in     scan shift enable
-test_mode             1     in     test mode (scan or BIST through the TAP)
+test_mode             1     in     scan test mode; memory BIST does not use it
 scan_in               16    in     scan chain inputs
 scan_out              16    out    scan chain outputs
 ===================== ===== ====== =========================================
@@ -71,8 +71,9 @@ MODE word and a window in the next frame the window's mode is what power
                                          earliest two frames later.
 STATUS word and a MODE change            the status word shows the power state
                                          as it stands at X + 189.
-STATUS word and CLEAR in later frames    a CLEAR at least 188 edges before the
-                                         status word is seen in it.
+STATUS word and CLEAR in later frames    a CLEAR at most 187 edges (five
+                                         frames) after the STATUS word is seen
+                                         in it.
 two RMWs on one bank word, consecutive   the second uses the first one's
 edges                                    written data (forwarding); both deltas
                                          are kept.

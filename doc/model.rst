@@ -200,15 +200,6 @@ one of them shows up.
   modulo 12 and in the same half (both below 64 or both above) lies in two
   words of one codeword macro, so both owners are withdrawn at every try. An
   example is ``A[0][12]`` and ``A[12][0]``.
-* In low-power mode, a single error shared by two components of one turn, such
-  as ``A[16][17]``, can be tried by component 16 in iterations 0 and 2 and by
-  component 17 in iterations 1 and 3. The send slot of a tile and bank moves
-  back one edge per frame, so two iterations apart it moves by two edges, from
-  the RMW write at offset 8 to the one at offset 6. Both tries of one owner can
-  then be withdrawn. Over all 16,384 single errors, decoded in runs of 512
-  windows, six fail this way in low-power mode and none in full mode. Each of
-  them needs errors of the same row in the neighbouring windows: a single
-  error between clean windows never fails (section Performance).
 
 Performance
 -----------

@@ -64,9 +64,10 @@ Code 7 is not used. ``power_fault`` is 0 except for its pulse.
 ``clamp_enable`` is the OR of the clamp register in the table and the inverted
 synchronizer output, gated by ``test_mode``. A fall of the supply therefore
 closes the clamps right after ``Q``, in the cycle in which it is seen, one
-cycle before the register follows. Both inputs of the OR are always-on
-registers and no edge changes them in opposite directions, so the enable
-cannot glitch open.
+cycle before the register follows. Both inputs are always-on registers. They
+change in opposite directions only when the supply falls at the last edge of
+RESET_HOLD; the enable may then glitch just after that edge, which no register
+samples, and hold timing covers the clamped paths.
 
 Sequences
 ---------

@@ -121,7 +121,10 @@ of the previous 224 edges, so that the last word of the last window (at
 X + 221) has left before a new grid can start. It is idle after reset. When it is idle, the first
 word with ``in_valid = 1`` and exactly one of ``in_sow`` and ``in_cfg`` is
 accepted at once and sets the grid: that edge has ``G = 0``. While it is not
-idle, ``G`` advances by one at every edge and wraps from 767 to 0.
+idle, ``G`` advances by one at every edge and wraps from 767 to 0. While it is
+idle, ``G`` also advances at every edge (``G = 0`` at R + 1, the last edge of
+the internal reset), so frames and ``frame_start`` continue; the first
+accepted word restarts it at 0.
 
 Edges below are named by ``G`` where the context is global, and by their
 distance from a window's first edge ``X`` (the edge at which its word 0 is
@@ -458,8 +461,10 @@ samples it, sees it fall at X + 191 of the last one); ``frame_start``, a
 register that is 1 in the cycle after a frame's first edge, so that a mode
 change made there applies from the next frame's window on; the clamp enable, which forces every
 output of tiles 4 to 7 to zero at the top from the edge after it rises; and
-``power_fault``, at which the number of accepted full-mode windows with
-X <= edge < X + 190 is added to the power-fault counter.
+``power_fault``. At the edge Q + 1 at which ``power_fault`` rises (``Q`` as in
+the power control document), the number of accepted full-mode windows with
+X <= Q + 1 < X + 190 is counted, and it is added to the power-fault counter at
+Q + 3.
 
 Config words
 ------------
@@ -519,7 +524,8 @@ can be accepted. It must be held low for at least 4 cycles of ``core_clk``. It
 resets every control register of the ``core_clk`` domain (data registers that
 are always written before they are read have no reset): in-flight windows are dropped, the outputs
 return to zero, the counters clear and the decoder is idle. Words are ignored
-while it is asserted. The TAP keeps its state.
+while it is asserted. ``lowpower_request`` is 0 after reset. The TAP keeps its
+state.
 
 ``trst_n`` resets only the TAP and leaves decoding untouched. The switched reset
 of tiles 4 to 7 comes from power control. Their details are in the test access
