@@ -38,7 +38,11 @@ level shifters. The block drives ``pwr_sw_req`` and expects ``pwr_sw_good``
 back from the regulator; ``pwr_sw_good`` is synchronized inside, so it may
 change at any time. The regulator must keep ``VDD_SW`` on while
 ``pwr_sw_req`` is high, and it may drop it once the block has lowered the
-request. An unexpected fall of ``pwr_sw_good`` is handled (the clamps close at
+request, but it need not. Once ``pwr_sw_good`` has stayed at one level for 64
+cycles after the request fell, the block treats the supply as released, and
+it raises the request again as soon as low power is no longer wanted,
+whether ``VDD_SW`` went off or not (Pichincha-FEC power control, section
+Sequences). An unexpected fall of ``pwr_sw_good`` is handled (the clamps close at
 once and the affected windows are counted), but the data of those windows is
 lost: their words still leave at X + w + 190 (Pichincha-FEC specification,
 section Fixed cycles of one window), and may be wrong. ``test_mode`` holds the clamps open, so ``VDD_SW`` must be on for scan.

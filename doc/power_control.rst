@@ -15,7 +15,10 @@ The handshake with the regulator has four phases. To switch off, the
 controller drops ``pwr_sw_req`` and waits until ``pwr_sw_good`` has fallen and
 stayed low for the minimum off time. To switch on, it raises ``pwr_sw_req``,
 waits for ``pwr_sw_good``, and holds the tiles in reset for the minimum reset
-length before it opens the clamps.
+length before it opens the clamps. The regulator may also keep ``VDD_SW`` on
+after the request falls. The controller then takes the supply as released once
+``pwr_sw_good`` has stayed high for as long as the minimum off time, so it
+never waits for a fall that the regulator need not make.
 
 Ports
 -----
@@ -107,8 +110,32 @@ Here ``F`` is an edge in FULL with ``frame_start`` = 1 and
 ``lowpower_request`` = 1, and ``W`` is the first edge after F with
 ``full_windows_busy`` = 0.
 
-The minimum off time is 64 edges from the fall of the synchronizer output. If
-good rises again in OFF_WAIT, the count starts again at its next fall.
+In OFF_WAIT the controller counts the edges in a row at which good has had
+one level, and it moves to OFF at the 64th. The count starts at W, and again
+at every edge at which good changes. The minimum off time is therefore 64
+edges from the fall of the synchronizer output, and if good rises again in
+OFF_WAIT, the count starts again at its next fall.
+
+Supply left on
+~~~~~~~~~~~~~~
+
+If the regulator keeps ``VDD_SW`` on after W, good stays high and OFF_WAIT
+ends on the same count:
+
+================ ============================================================
+edge             change
+================ ============================================================
+W                OFF_WAIT, ``pwr_sw_req`` falls (as above)
+W + 64           OFF, if good has been high at every edge from W + 1
+================ ============================================================
+
+If good fell and rose again in OFF_WAIT, the last rise (``Q`` after which the
+synchronizer output rises) takes the place of W, and OFF comes at Q + 64. In
+both cases the exit from OFF follows, so with ``lowpower_request`` = 0 the
+controller enters ON_WAIT at W + 65 (or Q + 65), RESET_HOLD at W + 66 and ARM
+at W + 82, and FULL at the next frame start. The tiles stay in reset with their
+clamps closed from W until ARM, so they get their 16 edges of switched reset
+as after any power-up.
 
 Exit from low-power mode (OFF to ON_WAIT)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,9 +162,12 @@ Q (good falls)   ``clamp_enable`` rises
 Q + 1            OFF_WAIT, ``power_fault`` rises, ``switched_reset`` rises,
                  ``pwr_sw_req`` falls, ``lowpower_active`` rises (if it was 0)
 Q + 2            ``power_fault`` falls
-Q + 64           OFF
+Q + 64           OFF, if good has stayed low
 Q + 65           ON_WAIT and ``pwr_sw_req`` rises, if ``lowpower_request`` = 0
 ================ ============================================================
+
+If the supply comes back before Q + 64 while the request is low, as after a
+short dip, OFF comes 64 edges after good rises again (section Supply left on).
 
 A fall in ARM takes the same steps without ``power_fault``. A fall in
 RESET_HOLD moves to OFF_WAIT at Q + 1 and drops ``pwr_sw_req``, while the
@@ -182,9 +212,15 @@ Verification
 ``tests/unit/fec_power_control_tb.sv`` checks every edge in the tables above,
 the outputs after a reset and the absence of unknown values, falls in
 RESET_HOLD, ARM, FULL and DRAIN, a short rise of good in OFF_WAIT, test mode,
-and a one-edge reset in FULL. It runs in the four-state simulator and in
-Verilator from a random start with random waits. With the reset length set to
-15 edges in a copy of the design, 10 of its 78 checks failed.
+and a one-edge reset in FULL. Its last part keeps ``pwr_sw_good`` high after
+the request falls: low power requested and held, low power withdrawn in
+OFF_WAIT, and a dip of one to three cycles in FULL, each followed by the
+return to FULL. It runs in the four-state simulator and in Verilator from a
+random start with random waits, 126 checks in all. The design before the
+supply-left-on exit failed 37 of them (all in the last part), and in copies
+of the design a reset length of 15 edges failed 19 to 21 checks, an off time
+one edge short after DRAIN 8 or 9, and an off time one edge short after a
+change of good 9.
 
 Power intent check
 ------------------

@@ -147,8 +147,11 @@ above        BER from 0.0042 to above the threshold: failed windows and
 workload     back-to-back windows: ``FIGURE throughput_gbps`` and the activity
              for power
 lowpower     MODE entry and exit in mid-traffic, STATUS in each mode, entry
-             again and exit while the switched tiles drain
-powerfault   ``pwr_sw_good`` falls while full-mode windows are in flight
+             again and exit while the switched tiles drain, then entry and
+             exit with the regulator keeping ``VDD_SW`` on
+powerfault   ``pwr_sw_good`` falls while full-mode windows are in flight, then
+             dips for two cycles in FULL and stays high, and the controller
+             switches the supply back on by itself
 resets       ``rst_n`` at its minimum length in mid-input, mid-decoding and
              mid-output, a frame at the first edge after each, STATUS at R + 2;
              ``trst_n`` together with ``rst_n``, alone in mid-traffic, and an
@@ -273,9 +276,8 @@ errors_low   pass
 threshold    pass
 above        pass
 workload     pass    throughput 512.0 Gb/s, latency 190
-lowpower     fail    ``pwr_sw_req`` falls 65 edges later than the power control
-                     tables give (below)
-powerfault   pass    one power fault, five full-mode windows in flight
+lowpower     pass    back in full mode with ``VDD_SW`` left on
+powerfault   pass    two power faults, five full-mode windows in flight at each
 resets       pass    three frames at the first edge after a reset
 framing      pass    49 framing errors
 review       pass
@@ -283,12 +285,10 @@ stuck        pass
 mbist        pass    four BIST runs, fail map zero
 ============ ======= ===========================================================
 
-In the lowpower run the RTL and the model run the window that starts at the
-frame start of the change to DRAIN (edge 292) in full mode and drop
-``pwr_sw_req`` after edge 483. By the power control document the window that
-starts at that frame start takes the new mode, the last full-mode window starts
-at edge 228 and the request falls after edge 418. The bench keeps the
-document's reading until one of them changes.
+With the sequencer before its supply-left-on exit, both runs fail in their
+last part (20 errors each, the first at cycle 2,534 of lowpower with power
+state 5 where the sequence gives 6, and at cycle 1,430 of powerfault with
+``pwr_sw_req`` low where it gives 1).
 
 From a random start state the clean run fails in four of six seeds in the
 four-state simulator (first at cycle 386), and an RTL assertion fires before
@@ -651,15 +651,17 @@ The vectors in ``tests/cases/isolation`` come from the reference model
 (``python3 tests/x_checks/isolation_case.py --out tests/cases``). They carry
 three full-mode windows, ask for low-power mode at edge 260 in mid-traffic,
 then carry 16 more windows and two STATUS words and stay in low-power mode to
-the end. The lowpower run of the testbench leaves low-power mode twice, the
-second time while the switched tiles drain.
+the end. The lowpower run of the testbench leaves low-power mode three times,
+the second time while the switched tiles drain and the third with ``VDD_SW``
+left on.
 
 ================== ======================= ===== ======================= =========
 run                vectors                 edges checked edges           result
 ================== ======================= ===== ======================= =========
 isolation          isolation, forced to X  1,370 484 to 1,369            no X
-isolation_lowpower lowpower, forced to X   2,330 484 to 853,             no X
-                                                 1,412 to 1,504
+isolation_lowpower lowpower, forced to X   3,614 484 to 853,             no X
+                                                 1,412 to 1,504,
+                                                 2,376 to 2,637
 isolation_ones     isolation, forced to 1  1,370 484 to 1,369            equal to
                                                                          the run
                                                                          without

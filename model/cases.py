@@ -9,6 +9,7 @@ import numpy as np
 
 from . import code, harness, vectors
 from .fec import CLEAR, MODE, STATUS, PichinchaFec
+from .schedule import FRAME
 
 COMMAND = "python3 -m model.cases --out tests/cases"
 # Release 1.1: every run again under its admission rule, with the two-flip
@@ -253,7 +254,8 @@ def workload():
 
 
 def lowpower():
-    case = Case("lowpower", 106, "MODE entry and exit in mid-traffic, and an exit soon after an entry")
+    case = Case("lowpower", 106, "MODE entry and exit in mid-traffic, an exit soon after an entry, "
+                "and low-power mode with VDD_SW left on")
     ber = THRESHOLD_BER / 2
     case.start()
     for _ in range(3):
@@ -276,11 +278,13 @@ def lowpower():
         case.random_window(ber)
     case.config(STATUS)
     case.drain()
+    supply_left_on(case)
     return case
 
 
 def powerfault():
-    case = Case("powerfault", 107, "pwr_sw_good falls in full mode with windows in flight, then recovers")
+    case = Case("powerfault", 107, "pwr_sw_good falls in full mode with windows in flight and recovers, "
+                "later it dips for two cycles and VDD_SW stays on")
     ber = THRESHOLD_BER / 2
     case.start()
     for _ in range(6):
@@ -295,7 +299,80 @@ def powerfault():
         case.random_window(ber)
     case.config(STATUS)
     case.drain()
+    short_dip(case)
     return case
+
+
+# Parts of the lowpower and powerfault runs with a regulator that leaves VDD_SW
+# on. Each part starts a new grid after the idle gap, and its last-turn chains
+# land on frames 24 to 27, which have the schedule of frames 0 to 3 that the
+# chains were found for. The clean windows ahead of them make no RMW that could
+# skip a chain's read. A STATUS word shows the state 189 edges after it is
+# taken, which is why the first one of each part comes well before OFF_WAIT ends.
+CHAIN_FRAME = 24
+
+
+def to_frame(case, start, frame):
+    gap = start + FRAME * frame - len(case.stimulus)
+    if gap < 0 or gap % FRAME:
+        raise RuntimeError(f"frame {frame} of the part is already taken")
+    case.stimulus.empty_frame(gap // FRAME)
+
+
+def full_mode_ending(case, start):
+    ber = THRESHOLD_BER / 2
+    to_frame(case, start, CHAIN_FRAME - 4)
+    case.stimulus.note("full: four error-free windows")
+    for _ in range(4):
+        case.random_window(0.0)
+    for phase, errors in enumerate(last_turn_chains(case.seed)):
+        case.error_window(errors, f"full: phase {phase} chain, last correction in turn 31")
+    case.config(STATUS, note="STATUS in full mode")
+    for _ in range(2):
+        case.random_window(ber)
+    case.config(STATUS)
+    case.drain()
+
+
+def supply_left_on(case):
+    ber = THRESHOLD_BER / 2
+    start = len(case.stimulus)
+    case.stimulus.note("new grid, and the regulator holds pwr_sw_good high to the end")
+    for _ in range(2):
+        case.random_window(ber)
+    case.config(MODE, 1, "MODE: enter low-power mode, VDD_SW stays on after pwr_sw_req falls")
+    case.random_window(ber)
+    case.config(STATUS, note="STATUS in OFF_WAIT")
+    for _ in range(3):
+        case.random_window(ber)
+    case.config(STATUS, note="STATUS in OFF")
+    for _ in range(8):
+        case.random_window(ber)
+    case.config(MODE, 0, "MODE: leave low-power mode")
+    case.random_window(ber, "low-power: the last window before full mode")
+    case.random_window(ber, "full: first window")
+    full_mode_ending(case, start)
+    case.regulator.hold_high(start, len(case.stimulus) - 1)
+
+
+def short_dip(case):
+    ber = THRESHOLD_BER / 2
+    start = len(case.stimulus)
+    case.random_window(ber, "new grid")
+    case.config(STATUS, note="STATUS in OFF_WAIT")
+    for _ in range(3):
+        case.random_window(ber)
+    dip = len(case.stimulus) + 10
+    case.regulator.force_low(dip, dip + 1)
+    case.random_window(ber)
+    case.stimulus.notes.append((dip, "pwr_sw_good low for two cycles, then held high to the end"))
+    for _ in range(3):
+        case.random_window(ber)
+    case.config(STATUS, note="STATUS in full mode")
+    for _ in range(9):
+        case.random_window(ber)
+    full_mode_ending(case, start)
+    case.regulator.hold_high(dip + 2, len(case.stimulus) - 1)
 
 
 def resets():

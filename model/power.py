@@ -37,6 +37,7 @@ class PowerControl:
         self.lowpower_active = 1
         self.power_fault = 0
         self.count = 0
+        self.count_good = 0
         self.good_first = 0
         self.good = 0
 
@@ -60,6 +61,7 @@ class PowerControl:
         if state in SUPPLY_EXPECTED and not good:
             self.state = OFF_WAIT
             self.count = 1
+            self.count_good = 0
             self.sw_request = 0
             self.clamp_closed = 1
             self.switched_reset = 1
@@ -88,12 +90,16 @@ class PowerControl:
             if not full_windows_busy:
                 self.state = OFF_WAIT
                 self.count = 0
+                self.count_good = 1
                 self.sw_request = 0
                 self.clamp_closed = 1
                 self.switched_reset = 1
         elif state == OFF_WAIT:
-            if good:
-                self.count = 0
+            # The off time runs at either level, because the regulator may
+            # leave VDD_SW on after the request falls.
+            if good != self.count_good:
+                self.count = 1
+                self.count_good = int(good)
             elif self.count == OFF_EDGES - 1:
                 self.state = OFF
             else:

@@ -9,21 +9,29 @@ IDLE = (1, 0, 0, 0, 0)
 
 
 class Regulator:
-    """pwr_sw_good follows pwr_sw_req after a fixed delay; faults force it low."""
+    """pwr_sw_good follows pwr_sw_req after a fixed delay, unless a fault forces it low
+    or the regulator holds VDD_SW on."""
 
     def __init__(self, delay=20, initial=0):
         self.delay = delay
         self.initial = initial
         self.requests = []
         self.forced_low = []
+        self.held_high = []
 
     def force_low(self, first, last):
         self.forced_low.append((first, last))
+
+    def hold_high(self, first, last):
+        self.held_high.append((first, last))
 
     def good(self, cycle):
         for first, last in self.forced_low:
             if first <= cycle <= last:
                 return 0
+        for first, last in self.held_high:
+            if first <= cycle <= last:
+                return 1
         source = cycle - self.delay
         if source < 0 or source >= len(self.requests):
             return self.initial

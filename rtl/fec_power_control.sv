@@ -4,6 +4,9 @@
 // their outputs clamped while the supply is off or settling, and changes the
 // decoder's mode only at frame starts. A supply that falls while the tiles are
 // in use closes the clamps in the cycle it is seen and reports a power fault.
+// After the request falls it waits until the supply has held one level for
+// the off time: low (the minimum off time), or high (the regulator may keep
+// VDD_SW on), so that it never waits for a fall that the regulator need not make.
 module fec_power_control (
   input  logic       clk,
   input  logic       rst,
@@ -36,6 +39,7 @@ module fec_power_control (
   power_state_t state;
   logic         good;
   logic [5:0]   count;
+  logic         count_good;
   logic         clamp_closed;
   logic         reset_held;
   logic         supply_expected;
@@ -51,13 +55,15 @@ module fec_power_control (
   assign supply_expected = state == RESET_HOLD || state == ARM || state == FULL || state == DRAIN;
   assign tiles_in_use = state == FULL || state == DRAIN;
 
-  // Sequencer. In OFF_WAIT the count holds the number of edges that have
-  // seen the supply low, including the edge of an unexpected fall.
+  // Sequencer. In OFF_WAIT the count holds the number of edges in a row that
+  // have seen the supply at the level count_good, including the edge of an
+  // unexpected fall and the edge at which the level changed.
   always_ff @(posedge clk) begin
     power_fault <= 1'b0;
     if (rst) begin
       state <= ON_WAIT;
       count <= '0;
+      count_good <= 1'b0;
       pwr_sw_req <= 1'b1;
       clamp_closed <= 1'b1;
       reset_held <= 1'b1;
@@ -65,6 +71,7 @@ module fec_power_control (
     end else if (supply_expected && !good) begin
       state <= OFF_WAIT;
       count <= 6'd1;
+      count_good <= 1'b0;
       pwr_sw_req <= 1'b0;
       clamp_closed <= 1'b1;
       reset_held <= 1'b1;
@@ -99,17 +106,21 @@ module fec_power_control (
           if (!full_windows_busy) begin
             state <= OFF_WAIT;
             count <= '0;
+            count_good <= 1'b1;
             pwr_sw_req <= 1'b0;
             clamp_closed <= 1'b1;
             reset_held <= 1'b1;
           end
+        // OFF after OFF_EDGES edges in a row at one level of the supply
         OFF_WAIT:
-          if (good)
-            count <= '0;
-          else if (count == 6'(OFF_EDGES - 1))
+          if (good != count_good) begin
+            count <= 6'd1;
+            count_good <= good;
+          end else if (count == 6'(OFF_EDGES - 1)) begin
             state <= OFF;
-          else
+          end else begin
             count <= count + 6'd1;
+          end
         OFF:
           if (!lowpower_request) begin
             state <= ON_WAIT;

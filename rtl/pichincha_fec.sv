@@ -1592,7 +1592,8 @@ module pichincha_fec (
   // own flops, which the layout stitches in. Chains 8 to 15 run through tiles 7, 6, 5
   // and 4 alone and leave each switched tile through its clamp, which
   // test_mode holds open. Both groups end in row 0, next to the scan pins on
-  // the south edge, so the outputs keep their budget in the functional modes.
+  // the south edge. The scan outputs are timed in shift only, since outside
+  // shift the tester does not sample them and the constraints declare them false.
   assign scan_out[7:0] = tile_scan_out[0];
   assign scan_out[15:8] = scan_chain_out[4];
 

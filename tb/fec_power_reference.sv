@@ -16,6 +16,7 @@ module fec_power_reference;
 
   state_t state;
   int     count;
+  logic   count_good;
   logic   good_meta;
   logic   good_sync;
   logic   supply_request;
@@ -28,6 +29,7 @@ module fec_power_reference;
   function automatic void reset();
     state           = ON_WAIT;
     count           = 0;
+    count_good      = 1'b0;
     good_meta       = 1'b0;
     good_sync       = 1'b0;
     supply_request  = 1'b1;
@@ -42,6 +44,7 @@ module fec_power_reference;
     lowpower_active = 1'b1;
     state           = OFF_WAIT;
     count           = 1;
+    count_good      = 1'b0;
   endfunction
 
   // good: pwr_sw_good as sampled at this edge; the others as seen just before it
@@ -86,10 +89,13 @@ module fec_power_reference;
           state          = OFF_WAIT;
           supply_request = 1'b0;
           count          = 0;
+          count_good     = 1'b1;
         end
+      // OFF after OFF_EDGES edges in a row at one level, low or high
       OFF_WAIT:
-        if (seen) begin
-          count = 0;
+        if (seen != count_good) begin
+          count      = 1;
+          count_good = seen;
         end else begin
           count++;
           if (count == OFF_EDGES)

@@ -182,6 +182,23 @@ module fec_power_control_tb;
     expect_change("lowpower_active", 0, full_edge, last_reset + 1);
   endtask
 
+  // ON_WAIT at on_edge after OFF at off_edge, with VDD_SW still on: no wait for the supply
+  task automatic expect_restart(int off_edge, int on_edge, int from);
+    int arm_edge;
+    int full_edge;
+    arm_edge = on_edge + 1 + RESET_EDGES;
+    full_edge = next_frame(arm_edge);
+    wait_until(full_edge + 2);
+    expect_change("power_state", ON_WAIT, on_edge, off_edge + 1);
+    expect_change("pwr_sw_req", 1, on_edge, from);
+    expect_change("power_state", RESET_HOLD, on_edge + 1, on_edge + 1);
+    expect_change("power_state", ARM, arm_edge, on_edge + 2);
+    expect_change("switched_reset", 0, arm_edge, from);
+    expect_change("clamp_enable", 0, arm_edge, from);
+    expect_change("power_state", FULL, full_edge, arm_edge + 1);
+    expect_change("lowpower_active", 0, full_edge, from);
+  endtask
+
   initial begin
     int output_edge;
     int edge_number;
@@ -192,6 +209,8 @@ module fec_power_control_tb;
     int drain_edge;
     int off_edge;
     int blip_edge;
+    int wait_edge;
+    int rise_edge;
 
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
@@ -252,8 +271,9 @@ module fec_power_control_tb;
     expect_change("pwr_sw_req", 0, edge_number, drain_edge + 1);
     expect_quiet("power_fault", full_edge, cycle);
 
-    // Minimum off time counts from the synchronizer output
-    repeat ($urandom_range(1, 60))
+    // Minimum off time counts from the synchronizer output. The wait keeps its
+    // fall within 63 edges of OFF_WAIT, because 64 edges at the high level also end it.
+    repeat ($urandom_range(1, 50))
       @(negedge clk);
     set_good(1'b0, output_edge);
     off_edge = output_edge + OFF_EDGES;
@@ -370,6 +390,65 @@ module fec_power_control_tb;
     wait_until(output_edge + 1);
     power_up_from_reset("power-up");
     power_up_from_reset("reset in FULL");
+
+    // From here the regulator leaves VDD_SW on after the request falls (pwr_sw_good stays 1)
+
+    // Low power requested: OFF after 64 edges at the high level, held while requested
+    full_windows_busy = 1'b1;
+    drive_at_next_edge(lowpower_request, 1'b1, edge_number);
+    drain_edge = next_frame(edge_number - 1);
+    wait_until(drain_edge + $urandom_range(1, 40));
+    drive_at_next_edge(full_windows_busy, 1'b0, wait_edge);
+    off_edge = wait_edge + OFF_EDGES;
+    wait_until(off_edge + $urandom_range(2, 50));
+    expect_change("power_state", DRAIN, drain_edge, edge_number);
+    expect_change("power_state", OFF_WAIT, wait_edge, drain_edge + 1);
+    expect_change("pwr_sw_req", 0, wait_edge, drain_edge + 1);
+    expect_change("clamp_enable", 1, wait_edge, drain_edge + 1);
+    expect_change("switched_reset", 1, wait_edge, drain_edge + 1);
+    expect_change("power_state", OFF, off_edge, wait_edge + 1);
+    expect_quiet("pwr_sw_req", wait_edge + 1, off_edge);
+    expect_quiet("lowpower_active", wait_edge + 1, off_edge);
+    expect_quiet("clamp_enable", wait_edge + 1, off_edge);
+    expect_quiet("switched_reset", wait_edge + 1, off_edge);
+    expect_quiet("power_fault", drain_edge, off_edge);
+    check(power_state == OFF && !pwr_sw_req, "OFF holds with VDD_SW on while low power is requested");
+    drive_at_next_edge(lowpower_request, 1'b0, edge_number);
+    expect_restart(off_edge, edge_number, wait_edge + 1);
+
+    // Request withdrawn in OFF_WAIT: OFF still 64 edges after OFF_WAIT, then ON_WAIT
+    full_windows_busy = 1'b1;
+    drive_at_next_edge(lowpower_request, 1'b1, edge_number);
+    drain_edge = next_frame(edge_number - 1);
+    wait_until(drain_edge + $urandom_range(1, 40));
+    drive_at_next_edge(full_windows_busy, 1'b0, wait_edge);
+    off_edge = wait_edge + OFF_EDGES;
+    wait_until(wait_edge + $urandom_range(1, 61));
+    drive_at_next_edge(lowpower_request, 1'b0, edge_number);
+    expect_restart(off_edge, off_edge + 1, wait_edge + 1);
+    expect_change("power_state", OFF_WAIT, wait_edge, drain_edge + 1);
+    expect_change("power_state", OFF, off_edge, wait_edge + 1);
+    expect_change("pwr_sw_req", 0, wait_edge, drain_edge + 1);
+
+    // Short fall in FULL that the regulator does not follow: the supply is switched back on
+    full_windows_busy = 1'b1;
+    wait_until(cycle + $urandom_range(1, 40));
+    set_good(1'b0, output_edge);
+    repeat ($urandom_range(0, 2))
+      @(posedge clk);
+    set_good(1'b1, rise_edge);
+    off_edge = rise_edge + OFF_EDGES;
+    full_windows_busy = 1'b0;
+    expect_restart(off_edge, off_edge + 1, output_edge + 2);
+    expect_change("clamp_enable", 1, output_edge, output_edge - 2);
+    expect_change("power_state", OFF_WAIT, output_edge + 1, output_edge - 2);
+    expect_change("power_fault", 1, output_edge + 1, output_edge - 2);
+    expect_change("power_fault", 0, output_edge + 2, output_edge + 2);
+    expect_change("pwr_sw_req", 0, output_edge + 1, output_edge - 2);
+    expect_change("switched_reset", 1, output_edge + 1, output_edge - 2);
+    expect_change("lowpower_active", 1, output_edge + 1, output_edge - 2);
+    expect_change("power_state", OFF, off_edge, output_edge + 2);
+    expect_quiet("power_fault", output_edge + 3, cycle);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
