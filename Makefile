@@ -29,12 +29,15 @@ stamps = $(eval STAMPED += $(1))$(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 
 all: top
 
-# each level to global placement, the tile with its abstract for the top
+# Each level to global placement, the tile with its abstract for the top.
+# The release's tile is the ECO of the finished release 1.0 tile.
 tile:
 	$(MAKE) LEVEL=fec_tile place abstract
+	$(MAKE) eco-rtl
+	$(MAKE) LEVEL=$(TILE_LEVEL) abstract
 
 top: tile
-	$(MAKE) LEVEL=pichincha_fec place
+	$(MAKE) LEVEL=$(TOP_LEVEL) place
 
 # synthesis, which also reads the level's settings and design file
 SYNTH_SETTINGS = tools/tools.mk flow/asap7.mk flow/$(LEVEL).mk $(DESIGN_JSON)
@@ -65,9 +68,11 @@ $(OUT)/cell_counts.rst: $(call stamps,$(VERILOG_FILES) $(SDC_FILE) tools/synth.t
 # the shared one of the same name. Every stage takes the settings, the
 # constraints and the scripts that stages source, but of the stage scripts
 # only its own, so that an edit to one redoes that stage and those after it.
-stage_script = $(or $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl flow/$(1).tcl)),flow/$(LEVEL)/$(1).tcl)
+# A level that reuses another's stage scripts names that level as STAGE_DIR.
+STAGE_DIR ?= $(LEVEL)
+stage_script = $(or $(firstword $(wildcard flow/$(STAGE_DIR)/$(1).tcl flow/$(1).tcl)),flow/$(STAGE_DIR)/$(1).tcl)
 STAGE_SCRIPTS = $(foreach stage,$(STAGES),$(call stage_script,$(stage)))
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/abstract.tcl,$(wildcard flow/*.tcl flow/$(LEVEL)/*.tcl tools/hooks/*.tcl)) \
+FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/abstract.tcl,$(wildcard flow/*.tcl flow/$(STAGE_DIR)/*.tcl tools/hooks/*.tcl)) \
     tools/tools.mk flow/asap7.mk flow/$(LEVEL).mk $(SDC_FILE) $(FLOW_EXTRA)
 
 define first_stage
@@ -110,20 +115,20 @@ $(OUT)/6_final.gds: $(OUT)/2_$(lastword $(STAGES)).odb $(filter build/%,$(GDS_FI
 	mv $(basename $@)_stream.gds $@
 
 # pictures of the routed layout, and of the congestion that global route
-# reports, named after the level (the release 1.1 levels have no global route)
+# reports, named after the level (the ECO tile has no global route)
 PICTURE_LAYERS_fec_tile          = M1-M7
 PICTURE_LAYERS_pichincha_fec     = M2-M7
 PICTURE_DOMAINS_pichincha_fec    = --power-domain SWITCHED=VDD_SW
 PICTURE_CONGESTION_pichincha_fec = 1
-picture: doc/images/$(LEVEL)_route.png $(if $(PICTURE_CONGESTION_$(LEVEL)),doc/images/$(DESIGN_NAME)_congestion.png)
+picture: doc/images/$(LEVEL)_route.png $(if $(PICTURE_CONGESTION_$(DESIGN_NAME)),doc/images/$(LEVEL)_congestion.png)
 doc/images/$(LEVEL)_route.png: $(OUT)/6_final.gds $(call stamps,scripts/layout_picture.py)
 	$(PYTHON_EXE) scripts/layout_picture.py $< --def $(OUT)/6_final.def --lyt $(KLAYOUT_TECH_FILE) \
 	    --lef $(ADDITIONAL_LEFS) --layers $(PICTURE_LAYERS_$(DESIGN_NAME)) $(PICTURE_DOMAINS_$(DESIGN_NAME)) -o $@ \
 	    > $(OUT)/logs/picture.log 2>&1 || (tail -30 $(OUT)/logs/picture.log; exit 1)
 
-doc/images/$(DESIGN_NAME)_congestion.png: $(OUT)/2_grt.odb $(call stamps,scripts/congestion_map.py scripts/layout_picture.py)
+doc/images/$(LEVEL)_congestion.png: $(OUT)/2_grt.odb $(call stamps,scripts/congestion_map.py scripts/layout_picture.py)
 	$(PYTHON_EXE) scripts/congestion_map.py $(OUT)/2_grt_congestion.rpt --def $(OUT)/2_grt.def \
-	    --lef $(ADDITIONAL_LEFS) $(PICTURE_DOMAINS_$(LEVEL)) --title "$(DESIGN_NAME), global route" -o $@ \
+	    --lef $(ADDITIONAL_LEFS) $(PICTURE_DOMAINS_$(DESIGN_NAME)) --title "$(DESIGN_NAME), global route" -o $@ \
 	    > $(OUT)/logs/congestion_map.log 2>&1 || (tail -30 $(OUT)/logs/congestion_map.log; exit 1)
 
 # the level's placed netlist against its RTL
@@ -138,49 +143,47 @@ session:
 SUFFIX = $(if $(FLOW_VARIANT),-$(FLOW_VARIANT))
 
 # The release that make signoff, make handoff and the own checks of the final
-# layouts judge: 1.1, the levels of the tile's ECO, or RELEASE=1.0, the
-# released levels. The tag v1.0 holds release 1.0's own files.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-TILE_LEVEL = fec_tile
-TOP_LEVEL  = pichincha_fec
-else ifeq ($(RELEASE),1.1)
+# layouts judge: 1.2, the release 1.1 tile (the ECO of release 1.0's) in a new
+# layout of the top. Releases 1.0 and 1.1 are built from their tags, v1.0 and
+# v1.1, since the top's RTL has changed since.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
 TILE_LEVEL = fec_tile_release11
-TOP_LEVEL  = pichincha_fec_release11
+TOP_LEVEL  = pichincha_fec_release12
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.2; releases 1.0 and 1.1 are built from the tags v1.0 and v1.1)
 endif
 TILE_OUT = build/flow/$(TILE_LEVEL)$(SUFFIX)
 TOP_OUT  = build/flow/$(TOP_LEVEL)$(SUFFIX)
 early:
 	signoff run signoff/fec_tile.toml --early build/flow/fec_tile$(SUFFIX)/2_place.def -D results=build/flow/fec_tile$(SUFFIX)
-	signoff run signoff/pichincha_fec.toml --early build/flow/pichincha_fec$(SUFFIX)/2_place.def \
-	    -D results=build/flow/pichincha_fec$(SUFFIX) -D tile=build/flow/fec_tile$(SUFFIX)
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_OUT)/2_place.def -D results=$(TOP_OUT) -D tile=$(TILE_OUT)
 
 # the testbench's runs on the RTL, through sign-off
-bench:
-	signoff run signoff/pichincha_fec.toml --only lock,design,bench
+bench: eco-rtl
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench
 
 # what CI runs on every landing
 # The top's mutant check stays out of CI: its survivor proof needs more memory
 # than the machine has (see signoff/pending). The tile's runs in CI. CI builds
-# release 1.0's levels to placement, and the release 1.1 bench on the patched RTL.
+# the release 1.0 tile, the release 1.1 tile's ECO on it and the top to
+# placement.
 ci:
 	python3 -m pytest -q tests -p no:cacheprovider
-	signoff run signoff/pichincha_fec.toml -j 4 --only lock,design,bench,coverage
-	signoff run signoff/fec_tile.toml -j 4 --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-rtl
+	signoff run signoff/$(TOP_LEVEL).toml -j 4 --only lock,design,bench,coverage
+	signoff run signoff/$(TILE_LEVEL).toml -j 4 --only lock,design,bench,coverage,mutants
 	$(MAKE) top
 	$(MAKE) check
 	$(MAKE) early
 	$(MAKE) LEVEL=fec_tile mode-constraints
-	$(MAKE) LEVEL=pichincha_fec mode-constraints mode-constraints-selftest
+	$(MAKE) LEVEL=$(TOP_LEVEL) mode-constraints mode-constraints-selftest
 	$(MAKE) LEVEL=fec_tile equiv
 	$(MAKE) LEVEL=fec_tile scan-shift
-	$(MAKE) LEVEL=pichincha_fec scan-shift
-	$(MAKE) -C tests/x_checks isolation reset-x
-	$(MAKE) RELEASE=1.0 vt-share
+	$(MAKE) LEVEL=$(TOP_LEVEL) scan-shift
+	$(MAKE) x-checks
+	$(MAKE) vt-share
 	$(MAKE) mutant-invariants mutant-invariants-selftest
-	$(MAKE) bench-release11
 
 # sign-off of both levels from the committed files, then the own checks
 # Every step runs even when one before it failed, and a summary line gives
@@ -189,7 +192,7 @@ ci:
 # runs a recipe line that names MAKE even in a dry run.
 OWN_CHECKS  = check
 OWN_CHECKS += fec_tile:mode-constraints
-OWN_CHECKS += pichincha_fec:mode-constraints
+OWN_CHECKS += $(TOP_LEVEL):mode-constraints
 OWN_CHECKS += $(TILE_LEVEL):worst-endpoints
 OWN_CHECKS += $(TOP_LEVEL):worst-endpoints
 OWN_CHECKS += $(TILE_LEVEL):scan-shift
@@ -210,21 +213,14 @@ OWN_CHECKS += mutant-invariants-selftest
 OWN_CHECKS += anchor-flag-fanout
 OWN_CHECKS += anchor-flag-fanout-selftest
 OWN_CHECKS += power-intent-selftest
-OWN_CHECKS += pichincha_fec:mode-constraints-selftest
-OWN_CHECKS += $(if $(filter 1.1,$(RELEASE)),same-layout same-layout-selftest)
+OWN_CHECKS += $(TOP_LEVEL):mode-constraints-selftest
 OWN_CHECKS += $(TILE_LEVEL):picture
 OWN_CHECKS += $(TOP_LEVEL):picture
 
 # Sign-off runs of the whole flow write their figures to runs/signoff.csv.
-# Release 1.1 builds the released levels' layouts that its ECO and its top
-# start from, and signs off only its own levels: release 1.0's verdicts are
-# those of its own runs.
+# The whole run builds the release 1.0 tile that the tile's ECO starts from,
+# the ECO and the top, and signs off the release's two levels.
 SIGNOFF_FLAGS ?= --record
-ifeq ($(RELEASE),1.1)
-RELEASE_STEPS = step eco-rtl $(SUBMAKE) eco-rtl; \
-	step tile-release11 $(SUBMAKE) LEVEL=fec_tile_release11 gds abstract; \
-	step top-release11 $(SUBMAKE) LEVEL=pichincha_fec_release11 gds abstract;
-endif
 SUBMAKE = $(MAKE)
 own_check = $(SUBMAKE) $(if $(findstring :,$(1)),LEVEL=$(subst :, ,$(1)),$(1))
 signoff:
@@ -233,8 +229,9 @@ signoff:
 	    if "$$@"; then result=pass; else result=FAIL; failed=1; fi; \
 	    summary="$$summary$$name: $$result\n"; }; \
 	step tile $(SUBMAKE) LEVEL=fec_tile gds abstract; \
-	step top $(SUBMAKE) LEVEL=pichincha_fec gds abstract; \
-	$(RELEASE_STEPS) \
+	step eco-rtl $(SUBMAKE) eco-rtl; \
+	step tile-release11 $(SUBMAKE) LEVEL=$(TILE_LEVEL) gds abstract; \
+	step top $(SUBMAKE) LEVEL=$(TOP_LEVEL) gds abstract; \
 	step signoff-$(TILE_LEVEL) signoff run signoff/$(TILE_LEVEL).toml -j 4 $(SIGNOFF_FLAGS); \
 	step bumps python3 scripts/bumps.py --lef $(MACRO_LEFS); \
 	step handoff-tables $(SUBMAKE) handoff-tables; \
@@ -242,14 +239,13 @@ signoff:
 	$(foreach check,$(OWN_CHECKS),step $(check) $(call own_check,$(check)); \
 	) printf "\nsignoff summary\n$$summary"; exit $$failed
 
-x-checks: $(if $(filter 1.1,$(RELEASE)),eco-rtl)
-	$(MAKE) -C tests/x_checks isolation reset-x RTL_DIR=$(abspath $(X_CHECK_RTL)) BUILD=$(abspath build/xchecks/$(TOP_LEVEL))
-X_CHECK_RTL = $(if $(filter 1.1,$(RELEASE)),$(ECO_RTL),rtl)
+x-checks: eco-rtl
+	$(MAKE) -C tests/x_checks isolation reset-x RTL_DIR=$(abspath $(ECO_RTL)) BUILD=$(abspath build/xchecks/$(TOP_LEVEL))
 
 # summed static drop of both levels on VDD and VDD_SW, from their sign-off runs
 .PHONY: ir-sum
 # (the peak workload is the bench run of that name, with the release's vectors)
-IR_SUM_WORKLOAD = test=workload$(if $(filter 1.1,$(RELEASE)),$(comma)cases=release11)
+IR_SUM_WORKLOAD = test=workload,cases=release11
 ir-sum:
 	python3 scripts/ir_sum.py --top build/signoff/$(TOP_LEVEL)/report.json --tile build/signoff/$(TILE_LEVEL)/report.json \
 	    --workload '$(IR_SUM_WORKLOAD)'
@@ -303,7 +299,7 @@ flat-timing:
 # One tool at a time: at -j 4 the check starts two netlist steps of about 26 and
 # 22 GB side by side, and the kernel ends them on a 47 GB machine.
 mutants-top:
-	signoff run signoff/pichincha_fec.toml -j 1 --only bench,mutants --out build/signoff/pichincha_fec.mutants
+	signoff run signoff/$(TOP_LEVEL).toml -j 1 --only bench,mutants --out build/signoff/$(TOP_LEVEL).mutants
 
 # SLVT share over all levels: the top's own cells and eight copies of the tile's
 TOP_NETLIST ?= $(firstword $(wildcard $(TOP_OUT)/6_final.v) $(TOP_OUT)/2_place.v)
@@ -314,10 +310,10 @@ vt-share:
 # own checks
 check:
 	$(MAKE) LEVEL=fec_tile check-level
-	$(MAKE) LEVEL=pichincha_fec check-level
+	$(MAKE) LEVEL=$(TOP_LEVEL) check-level
 CHECKED_DEF ?= $(OUT)/2_place.def
 check-level: $(OUT)/2_place.odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(CHECKED_DEF) --floorplan $(OUT)/2_floorplan.def
+	python3 scripts/check_floorplan.py --level $(DESIGN_NAME) --def $(CHECKED_DEF) --floorplan $(OUT)/2_floorplan.def
 
 clean:
 	rm -rf build/flow/fec_tile* build/flow/pichincha_fec*
@@ -367,9 +363,9 @@ worst-endpoints: $(OUT)/2_$(lastword $(STAGES)).odb
 	    --setup-margin $(MARGIN_SETUP) --hold-margin $(MARGIN_HOLD) || status=1; exit $$status
 
 # Scan shift through every chain of the level's placed netlist; scan-shift-selftest adds broken copies
-# (the release 1.1 levels' final netlists, since their layouts start routed)
+# (the final netlists of the release's levels once they exist, since the tile's ECO starts routed)
 SCAN_NETLIST_fec_tile_release11      = 6_final
-SCAN_NETLIST_pichincha_fec_release11 = 6_final
+SCAN_NETLIST_pichincha_fec_release12 = $(if $(wildcard $(OUT)/6_final.v),6_final,2_place)
 SCAN_SHIFT_NETLIST ?= $(OUT)/$(or $(SCAN_NETLIST_$(LEVEL)),2_place).v
 SCAN_SHIFT_TILE_NETLIST ?= $(TILE_DIR)/$(or $(SCAN_NETLIST_$(notdir $(TILE_DIR))),2_place).v
 SCAN_SHIFT_fec_tile = --clock clk --hold rst=0
@@ -531,28 +527,8 @@ power-intent:
 power-intent-selftest:
 	$(POWER_INTENT) --selftest --work $(POWER_INTENT_WORK) $(foreach case,$(wildcard tests/cases/power_intent/*.upf),--broken-upf $(case))
 
-# The release 1.1 top keeps the released top's layout: its DEF and netlist
-# have the same bytes as release 1.0's. The self test moves one cell of a
-# copy of the DEF by one database unit, which the check must refuse.
-KEPT_TOP  = build/flow/pichincha_fec$(SUFFIX)
-KEPT_TOP11 = build/flow/pichincha_fec_release11$(SUFFIX)
-SAME_LAYOUT = python3 scripts/same_layout.py
-SAME_LAYOUT_DIR = build/same-layout
-.PHONY: same-layout same-layout-selftest
-same-layout:
-	$(SAME_LAYOUT) --pair $(KEPT_TOP)/6_final.def $(KEPT_TOP11)/6_final.def --pair $(KEPT_TOP)/6_final.v $(KEPT_TOP11)/6_final.v
-
-same-layout-selftest:
-	@mkdir -p $(SAME_LAYOUT_DIR)
-	python3 tests/cases/same_layout/move_cell.py $(KEPT_TOP11)/6_final.def $(SAME_LAYOUT_DIR)/moved.def
-	! $(SAME_LAYOUT) --pair $(KEPT_TOP)/6_final.def $(SAME_LAYOUT_DIR)/moved.def > $(SAME_LAYOUT_DIR)/moved.txt
-	grep -q '^DIFFERS: ' $(SAME_LAYOUT_DIR)/moved.txt
-	! $(SAME_LAYOUT) --pair $(KEPT_TOP)/6_final.def $(SAME_LAYOUT_DIR)/none.def > $(SAME_LAYOUT_DIR)/missing.txt
-	grep -q 'missing or empty' $(SAME_LAYOUT_DIR)/missing.txt
-	@echo "same layout selftest: the moved cell and the missing file fail"
-
-# Release 1.1: the tile's RTL with the ECO patch applied, in a copy, so that
-# rtl/ and release 1.0 stay as they are. The 1.1 design files name the copy.
+# The release 1.1 tile: its RTL with the ECO patch applied, in a copy, so that
+# the release 1.0 tile's RTL in rtl/ stays as it is. The design files name the copy.
 ECO_RTL = build/eco/rtl
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL)/applied
@@ -571,12 +547,6 @@ release11-patterns:
 
 performance-release11:
 	python3 -m model.performance --seed 2024 --second-flip
-
-# The release 1.1 bench: every run, with the tile's RTL patched, against the
-# model's release 1.1 vectors
-.PHONY: bench-release11
-bench-release11: eco-rtl
-	signoff run signoff/fec_tile_release11.toml -j 4 --only lock,design,bench --out build/signoff/bench-release11
 
 # Nets of RTL signals in the released tile's final netlist, each proven, from
 # which the ECO's map takes the points where its terms attach

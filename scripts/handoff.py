@@ -21,7 +21,8 @@ LEVELS = [TILE, TOP]
 # configs and pictures carry the release's level names. The package keeps the
 # design names.
 RELEASES = {"1.0": {TILE: "fec_tile", TOP: "pichincha_fec"},
-            "1.1": {TILE: "fec_tile_release11", TOP: "pichincha_fec_release11"}}
+            "1.1": {TILE: "fec_tile_release11", TOP: "pichincha_fec_release11"},
+            "1.2": {TILE: "fec_tile_release11", TOP: "pichincha_fec_release12"}}
 SOURCE_LEVELS = sorted({source for levels in RELEASES.values() for source in levels.values()})
 
 CORNERS = ["slow", "typical", "fast"]

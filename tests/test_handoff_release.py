@@ -11,7 +11,8 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SOURCES = {"1.0": {"fec_tile": "fec_tile", "pichincha_fec": "pichincha_fec"},
-           "1.1": {"fec_tile": "fec_tile_release11", "pichincha_fec": "pichincha_fec_release11"}}
+           "1.1": {"fec_tile": "fec_tile_release11", "pichincha_fec": "pichincha_fec_release11"},
+           "1.2": {"fec_tile": "fec_tile_release11", "pichincha_fec": "pichincha_fec_release12"}}
 MODES = {"fec_tile": ["full", "shift"], "pichincha_fec": ["full", "lowpower", "shift", "mbist"]}
 CORNERS = ["slow", "typical", "fast"]
 
@@ -48,9 +49,11 @@ class Tree:
                                                           "text": f"{release} slack"}]}}}
                 self.made(self.report(level), json.dumps(report, indent=1))
 
+    # Releases 1.1 and 1.2 share the tile's level, whose files are written once.
     def made(self, path, text, *readers):
         path.parent.mkdir(parents=True, exist_ok=True)
-        path.write_text(text)
+        if not path.is_file() or path.read_text() != text:
+            path.write_text(text)
         for reader in readers:
             self.inputs.setdefault(reader, {})[str(path)] = digest(path)
         return path
@@ -75,12 +78,14 @@ class Tree:
                           f"# source constraints/{design}.sdc sha256 {digest(constraints)}\n"
                           "create_clock -name core_clk -period 1000 [get_ports clk]\n")
 
-            # release 1.1 drops a little less, so that the two pictures differ
+            # releases 1.1 and 1.2 drop a little less, so that their pictures differ from 1.0's
             text = (ROOT / "tests" / "cases" / "ir_map" / "VDD.voltage.csv").read_text()
-            if release == "1.1":
+            if release != "1.0":
                 text = text.replace("0.699500", "0.699000")
             voltages = self.made(self.build / "signoff" / level / "ir" / "VDD.voltage.csv", text)
             self.images.mkdir(parents=True, exist_ok=True)
+            if (self.images / f"{level}_ir_VDD.png").is_file():
+                continue
             subprocess.run([sys.executable, str(ROOT / "scripts" / "ir_map.py"), str(voltages), "--supply-v", "0.7",
                             "-o", str(self.images / f"{level}_ir_VDD.png")],
                            check=True, capture_output=True, timeout=60)
@@ -111,7 +116,7 @@ def manifest(tmp_path):
     return lines[0], {row["file"]: row for row in rows}
 
 
-@pytest.mark.parametrize("release", ["1.0", "1.1"])
+@pytest.mark.parametrize("release", ["1.0", "1.1", "1.2"])
 def test_package_reads_the_release_levels(tmp_path, release):
     tree = Tree(tmp_path)
     result = package(tmp_path, tree, release=release)
@@ -156,9 +161,9 @@ def test_release_is_required(tmp_path):
     result = package(tmp_path, tree, "--views", str(tree.views["1.1"]), views=False, release=None)
     assert result.returncode == 2
     assert "the following arguments are required: --release" in result.stderr
-    result = package(tmp_path, tree, "--views", str(tree.views["1.1"]), "--release", "1.2", views=False, release=None)
+    result = package(tmp_path, tree, "--views", str(tree.views["1.1"]), "--release", "1.3", views=False, release=None)
     assert result.returncode == 2
-    assert "invalid choice: '1.2'" in result.stderr
+    assert "invalid choice: '1.3'" in result.stderr
     assert not (tmp_path / "handoff").exists()
 
 
@@ -222,7 +227,7 @@ def test_release11_picture_of_the_release10_run_fails(tmp_path):
 
 # Without --views the package takes the committed views of the release's top.
 # The stand-in tables differ from any committed ones, so the check fails there.
-@pytest.mark.parametrize("release", ["1.0", "1.1"])
+@pytest.mark.parametrize("release", ["1.0", "1.1", "1.2"])
 def test_default_views_follow_the_release(tmp_path, release):
     tree = Tree(tmp_path)
     result = package(tmp_path, tree, views=False, release=release)
