@@ -21,6 +21,7 @@ detailed_placement
 # registers, so their clock pins leave the net while the tree is built.
 set block [ord::get_db_block]
 set srams {}
+set sram_roots {}
 foreach inst [$block getInsts] {
     if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
         foreach pin {wclk rclk} {
@@ -28,12 +29,17 @@ foreach inst [$block getInsts] {
             set net [$iterm getNet]
             if {$net ne "NULL"} {
                 lappend srams $iterm
+                lappend sram_roots [$net getName]
                 $iterm disconnect
             }
         }
     }
 }
-puts "cts: [llength $srams] SRAM clock pins held off the tree"
+set sram_roots [lsort -unique $sram_roots]
+if {[llength $sram_roots] != 1} {
+    error "cts: the SRAM clock pins are on [llength $sram_roots] nets: $sram_roots"
+}
+puts "cts: [llength $srams] SRAM clock pins held off the tree of [lindex $sram_roots 0]"
 
 # tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
@@ -42,12 +48,23 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from
 # the input of the nearest leaf buffer of the register tree. Hung straight on
 # leaf nets, the SRAMs of a column loaded one net with 300 fF of wire and
-# were clocked 300 ps after their registers.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match $::env(CTS_BUFFER) [[$inst getMaster] getName]]} {
-        continue
+# were clocked 300 ps after their registers. Only the buffers below the
+# SRAMs' own clock net count, since the TAP's tck tree has leaves nearby too.
+set tree_buffers {}
+set nets [list [$block findNet [lindex $sram_roots 0]]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[string match $::env(CTS_BUFFER) [[$inst getMaster] getName]] && [$sink getMTerm] eq [[$inst getMaster] findMTerm A]} {
+            lappend tree_buffers $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        }
     }
+}
+set leaves {}
+foreach inst $tree_buffers {
     foreach sink [[[$inst findITerm Y] getNet] getITerms] {
         set master [[$sink getInst] getMaster]
         if {[$master isSequential] && ![$master isBlock]} {
@@ -55,6 +72,9 @@ foreach inst [$block getInsts] {
             break
         }
     }
+}
+if {![llength $leaves]} {
+    error "cts: no leaf buffer below [lindex $sram_roots 0]"
 }
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 set sram_buffers {}
