@@ -132,6 +132,35 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 read_full_mode
 puts "cts: hold repair added [expr {[count_cells] - $before_hold}] cells"
 
+# Setup repair may take out an input port's own buffer (trst_n lost it once),
+# and sign-off wants a buffer or inverter between every port and its logic. A new one is
+# kept from later repairs.
+set port_buffer ""
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set loads [$net getITerms]
+    set buffered [expr {[llength $loads] > 0}]
+    foreach load $loads {
+        if {![regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {!$buffered && [llength $loads]} {
+        lappend unbuffered $net
+    } elseif {$port_buffer eq "" && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set port_buffer [[[lindex $loads 0] getInst] getMaster]
+    }
+}
+foreach net $unbuffered {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell [$port_buffer getName] -buffer_name port_buffer]
+    set_dont_touch $buffer
+    puts "cts: buffer [$buffer getName] put back on input port [$net getName]"
+}
+
 release_groups
 detailed_placement
 check_placement
