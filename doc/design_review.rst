@@ -120,9 +120,12 @@ First round
      - The power handshake never waited for pwr_sw_good to fall, and an
        unexpected fall had no path to close the clamps.
      - moderate
-     - Four-phase handshake with a minimum off time; an unexpected fall closes
-       the clamps and is counted.
-     - runs lowpower (exit soon after entry) and powerfault
+     - Four-phase handshake with a minimum off time; the off time also ends
+       when the regulator keeps the supply on, so the controller never waits
+       for a fall; an unexpected fall closes the clamps and is counted.
+     - runs lowpower (exit soon after entry, and with ``VDD_SW`` left on) and
+       powerfault (also a dip with ``VDD_SW`` left on); the power control
+       unit bench
    * - 14
      - A decode that needs two words of one bank can be withdrawn in every
        iteration when both crossing components stall too.

@@ -74,14 +74,16 @@ The package of release 1.0 was made so from the whole sign-off run at commit
 3f33d3c (run record ``Release 1.0``): 53 files, 1.1 GB, with the tile's
 files from its SIGNOFF PASS run and the top's from its SIGNOFF OPEN run,
 whose one open item is the mutant check (``Pichincha-FEC release notes``).
+In the table, ``TOP`` and ``TILE`` stand for the release's two levels,
+``pichincha_fec_release12`` and ``fec_tile_release11`` in release 1.2.
 
 ========================= ===================================== ================================= ====================================
 view                      file in ``build/handoff/``            source                            state
 ========================= ===================================== ================================= ====================================
-top GDS                   ``gds/pichincha_fec.gds``             ``build/flow/pichincha_fec/``     read by the top's sign-off, with
+top GDS                   ``gds/pichincha_fec.gds``             ``build/flow/TOP/``               read by the top's sign-off, with
                                                                 ``6_final.gds``                   the tile merged and the SRAMs as
                                                                                                   empty cells
-tile GDS                  ``gds/fec_tile.gds``                  ``build/flow/fec_tile/``          read by both sign-off runs
+tile GDS                  ``gds/fec_tile.gds``                  ``build/flow/TILE/``              read by both sign-off runs
                                                                 ``6_final.gds``
 netlists                  ``netlist/LEVEL.v``                   ``6_final.v`` of each level       written with the signed DEF,
                                                                                                   without fill and decap cells
@@ -89,12 +91,12 @@ parasitics                ``spef/LEVEL.nominal.spef``           ``6_final.spef``
 constraints               ``sdc/LEVEL.MODE.sdc``                ``constraints/LEVEL.sdc``         resolved per mode on the final
                                                                                                   layout
 power intent              ``upf/pichincha_fec.upf``             ``upf/pichincha_fec.upf``         committed, not read by sign-off
-tile abstract             ``lef/fec_tile.lef``,                 ``build/flow/fec_tile/``          read by the top's sign-off
+tile abstract             ``lef/fec_tile.lef``,                 ``build/flow/TILE/``              read by the top's sign-off
                           ``lib/fec_tile_{slow,typical,fast}``
-top abstract              ``lef/pichincha_fec.lef``,            ``views/pichincha_fec/``          committed
+top abstract              ``lef/pichincha_fec.lef``,            ``views/TOP/``                    committed
                           ``lib/pichincha_fec_{slow,...}``
-bump map                  ``tables/bump_map.csv``               ``views/pichincha_fec/``          generated from the signed DEF
-pin list                  ``tables/pin_list.csv``               ``views/pichincha_fec/``          generated from the signed DEF
+bump map                  ``tables/bump_map.csv``               ``views/TOP/``                    generated from the signed DEF
+pin list                  ``tables/pin_list.csv``               ``views/TOP/``                    generated from the signed DEF
 IR maps                   ``ir/LEVEL_ir_NET.png``,              ``doc/images/``,                  drawn from the run's voltages
                           ``ir/LEVEL/``                         ``build/signoff/LEVEL/ir/``
 sign-off results          ``reports/LEVEL.txt``                 ``build/signoff/LEVEL/``          the verdict and one line a check
@@ -124,7 +126,7 @@ Bump map and pin list
 
 ``scripts/handoff_tables.py`` writes both tables from the top's final DEF,
 and ``make handoff-tables`` puts them in ``build/handoff-tables/``. The
-copies in ``views/pichincha_fec/`` are committed, and sign-off's rebuilt
+copies in ``views/TOP/`` are committed, and sign-off's rebuilt
 check fails when they differ from the built ones. After a layout change the
 built tables are copied over and committed. Each table starts with a comment
 line that names its generator and the DEF.
@@ -191,10 +193,10 @@ Abstract of the top
 -------------------
 
 The chip places the top from a LEF and three Liberty views, which are
-committed in ``views/pichincha_fec/`` (``pichincha_fec.lef`` and
-``pichincha_fec_{slow,typical,fast}.lib``). ``make LEVEL=pichincha_fec
+committed in ``views/TOP/`` (``pichincha_fec.lef`` and
+``pichincha_fec_{slow,typical,fast}.lib``). ``make LEVEL=TOP
 abstract`` writes them from the finished database and its extracted wires
-(``6_final.spef``), and ``make LEVEL=pichincha_fec copy-views`` copies them
+(``6_final.spef``), and ``make LEVEL=TOP copy-views`` copies them
 over the committed ones. The first line of each file names its generator, so
 that the built and the committed file are equal byte for byte, and sign-off's
 rebuilt check fails on a stale copy.
@@ -237,18 +239,20 @@ must set the same exceptions on those ports.
 The views take the tile's views, so they must be written again whenever the
 tile's views change.
 
-Release 1.1 keeps the top's layout and ports, and takes the release 1.1
-tile. Its views are committed in ``views/pichincha_fec_release11/`` and
-written by ``make LEVEL=pichincha_fec_release11 abstract copy-views``. The
-LEF, the bump map and the pin list are those of release 1.0 apart from the
-generator line. Of the 3,218 arcs of the slow view, 87 change (88 of the
-fast view's): the minimum period, pulse width and tree delays of
-``core_clk`` (the minimum period at SS goes from 950.7 to 968.6 ps, inside
-the tile) and the arcs of ``scan_in`` and ``scan_out``, whose chains pass
-through the tiles. No arc of a data, control or status port changes. The
-package of release 1.1 comes from ``make handoff`` with ``RELEASE=1.1``, the
-default, which reads the release 1.1 levels' runs, and ``RELEASE=1.0`` still
-collects release 1.0's from its own runs.
+Release 1.2 is a new layout of the top around the release 1.1 tile, since
+the power sequencer in the top changed. Its views are committed in
+``views/pichincha_fec_release12/`` and written by ``make
+LEVEL=pichincha_fec_release12 abstract copy-views``. The LEF, the bump map and
+the pin list are those of releases 1.0 and 1.1 apart from the generator line,
+so the footprint, pins and supply straps do not move. Every Liberty arc has
+new figures. Comparing the first entry of each table with release 1.1's, the
+arcs of the data and control ports moved by 39 ps at the median and by at
+most 147 ps at SS (the clock-to-output of ``out_data``, which grew) and 79 ps
+at FF, and those of the scan and TAP ports by up to 456 ps. The chip must
+therefore time the block with the release 1.2 views. ``make handoff``
+collects release 1.2's package from the release 1.2 levels' runs. Releases
+1.0 and 1.1 are built, and their packages collected, from the tags ``v1.0``
+and ``v1.1``.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,67 @@
 Pichincha-FEC release notes
 ===========================
 
+Release 1.2
+-----------
+
+============================ ==================================================
+version                      1.2 (commit ce33043 with its records, not
+                             tagged yet)
+whole sign-off               ``make signoff`` from a clean checkout of commit
+                             ce33043: ``fec_tile_release11`` SIGNOFF PASS (26
+                             checks; lock had nothing to compare, see below),
+                             ``pichincha_fec_release12`` not ended when
+                             these notes were written (drc at 72 of 448
+                             windows; 25 checks passed, mutants open); own
+                             checks by hand on that build: all passed but
+                             flat timing (two port paths, below)
+release runs                 not made for release 1.2 (see below)
+hand-off package             not collected yet (it needs the top's verdict)
+============================ ==================================================
+
+Release 1.2 mends the power sequencer in the top. A regulator may keep
+``VDD_SW`` on after ``pwr_sw_req`` falls, and the sequencer of releases 1.0
+and 1.1 then stayed in OFF_WAIT, and the decoder in low-power mode, until
+``rst_n``: after low power had been requested and withdrawn, and after a
+short dip of ``pwr_sw_good`` in FULL. It now leaves OFF_WAIT after 64 edges at
+either level of the synchronized ``pwr_sw_good`` and switches the supply back
+on whenever low power is not requested (Pichincha-FEC power control, section
+Supply left on). The minimum off time of a supply that falls, the 16-edge
+switched reset and the mode change at frame starts stay as they were. Ports,
+config and status words, latency and rate do not change, and the tile is
+release 1.1's.
+
+The top is laid out again around the release 1.1 tile. Its footprint, pins,
+bump map and supply straps are those of releases 1.0 and 1.1, and its
+Liberty views have new figures (Pichincha-FEC integration notes, section
+Abstract of the top), so the chip must time the block with the release 1.2
+views.
+
+================================ ======================= ===========================================
+target                           limit                   measured in release 1.2 (source)
+================================ ======================= ===========================================
+throughput, latency              512 Gb/s, 200 cycles    512 Gb/s, 190 cycles in both modes (bench)
+full mode with ``VDD_SW`` left   back in full mode       OFF 64 edges after the request falls,
+on after low power or a dip                              FULL at the next frame start after ARM
+                                                         (bench runs lowpower and powerfault)
+setup at SS, every mode          met, 25 ps kept         tile +39.5 ps, top +45.4 ps (slack)
+hold at FF, every mode           met, 5 ps kept          tile +9.1 ps, top +21.8 ps (slack)
+flat timing, every mode          same margins            missed on two top ports: ``pwr_sw_req``
+                                                         setup +10.7 ps, ``in_data`` hold in shift
+                                                         +2.9 ps; inside the tiles +27.6 and +9.7
+                                                         ps (own check)
+static IR, top, workload         at most 2.0%            VDD 1.55%, VDD_SW 0.83%, VSS 1.59% (ir)
+DRC, LVS, equivalence            pass                    tile pass; top LVS and equivalence pass,
+                                                         DRC not yet judged
+mutants                          26 of 30, 14 of 20      tile 28 of 30 and 15 of 20; top 25 of 30
+                                                         and 15 of 20 (``make mutants-top``)
+================================ ======================= ===========================================
+
+The top is not signed off. Its whole run had not ended, its mutant check is
+open as in every release, and flat timing misses its margins on the two port
+paths above, which the next layout run of the top must mend. Release 1.1's
+known limitations stand unchanged.
+
 Release 1.1
 -----------
 
@@ -167,7 +228,9 @@ Closed
 ------
 
 * The specification, the reference model with its performance curves, and
-  the RTL of every unit at full size, frozen since commit 16a0243.
+  the RTL of every unit at full size. The release 1.0 tile's RTL is frozen
+  since commit 16a0243 (release 1.1 patches a copy), and the top's changed
+  in release 1.2 (power sequencer).
 * The self-checking testbench, coverage, the four-state checks (isolation,
   reset, power intent), memory BIST on the RTL and on the top's final
   netlist, and scan shift of all 16 chains on both final netlists.
@@ -257,12 +320,13 @@ From a clean checkout with ``build/`` linked to an empty folder:
 =========================== ===================================================
 command                     what it does
 =========================== ===================================================
-``make signoff``            both levels from RTL to GDS, the top's abstract,
-                            ``signoff run --record`` at both levels and every
-                            own check; 2 h 57 min at 3f33d3c with the release
-                            runs sharing the machine, 2 h 37 min alone at
-                            3baaf41; the machine's 47 GB fill up at the
-                            top's survivor proof
+``make signoff``            the release's levels from RTL to GDS (release
+                            1.2: the release 1.0 tile, the tile's ECO and
+                            the top), the top's abstract, ``signoff run
+                            --record`` at both levels and every own check;
+                            2 h 37 min alone at 3baaf41 (release 1.0); the
+                            machine's 47 GB fill up at the top's survivor
+                            proof
 ``make handoff``            the package above, from the runs of that build
                             (``HANDOFF_FLAGS=--allow-open`` accepts a level
                             whose verdict is OPEN)

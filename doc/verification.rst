@@ -443,6 +443,13 @@ draw also takes two mutants of the second flip register's grant, both
 caught, and no longer holds release 1.0's survivor 109. The survivor proofs
 and the search were again ended by the kernel (run record Release 1.1).
 
+Release 1.2's top (``signoff/pichincha_fec_release12.toml``) adds the power
+sequencer's change. Its draw over all modules again catches 25 of 30, with
+survivors 2, 7, 10, 19 and 27 as above, and its control draw 15 of 20, with
+survivors 99, 103, 105, 108 and 109, the same changes as 98, 102, 103, 105
+and 106 above. Four of its mutants fall in ``fec_power_control``, and all
+four are caught (``make mutants-top``, run record Release 1.2).
+
 We tried mutant 7 once on the whole top, with the tiles and macros as black
 boxes (their pins compared), ``scan_en`` and ``test_mode`` at 0 and both
 clocks named. The equivalence checker was still undecided when its 15 minutes

@@ -23,24 +23,24 @@ other                1,542   396         schedule, admission, glue
 total                49,797  8,281
 ==================== ======= =========== ==================================================
 
-==================== ======= =========== ==================================================
-top unit             cells   flip-flops  note
-==================== ======= =========== ==================================================
-u_syndrome_store     9,413   2,480       32 RMW engines with forwarding
-u_codeword_store     6,763   480         input writes, readout, flip RMWs
-u_delta_crossbar     6,284   1,248
-u_bank_* wrappers    4,761   256         BIST input multiplexers of 32 banks
-u_anchor_mirror      4,660   1,152       eight slots of 128 bits and the broadcast
-u_fold_combine       4,358   1,088
-u_codeword_* wrappers 6,528  192         BIST input multiplexers of 24 macros
-u_flip_crossbar      2,096   480
-u_output_stage       1,895   527
-u_input_stage        1,869   578
-u_status             1,730   361
-u_clamp_tile*        836     0           clamps on every output of tiles 4 to 7
-other                1,234   308         test control, schedule, power control
-total                52,427  9,150
-==================== ======= =========== ==================================================
+===================== ======= =========== ==================================================
+top unit              cells   flip-flops  note
+===================== ======= =========== ==================================================
+u_syndrome_store      9,413   2,480       32 RMW engines with forwarding
+u_codeword_store      6,763   480         input writes, readout, flip RMWs
+u_delta_crossbar      6,284   1,248
+u_bank_* wrappers     4,761   256         BIST input multiplexers of 32 banks
+u_anchor_mirror       4,660   1,152       eight slots of 128 bits and the broadcast
+u_fold_combine        4,358   1,088
+u_codeword_* wrappers 6,528   192         BIST input multiplexers of 24 macros
+u_flip_crossbar       2,096   480
+u_output_stage        1,895   527
+u_input_stage         1,869   578
+u_status              1,730   361
+u_clamp_tile*         836     0           clamps on every output of tiles 4 to 7
+other                 1,234   308         test control, schedule, power control
+total                 52,427  9,150
+===================== ======= =========== ==================================================
 
 The placed tile (core sized for 56% after the scan swap) reached 58%
 utilization with a worst setup slack of +10 ps and a worst hold slack of

@@ -1,0 +1,179 @@
+Release 1.2
+===========
+
+Release 1.2 mends the power sequencer in the top. In OFF_WAIT it waited only
+for ``pwr_sw_good`` to stay low for 64 edges, so a regulator that keeps
+``VDD_SW`` on after ``pwr_sw_req`` falls, which the integration notes allow,
+held the block in low-power mode until ``rst_n``. Two cases showed it on both
+earlier releases: low power requested and withdrawn with the supply left on,
+and a two-cycle dip of ``pwr_sw_good`` in FULL that the regulator does not
+follow. The sequencer now goes to OFF after 64 edges at either level of the
+synchronized ``pwr_sw_good`` (Pichincha-FEC power control, section Supply
+left on), and from OFF raises the request again when low power is not
+wanted.
+
+Tests
+-----
+
+Each new test was run on the sequencer before the change and failed there.
+
+===================================== ============================ ============================
+test                                  before the change            after
+===================================== ============================ ============================
+power control unit bench, both        89 of 126 checks pass, 37    126 of 126, four-state
+cases with ``pwr_sw_good`` left high  fail (all in the new part)   simulator and Verilator,
+                                                                   seeds 1 to 40
+top-level bench, run lowpower         BENCH FAIL (20 errors), both pass, both tile releases
+(case 1 at its end)                   tile releases
+top-level bench, run powerfault       BENCH FAIL (20 errors), both pass, both tile releases
+(case 2 at its end)                   tile releases
+reference model tests                 16 of 18 fail                18 pass
+===================================== ============================ ============================
+
+The first errors of the bench on the old RTL::
+
+    monitor: cycle 2534: status: power state 5, sequence gives 6
+    expected: cycle 2634: valid/sow/status/req 1000, wanted 1001
+    monitor: cycle 1430: pwr_sw_req 0, the power sequence gives 1
+
+Layout
+------
+
+The top's RTL changed, so the top was laid out again from synthesis with its
+own stage scripts and the release 1.1 tile's views (level
+``pichincha_fec_release12``). The tile keeps release 1.1's layout, the ECO of
+the release 1.0 tile, which the whole run rebuilds. Each layout below took
+about four minutes on four threads, and the checks named ran on it.
+
+============================== ============================================= =================================
+layout                         what sign-off found                           change that followed
+============================== ============================================= =================================
+first (commit 20b40b7)         crossings: 1,464 crossings between core_clk   the clock tree stage takes SRAM
+                               and tck at codeword macro ``u_codeword_2_4``, clock buffers only from leaves of
+                               whose clock buffer hung on a leaf of the      the SRAMs' own clock net
+                               TAP's tck tree, the nearest leaf
+second (commit 3caad6b)        crossings pass; electrical: ``trst_n`` meets  the stage puts back a buffer on
+                               the TAP reset synchronizer with no buffer;    any input port that repair left
+                               setup repair had removed its port buffer      bare, and keeps it
+third (commit ce33043)         crossings, electrical and slack pass          none
+============================== ============================================= =================================
+
+The router's own figures at the final stage of the third layout: setup
++39.2 ps, hold +22.6 ps, no detailed-route violation. Its LEF, bump map and
+pin list equal release 1.1's apart from the generator line.
+
+Whole run
+---------
+
+Commit ce33043 was cloned into an empty folder, with ``build/`` linked to an
+empty folder, and built and signed off there by one ``make signoff``, started
+at 18:58. ``signoff`` was 1.6d.
+
+============================= ===================================================
+flows                         19 min: the release 1.0 tile, the ECO and the
+                              new top, to GDS and views; the top's final DEF
+                              and views have the same bytes as the layout
+                              above
+``fec_tile_release11``        **SIGNOFF PASS**: 26 checks passed; n/a: lock,
+                              macros, antenna, rebuilt, levels, goals, faults,
+                              record; about 1 h, beside a release run of the
+                              same tile
+``pichincha_fec_release12``   not ended when this record was written (22:15):
+                              25 checks passed, frozen and antenna n/a, mutants
+                              open (an error, below); routing, drc, levels,
+                              goals, faults and record still running, drc at
+                              72 of 448 windows
+============================= ===================================================
+
+Figures of the tile, the same as release 1.1's: setup +39.511 ps (SS), hold
++9.071 ps (FF), 18.23 mW, 50,725 cells synthesized; mutants 28 of 30 and 15
+of 20. Of the top, from the check reports in the run's folder: setup +45.4
+ps at SS in full, lowpower and mbist (+409.3 ps in shift), hold +21.8 ps at
+FF in every mode; static drop at the workload VDD 1.55%, VDD_SW 0.83%, VSS
+1.59%; 53,038 cells synthesized; equiv, rtl, crossings (13 items), gatesim
+(24 items), bench (16 items), coverage, electrical (25 items), lvs, power and
+ir passed.
+
+The clone's parent folder did not hold the specification's lock, so the
+tile's lock check had nothing to compare. The lock was linked before the
+top's sign-off started, whose lock check passed, and ``signoff run
+signoff/fec_tile_release11.toml --only lock`` on the same clone then passed
+too.
+
+The top's mutant check ended in an error::
+
+    ERROR mutants      0 of 1 items passed, 2412 s
+            error run: the bench does not build: %Error: Verilator threw signal 9.
+
+A watcher of ours raised the ``oom_score_adj`` of every process whose
+command line named the check's folder, so that the kernel would end the
+check's netlist steps before the sign-off itself, as in earlier runs. The
+pattern also took the bench build of the mutated design, and when the 47 GB
+filled up the kernel ended that build and one netlist step. The check alone
+(``make mutants-top``, ``-j 1``, beside the run) then gave the usual result:
+25 of 30 caught over all modules and 15 of 20 in control logic, with the
+survivors 2, 7, 10, 19 and 27 of release 1.0's draw and the control
+survivors 99, 103, 105, 108 and 109, which are release 1.0's 98, 102, 103,
+105 and 106 under new numbers; its netlist step was ended by the kernel too.
+Four mutants fell in ``fec_power_control`` and all four were caught.
+
+A release run of the tile (``signoff run --release``) was started beside the
+whole run's tile sign-off and stopped after 50 minutes, before its end, to
+leave the machine to the whole run; every check it had finished passed. No
+release run was made for release 1.2.
+
+DRC of the top took 80 minutes for its first 62 windows while the mutant
+check and the own checks shared the machine, about a third of release 1.1's
+rate, so the top's sign-off could not end before these records had to be
+written.
+
+Own checks
+----------
+
+Run by hand on the whole run's build, in two streams, while the top's DRC
+went on (the whole run runs them again after the top's sign-off):
+
+========================================= =========================================
+check                                     result
+========================================= =========================================
+check, mode-constraints (both levels)     pass
+worst-endpoints (both levels)             pass
+scan-shift (both levels)                  pass: 8 chains of the tile (8,373
+                                          flops), 16 of the top (76,698 flops)
+x-checks                                  pass
+vt-share                                  pass, SLVT 0.00%
+bist-netlist                              pass, 56 macros in 4 BIST runs
+ir-maps, power-intent and its self test   pass
+abstract-check                            pass: 4,136 arcs held, within 0.52 ps
+flat-timing                               **FAIL**, below
+========================================= =========================================
+
+Flat timing::
+
+        mode  corner  setup WNS  hold WNS  tile setup (vs +39.5)  tile hold (vs +9.1 at FF)  across edge
+        full    slow       10.7      31.0           27.6 (-11.9)                       31.0         40.1
+       shift    fast          -       2.9                      -                 9.7 (+0.6)         38.2
+    full_slow: setup worst slack 10.7 ps, under +25 ps
+    shift_fast: hold worst slack 2.9 ps, under +5 ps
+
+The setup miss is the output ``pwr_sw_req`` (required 1,010.06 ps, arrival
+999.37 ps in full, lowpower and mbist), and the hold miss is ``in_data`` into
+``u_input_stage.word_data[362]`` in shift (+2.87 ps; the next nine are +6.0
+to +6.5 ps). Both are port paths of the new top layout. Sign-off's slack
+check times ports with its own budgets and drivers and passed every mode on
+the same layout, with neither path among its worst. The item stands in
+``signoff/pending`` under flat-timing; the next layout run should keep more
+margin on those ports. The own checks not yet run when this was written
+(mutant proofs and invariants, anchor-flag fan-out and their self tests, the
+pictures, ir-sum) are listed in the README as such.
+
+Release 1.1's frozen row, tried again
+--------------------------------------
+
+At tag ``v1.1``, in a clone of its own, the release 1.0 levels, the tile's
+ECO and the release 1.1 top were built again, and ``signoff run
+signoff/pichincha_fec_release11.toml --only frozen`` gave the same outcome
+with ``signoff`` 1.6d::
+
+    OPEN  frozen       0 of 1 items passed, 33 s
+            error run: frozen.start is the final layout itself

@@ -12,49 +12,53 @@ IEEE 1149.1 TAP. Corrected words leave 190 cycles after they arrive, at one
 word per cycle, in full mode (eight iterations) and in low-power mode (tiles 4
 to 7 off, four iterations).
 
-![routed top level, signal layers](doc/images/pichincha_fec_route.png)
+![routed top level of release 1.2, signal layers](doc/images/pichincha_fec_release12_route.png)
 
 ## Targets and results
 
-Figures come from one `make signoff` from a clean checkout of commit 2f0ac80,
-release 1.1, with `build/` linked to an empty folder (run record
-`runs/release-1.1.rst`), and from the release runs. Release 1.1 changes the
-tile by a functional ECO of its routed layout and keeps the top's layout, so
-the die is still 427.68 x 511.65 um. Release 1.0's figures are in run record
-`runs/release-1.0.rst` and in `doc/release_notes.rst`.
+Release 1.2 mends the power sequencer in the top, which waited for ever in
+OFF_WAIT when the regulator kept `VDD_SW` on (Pichincha-FEC power control,
+section Supply left on), and lays the top out again around the release 1.1
+tile. The tile is release 1.1's functional ECO of the release 1.0 tile's
+routed layout, and the die is still 427.68 x 511.65 um.
 
-- `fec_tile_release11`: **SIGNOFF PASS**, 27 checks (28 in the release run,
-  where the record check compares).
-- `pichincha_fec_release11`: **SIGNOFF OPEN**, 29 checks passed, two open
-  (`signoff/pending`, both `tool:` rows): mutants, as in release 1.0, and
-  frozen, which the command cannot judge when the final layout has the same
-  bytes as its start (see Status).
+Figures come from one `make signoff` from a clean checkout of commit
+ce33043, with `build/` linked to an empty folder (run record
+`runs/release-1.2.rst`). The tile's sign-off in that run ended in **SIGNOFF PASS** (26 checks; lock
+had nothing to compare, see the run record). The top's sign-off had not
+ended when this README was written. Every check had passed or had nothing
+to judge but the mutant check, which is open (below), and routing, drc and
+the project checks that follow them, which were still running; drc had
+judged 72 of its 448 windows. The top's figures below come from the
+reports of those checks in the run's folder, and the own checks ran by hand
+on the same build while drc went on.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, sustained | 512 Gb/s | 512 Gb/s | testbench run workload, RTL and final netlists |
 | latency, port to port | at most 200 cycles | 190 in both modes | testbench runs workload and lowpower |
+| full mode after low power, with `VDD_SW` left on | back in full mode | OFF 64 edges after the request falls, FULL at the first frame start after ARM | testbench runs lowpower and powerfault; power control unit bench |
 | decoder threshold (10% of windows failing, 8 iterations) | sets the peak workload | BER 0.00282 | reference model |
-| decodes needing two words of one codeword macro (release 1.1) | admitted | crossed pairs 280 to 0, word-organisation triangles 640 to 0; full-mode window failures at BER 1e-5 from 2.8e-8 to 3.5e-11 | reference model (`make release11-patterns`, `make performance-release11`); testbench run review |
-| die area (goal) | at most 221,500 um2 | 218,822 um2 | top sign-off, check goals |
+| decodes needing two words of one codeword macro (since release 1.1) | admitted | crossed pairs 280 to 0, word-organisation triangles 640 to 0; full-mode window failures at BER 1e-5 from 2.8e-8 to 3.5e-11 | reference model (`make release11-patterns`, `make performance-release11`); testbench run review |
+| die area (goal) | at most 221,500 um2 | 218,822 um2 | the top's outline, unchanged since release 1.0; check goals had not run |
 | tile size (locked 52,000) | synthesized at most 1.5 x 52,000 | 50,725 synthesized | tile sign-off, check size |
-| top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 51,456, tiles excluded | top sign-off, check size |
+| top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 53,038, tiles excluded | top sign-off, check size |
 | setup, SS, tile, every mode | met, with 25 ps kept | +39.5 ps | tile sign-off, check slack |
 | hold, FF, tile, every mode | met, with 5 ps kept | +9.1 ps | tile sign-off, check slack |
-| setup, SS, top, every mode | met, with 25 ps kept | +42.0 ps | top sign-off, check slack |
-| hold, FF, top, every mode | met, with 5 ps kept | +16.0 ps | top sign-off, check slack |
-| flat timing across the hierarchy | met, same margins | setup +27.6 ps, hold +9.7 ps | `make flat-timing` |
+| setup, SS, top, every mode | met, with 25 ps kept | +45.4 ps | top sign-off, check slack |
+| hold, FF, top, every mode | met, with 5 ps kept | +21.8 ps | top sign-off, check slack |
+| flat timing across the hierarchy | met, same margins | tiles and their edges: setup +27.6 ps, hold +9.7 ps; **missed** on two port paths of the top: `pwr_sw_req` setup +10.7 ps, `in_data` hold in shift +2.9 ps (`signoff/pending`) | `make flat-timing` |
 | SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
 | static IR, tile at the workload | at most 0.4% | VDD 0.313%, VSS 0.299% (18.2 mW) | tile sign-off, check ir |
-| static IR, top at the workload | at most 2.0% | VDD 1.548%, VDD_SW 0.833%, VSS 1.593% (545.5 mW) | top sign-off, check ir |
-| static IR summed, 1.25 x peak | at most 3% | VDD 2.326%, VDD_SW 1.433% | `make ir-sum` (on the whole run's build, after the run) |
-| DRC and LVS, both levels | no class beyond a stock block's | pass (DRC on the windows that sign-off samples: 448 of 2,236 at the top, 36 of 144 at the tile) | sign-off |
+| static IR, top at the workload | at most 2.0% | VDD 1.55%, VDD_SW 0.83%, VSS 1.59% | top sign-off, check ir |
+| static IR summed, 1.25 x peak | at most 3% | not yet run (it reads the top's report, which the run had not written) | `make ir-sum` |
+| DRC and LVS, both levels | no class beyond a stock block's | tile: pass (DRC on the 36 of 144 windows that sign-off samples); top: LVS pass, DRC not yet judged (72 of 448 windows when this was written) | sign-off |
 | equivalence, final netlists | proved | pass (equiv and rtl) | sign-off |
 | memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
 | isolation, reset, power intent | clamps, enables, supplies, no X | pass | `make x-checks`, `make power-intent` |
 | scan shift, every chain | all 16 chains at 100 MHz | pass on the final netlists of both levels | `make scan-shift LEVEL=...` |
-| top abstract against the layout | every arc within 2 ps or 0.5% | 4,136 arcs within 0.91 ps | `make abstract-check` |
-| mutants | 26 of 30 caught | tile 28 of 30; top 25 of 30 | sign-off, check mutants; `signoff/pending` |
+| top abstract against the layout | every arc within 2 ps or 0.5% | 4,136 arcs within 0.52 ps | `make abstract-check` |
+| mutants | 26 of 30 caught | tile 28 of 30; top 25 of 30 (the same five survivors as releases 1.0 and 1.1) | sign-off, check mutants; `make mutants-top`; `signoff/pending` |
 
 The worst endpoints of every mode are in `runs/closure-endpoints.rst`, and
 the decoder's failure rate and output BER against input BER in
@@ -66,80 +70,66 @@ Closed: the specification, the reference model with its performance curves,
 the RTL of every unit at full size, the self-checking testbench, coverage in
 CI, the four-state checks, both levels to GDS on the final outline, the
 tile's sign-off, and on the top: routing with no violations, equivalence,
-setup and hold with their margins in every mode and in flat timing, slew,
-static IR on all three rails, DRC and LVS, the power intent check, memory
-BIST and scan shift on the final netlist, the top's LEF and Liberty views
-with their check, the bump map and pin list, and the hand-off package. The
-flow times each mode from its own constraints (`make mode-constraints`).
-Stages are redone when their sources' content changes. All of this holds for
-release 1.1 as well, from its own whole run.
-
-Release 1.1 is the tile's functional ECO that admits decodes whose two flips
-need two words of one codeword macro (Pichincha-FEC specification, section
-Release 1.1: two-flip decodes). The RTL is a patch that make applies to a
-copy (`eco/release11.patch`, `make eco-rtl`), so `rtl/` stays release 1.0's,
-frozen since commit 16a0243. The tile's ECO stages run on the released tile's
-routed database (`make LEVEL=fec_tile_release11`, run record
-`runs/release11-tile-eco.rst`): 1,163 cells added, none moved or removed, 87
-threshold swaps, 26,201 nets rerouted. The top keeps release 1.0's layout
-whole and takes the new tile's views (`make LEVEL=pichincha_fec_release11`);
-its final DEF and netlist have the same bytes as release 1.0's.
+setup and hold with their margins in every mode, slew, static IR on all
+three rails, LVS, the power intent check, scan shift on the final netlist,
+the top's LEF and Liberty views, and the bump map and pin list. The flow
+times each mode from its own constraints (`make mode-constraints`). Stages
+are redone when their sources' content changes.
 
 Open:
 
-- The top's mutant check, in both releases: 25 of 30 caught, 26 needed. Its
-  pending rows in `signoff/pending` are `tool:` rows, because the command
-  cannot decide the five survivors on a design of this size. At `-j 4` the
-  kernel ends its proof's and search's netlist steps, which run side by side
-  (21 to 26 GB each). At `-j 1`, also with `patience = 30`, both finish, but
-  the search calls the design too large and every survivor's proof stops at
-  a CPU limit of 20 s that patience does not raise (run record
-  `runs/mutants-patience.rst`). Run by hand with 600 to 900 s, the same
-  prover proves survivors 2, 10 and 27 equivalent. Release 1.1 draws the same
-  five survivors. Own checks stand in for all five: `make mutant-proofs` (2,
-  10, 27), `make mutant-invariants` (7, 19) and `make anchor-flag-fanout`
-  (19), each with a self test; Pichincha-FEC verification, section Sign-off
-  mutants, says what each shows and what it does not. The top is therefore
-  not signed off, and it fails the release bars on this item. `make
-  mutants-top` runs the check alone at `-j 1` (about 65 min).
-- The frozen check of the release 1.1 top stops with "frozen.start is the
-  final layout itself", because the top's final DEF has the same bytes as
-  release 1.0's. It stands as a `tool:` row, and `make same-layout` compares
-  both DEFs and both final netlists byte for byte in its place, with a self
-  test that moves one cell.
+- The top's sign-off of the whole run had not ended: drc was at 72 of 448
+  windows, slowed threefold by the mutant check run beside it. The verdict
+  is therefore not yet known, and ir-sum, which reads it, has not run.
+- Flat timing misses its margins on two port paths of the new top layout
+  (`signoff/pending`, key flat-timing): `pwr_sw_req` setup +10.7 ps at SS,
+  where 25 ps are kept, and `in_data` into the input register in shift,
+  hold +2.9 ps at FF, where 5 ps are kept. Sign-off's slack check, which
+  times ports by its own budgets, passed both on the same layout. The next
+  layout run should add margin on those ports.
+- The top's mutant check: 25 of 30 caught, 26 needed, with the same five
+  survivors in every release. Its pending row in `signoff/pending` is a
+  `tool:` row, because the command cannot decide the survivors on a design
+  of this size. At `-j 4` the kernel ends its proof's and search's netlist
+  steps, which run side by side (21 to 26 GB each). At `-j 1`, also with
+  `patience = 30`, both finish, but the search calls the design too large
+  and every survivor's proof stops at a CPU limit of 20 s that patience does
+  not raise (run record `runs/mutants-patience.rst`). Run by hand with 600 to
+  900 s, the same prover proves survivors 2, 10 and 27 equivalent. Own checks
+  stand in for all five: `make mutant-proofs` (2, 10, 27), `make
+  mutant-invariants` (7, 19) and `make anchor-flag-fanout` (19), each with a
+  self test; Pichincha-FEC verification, section Sign-off mutants, says what
+  each shows and what it does not. The top is therefore not signed off, and
+  it fails the release bars on this item. `make mutants-top` runs the check
+  alone at `-j 1` (about 40 min). In release 1.2's whole run the check
+  stopped earlier, since the kernel also ended its bench build (run record
+  `runs/release-1.2.rst`); `make mutants-top` then gave 25 of 30 and 15 of
+  20.
 
 ## Release
 
-Version **1.1** is tagged `v1.1`. From a clean checkout of commit 2f0ac80,
-`make signoff` ran whole in 2 h 53 min (run record `runs/release-1.1.rst`;
-exit 2, since the own check ir-sum failed on an error of its make target,
-mended in 22cbdd8 and passed on the same build),
-and `signoff run --release` ran at both 1.1 levels on the build of an earlier
-whole run of commit 447a0d4, whose final DEFs, netlists, SPEFs and views have
-the same bytes (the two commits differ only in the CI target). The tag adds to 2f0ac80 the run records,
-documents and pictures, and the ir-sum fix of 22cbdd8.
+Version **1.2** is commit ce33043 with these records, and it is not tagged
+yet. Its whole `make signoff` had signed off the tile (SIGNOFF PASS)
+and was still running the top's DRC when the records were written, so the
+release has no top verdict yet, and it is not signed off.
+The release runs (`signoff run --release`) were not made for release 1.2.
 
-| level | `make signoff` | `signoff run --release` |
-|---|---|---|
-| `fec_tile_release11` | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks (record compared, 17 of 17 figures; 31 min) |
-| `pichincha_fec_release11` | SIGNOFF OPEN, 29 checks passed, mutants and frozen open | SIGNOFF FAIL: 30 checks passed (record compared, 19 of 19 figures), mutants and frozen failed as the open items (1 h 41 min) |
-
-Version **1.0** is commit 3f33d3c (tag `v1.0`), with the released levels
-`fec_tile` (SIGNOFF PASS, also at the release bars) and `pichincha_fec`
-(SIGNOFF OPEN, mutants open; SIGNOFF FAIL at the release bars on that item),
-run record `runs/release-1.0.rst`. Its files stay in this repository: `make
-signoff RELEASE=1.0` and `make handoff RELEASE=1.0` judge and collect the
-released levels, and the tag rebuilds them.
+Versions **1.1** (tag `v1.1`, commit 31bf98c) and **1.0** (tag `v1.0`,
+commit 3f33d3c) are built from their tags, since the top's RTL has changed
+since; run records `runs/release-1.1.rst` and `runs/release-1.0.rst`. The
+release 1.1 top's final stage (`flow/pichincha_fec_release11.mk`,
+`flow/pichincha_fec_release11/`, `signoff/pichincha_fec_release11.toml`)
+and its same-layout check (`scripts/same_layout.py`) stay in this tree but
+are no longer built; they run at tag `v1.1`.
 
 - Rebuilding from a clean checkout: link `build/` to an empty folder and run
-  `make signoff`. Release 1.1's whole run builds release 1.0's tile and top
-  first, since its ECO and its top start from their final databases (11 min
-  for all layouts), then signs off the tile (33 min) and the top (1 h 50 min)
-  and runs the own checks. Run nothing else beside the top's sign-off: it
-  takes 30 to 45 GB, and a run that shared the machine with a release run
-  lost its top sign-off to the kernel (run record `runs/release-1.1.rst`).
+  `make signoff`. It builds the release 1.0 tile, the tile's ECO and the
+  top (about 15 min for all layouts), then signs off the tile (33 min alone)
+  and the top (1 h 50 min alone), and runs the own checks. Run nothing
+  else beside the top's sign-off: it takes 30 to 45 GB, and its DRC slows
+  down threefold on a shared machine (run record `runs/release-1.2.rst`).
   Then `make handoff HANDOFF_FLAGS=--allow-open` collects the package in
-  `build/handoff/1.1`, since the top's verdict is OPEN.
+  `build/handoff/1.2`, since the top's verdict is at best OPEN.
 - Tools: `signoff` 1.6d, the project's sign-off, where only SIGNOFF PASS
   is signed off; synthesis, the router, the simulator and the equivalence
   checker, with their versions in `tools/README.rst`; OpenROAD (`openroad`,
@@ -157,7 +147,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage` at both
-levels with the tile's mutants, the tile to GDS and the top to global placement
+levels of the release with the tile's mutants, the release 1.0 tile to GDS, the
+release 1.1 tile's ECO on it and the release's top to global placement
 with the floorplan check, the check that every mode's constraints read alone
 in the flow, equivalence of the tile's netlist against the RTL,
 `signoff run --early` on both levels, the scan shift simulation of both levels,
@@ -166,7 +157,7 @@ and their self test. It needs the installed EDA tools described in `tools/README
 the sign-off command `signoff`, which judges every result; `.ci/run` installs
 the Python packages it uses.
 
-Other targets: `make signoff` (release 1.1's levels, and release 1.0's layouts that they start from, to GDS, sign-off with `--record` and every own check, outside CI; about 3 hours and up to 45 GB of memory; `RELEASE=1.0` for the released levels), `make handoff` (the chip team's package from the signed-off runs of `RELEASE`), `make performance` (decoder curves from the model), `make tile` and `make top` (synthesis to global placement),
+Other targets: `make signoff` (release 1.2's levels, and the release 1.0 tile that the tile's ECO starts from, to GDS, sign-off with `--record` and every own check, outside CI; about 3 hours and up to 45 GB of memory), `make handoff` (the chip team's package from the release's signed-off runs), `make performance` (decoder curves from the model), `make tile` and `make top` (synthesis to global placement),
 `make bench`, `make -C tests/unit all` (unit benches), `make -C tests/x_checks
 all` (four-state checks), `python3 -m model.cases --out tests/cases` (writes
 the testbench vectors from the model).
@@ -184,6 +175,6 @@ the testbench vectors from the model).
 | `doc/model.rst` | the reference model, threshold run, decoder performance |
 | `doc/verification.rst` | testbench runs, four-state checks, coverage of the review findings |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
-| `doc/release_notes.rst` | release 1.0 for the chip team: verdicts, targets, open items, known limitations, rebuilding |
+| `doc/release_notes.rst` | releases 1.0 to 1.2 for the chip team: verdicts, targets, open items, known limitations, rebuilding |
 | `runs/` | run table and records |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
