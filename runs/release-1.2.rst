@@ -144,8 +144,16 @@ x-checks                                  pass
 vt-share                                  pass, SLVT 0.00%
 bist-netlist                              pass, 56 macros in 4 BIST runs
 ir-maps, power-intent and its self test   pass
-abstract-check                            pass: 4,136 arcs held, within 0.52 ps
+abstract-check and its self test          pass: 4,136 arcs held, within 0.52 ps
+mutant-proofs and its self test           pass (survivors 2, 10, 27)
+mutant-invariants and its self test       pass
+anchor-flag-fanout and its self test      pass
+mode-constraints self test (top)          pass
+picture (both levels)                     pass, committed
 flat-timing                               **FAIL**, below
+ir-sum                                    not run: it reads the top's
+                                          report, which the run had not
+                                          written
 ========================================= =========================================
 
 Flat timing::
@@ -163,9 +171,7 @@ to +6.5 ps). Both are port paths of the new top layout. Sign-off's slack
 check times ports with its own budgets and drivers and passed every mode on
 the same layout, with neither path among its worst. The item stands in
 ``signoff/pending`` under flat-timing; the next layout run should keep more
-margin on those ports. The own checks not yet run when this was written
-(mutant proofs and invariants, anchor-flag fan-out and their self tests, the
-pictures, ir-sum) are listed in the README as such.
+margin on those ports.
 
 Release 1.1's frozen row, tried again
 --------------------------------------

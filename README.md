@@ -31,7 +31,8 @@ to judge but the mutant check, which is open (below), and routing, drc and
 the project checks that follow them, which were still running; drc had
 judged 72 of its 448 windows. The top's figures below come from the
 reports of those checks in the run's folder, and the own checks ran by hand
-on the same build while drc went on.
+on the same build while drc went on: all passed but flat timing (below), and
+ir-sum, which reads the top's report, could not run.
 
 | target | limit | measured | source |
 |---|---|---|---|
