@@ -169,7 +169,25 @@ The setup miss is the output ``pwr_sw_req`` (required 1,010.06 ps, arrival
 ``u_input_stage.word_data[362]`` in shift (+2.87 ps; the next nine are +6.0
 to +6.5 ps). Both are port paths of the new top layout. Sign-off's slack
 check times ports with its own budgets and drivers and passed every mode on
-the same layout, with neither path among its worst. The item stands in
+the same layout, with neither path among its worst.
+
+The setup path in full flat timing at SS: the constraints measure the port
+budget from a register at the mean clock arrival, which in the flat netlist,
+tiles included, is a register of tile 6 clocked at 517 ps. The
+``pwr_sw_req`` register is clocked at 628 ps, through ten levels of the top's
+tree, and its path to the pin on the south edge takes another 371 ps (106 ps
+clock to output and four buffers), so it arrives at 999 ps against 1,010 ps
+required::
+
+       3.76  628.31 ^ u_power_control.pwr_sw_req$_SDFFE_PP1P_/CLK (SDFHx1_ASAP7_75t_R)
+     105.80  734.11 v u_power_control.pwr_sw_req$_SDFFE_PP1P_/QN (SDFHx1_ASAP7_75t_R)
+      60.06  998.77 ^ output82664/Y (BUFx2_ASAP7_75t_L)
+       2.31 1517.03 ^ u_tile6/g_lane[2].u_lane.word_e3[0][0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    -500.00 1010.06   output external delay
+              10.69   slack (MET)
+
+The register placed far from its pin, and the top's deep tree to it, are
+what the next layout can change. The item stands in
 ``signoff/pending`` under flat-timing; the next layout run should keep more
 margin on those ports.
 
