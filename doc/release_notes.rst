@@ -10,9 +10,9 @@ version                      1.2 (commit ce33043 with its records, not
 whole sign-off               ``make signoff`` from a clean checkout of commit
                              ce33043: ``fec_tile_release11`` SIGNOFF PASS (26
                              checks; lock had nothing to compare, see below),
-                             ``pichincha_fec_release12`` not ended when
-                             these notes were written (drc at 72 of 448
-                             windows; 25 checks passed, mutants open); own
+                             ``pichincha_fec_release12`` stopped before
+                             its end (drc at 274 of 448 windows; 26
+                             checks passed, mutants open); own
                              checks by hand on that build: all passed but
                              flat timing (two port paths, below)
 release runs                 not made for release 1.2 (see below)

@@ -50,5 +50,5 @@ release-1.2                   top 1.2       GDS            +39.2    0         +2
 release-1.2                   top 1.2       GDS            +37.6    0         +10.6 FF  0         0 router   commit 3caad6b (router): trst_n unbuffered
 release-1.2                   top 1.2       GDS            +39.2    0         +22.6 FF  0         0 router   commit ce33043 (router), 53,038 cells
 release-1.2                   fec_tile 1.1  sign-off PASS  +39.5    0         +9.1 FF   n/a       0          whole make signoff, commit ce33043
-release-1.2                   top 1.2       sign-off       +45.4    0         +21.8 FF  n/a       running    same run, not ended: drc 72 of 448 windows
+release-1.2                   top 1.2       sign-off       +45.4    0         +21.8 FF  n/a       running    same run, stopped: drc 274 of 448 windows
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================

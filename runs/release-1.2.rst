@@ -78,11 +78,12 @@ flows                         19 min: the release 1.0 tile, the ECO and the
                               macros, antenna, rebuilt, levels, goals, faults,
                               record; about 1 h, beside a release run of the
                               same tile
-``pichincha_fec_release12``   not ended when this record was written (22:15):
-                              25 checks passed, frozen and antenna n/a, mutants
-                              open (an error, below); routing, drc, levels,
-                              goals, faults and record still running, drc at
-                              72 of 448 windows
+``pichincha_fec_release12``   not ended: at 23:13, when the session had to
+                              stop (which ends the run), 26 checks had
+                              passed, frozen and antenna were n/a, mutants
+                              open (an error, below); drc, levels, goals,
+                              faults and record were still running, drc at
+                              274 of 448 windows
 ============================= ===================================================
 
 Figures of the tile, the same as release 1.1's: setup +39.511 ps (SS), hold
@@ -124,8 +125,9 @@ release run was made for release 1.2.
 
 DRC of the top took 80 minutes for its first 62 windows while the mutant
 check and the own checks shared the machine, about a third of release 1.1's
-rate, so the top's sign-off could not end before these records had to be
-written.
+rate. With the machine to itself it ran at about 3.5 windows a minute,
+which would have ended drc near midnight, after the session's last landing
+time.
 
 Own checks
 ----------

@@ -26,10 +26,11 @@ Figures come from one `make signoff` from a clean checkout of commit
 ce33043, with `build/` linked to an empty folder (run record
 `runs/release-1.2.rst`). The tile's sign-off in that run ended in **SIGNOFF PASS** (26 checks; lock
 had nothing to compare, see the run record). The top's sign-off had not
-ended when this README was written. Every check had passed or had nothing
-to judge but the mutant check, which is open (below), and routing, drc and
-the project checks that follow them, which were still running; drc had
-judged 72 of its 448 windows. The top's figures below come from the
+ended when this README was written, at 23:13 on the run's fifth hour, and
+the end of the session stops it. Its mutant check is open (below), 26
+checks had passed (routing among them) or had nothing to judge, and drc,
+with the project checks that follow it, was still running at 274 of its 448
+windows. The top's figures below come from the
 reports of those checks in the run's folder, and the own checks ran by hand
 on the same build while drc went on: all passed but flat timing (below), and
 ir-sum, which reads the top's report, could not run.
@@ -53,7 +54,7 @@ ir-sum, which reads the top's report, could not run.
 | static IR, tile at the workload | at most 0.4% | VDD 0.313%, VSS 0.299% (18.2 mW) | tile sign-off, check ir |
 | static IR, top at the workload | at most 2.0% | VDD 1.55%, VDD_SW 0.83%, VSS 1.59% | top sign-off, check ir |
 | static IR summed, 1.25 x peak | at most 3% | not yet run (it reads the top's report, which the run had not written) | `make ir-sum` |
-| DRC and LVS, both levels | no class beyond a stock block's | tile: pass (DRC on the 36 of 144 windows that sign-off samples); top: LVS pass, DRC not yet judged (72 of 448 windows when this was written) | sign-off |
+| DRC and LVS, both levels | no class beyond a stock block's | tile: pass (DRC on the 36 of 144 windows that sign-off samples); top: LVS pass, DRC not judged (274 of 448 windows when the run was stopped) | sign-off |
 | equivalence, final netlists | proved | pass (equiv and rtl) | sign-off |
 | memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
 | isolation, reset, power intent | clamps, enables, supplies, no X | pass | `make x-checks`, `make power-intent` |
@@ -79,8 +80,9 @@ are redone when their sources' content changes.
 
 Open:
 
-- The top's sign-off of the whole run had not ended: drc was at 72 of 448
-  windows, slowed threefold by the mutant check run beside it. The verdict
+- The top's sign-off of the whole run had not ended: drc was at 274 of 448
+  windows when the session had to stop, slowed threefold while the mutant
+  check and the own checks ran beside it. The verdict
   is therefore not yet known, and ir-sum, which reads it, has not run.
 - Flat timing misses its margins on two port paths of the new top layout
   (`signoff/pending`, key flat-timing): `pwr_sw_req` setup +10.7 ps at SS,
