@@ -368,6 +368,24 @@ missed setup at the slow corner by up to 22 ps. Resizing 55 of those cells
 met setup again without new hold misses, and the changed nets are routed
 again incrementally.
 
+Before its repairs the ``eco`` stage moves the register that drives
+``pwr_sw_req`` (through buffers and inverters alone), with those cells, to
+the core's south edge beside the pin, and clocks it from the nearest leaf of
+the tree there; the moved cells' nets are routed again. Left where placement
+put it, the register sat in the middle of the die, 256 um from its pin, and
+its path from the clock pin to the port took 371 ps at SS, which left flat
+timing (Pichincha-FEC verification, section Flat timing) 10.7 ps of the
+port's setup, where 25 are kept.
+
+The stage also keeps more hold on ``in_data`` in shift. Flat timing counts
+the port budgets from the register nearest the mean clock arrival of all
+registers, most of them in the tiles, and the tiles' registers are clocked
+earlier than the top's own, from whose mean the layout counts (32 ps on
+average at FF on the layout of commit ce33043). In shift, with its 8 ps of
+clock uncertainty, that left an ``in_data`` path 2.9 ps past hold in flat
+timing while the layout read it as met. The stage repairs shift hold with
+the minimum delay of ``in_data`` counted 40 ps earlier.
+
 Checks
 ------
 
