@@ -203,3 +203,51 @@ with ``signoff`` 1.6d::
 
     OPEN  frozen       0 of 1 items passed, 33 s
             error run: frozen.start is the final layout itself
+
+It was tried again on 26 December on the same build, with the same
+``signoff`` 1.6d and the same outcome; the release 1.1 sign-off file has not
+changed since the tag.
+
+Port paths of the top: the ECO stage (commit 31ffb74)
+------------------------------------------------------
+
+The two flat-timing misses above were traced first, with the tiles as
+netlists and the top's tree propagated, by the mean clock arrival of each
+group of registers on the layout of commit ce33043 (every eighth tile
+register, every top register)::
+
+    corner  tile registers (mean, min-max)  top registers (mean, min-max)
+    SS      545.6 ps (502.8-610.8)          588.0 ps (570.1-628.4)
+    FF      339.1 ps (306.3-396.1)          371.4 ps (360.0-400.3)
+
+The constraints take the port budgets from the register nearest the mean of
+all registers. Flat, that is a tile register; in the layout and in
+sign-off, which read the tile as its view, it is a register of the top,
+32 ps later at FF and 42 ps at SS. That gap took the ``in_data`` hold in
+shift from the layout's margin to +2.9 ps flat.
+
+A first try held the ``pwr_sw_req`` register in a region at the core's edge
+under its pin from the pins stage on. It met flat timing on that port
+(+198 ps), but the new placement gave a clock tree 30 ps later at the top's
+registers (mean 618.9 ps at SS), and the final stage's setup fell from +39.2
+to +4.3 ps, on ``in_sow`` into the input stage. It was dropped.
+
+The change kept works on the routed database instead, in the ECO stage, so
+that every stage up to route stays as it was (their DEFs have the same
+bytes as commit ce33043's):
+
+- the register of ``pwr_sw_req`` and the four buffers and inverters between
+  it and the port move to the core's edge beside the pin, and the register
+  takes its clock from the nearest leaf of the tree (81.2 um away); their
+  nets are routed again;
+- shift hold on ``in_data`` is repaired against a minimum input delay 40 ps
+  earlier than the constraints give (the shift repair added 511 hold
+  buffers).
+
+On that layout: the final stage reports setup +38.4 ps and hold +21.9 ps with
+no routing violation; ``make flat-timing`` passes (FLAT TIMING PASS, 3
+minutes on eight threads), setup +27.6 ps (inside the tiles, as before),
+hold +7.4 ps at FF in shift (``u_input_stage.word_data[249]``) and +9.7 ps
+elsewhere; ``signoff run --only slack,electrical`` in a folder of its own
+passed both (87 and 25 items). The top's Liberty views were written again;
+its LEF, bump map and pin list did not change.
