@@ -368,23 +368,25 @@ missed setup at the slow corner by up to 22 ps. Resizing 55 of those cells
 met setup again without new hold misses, and the changed nets are routed
 again incrementally.
 
-Before its repairs the ``eco`` stage moves the register that drives
+Before global route, the ``grt`` stage moves the register that drives
 ``pwr_sw_req`` (through buffers and inverters alone), with those cells, to
-the core's south edge beside the pin, and clocks it from the nearest leaf of
-the tree there; the moved cells' nets are routed again. Left where placement
-put it, the register sat in the middle of the die, 256 um from its pin, and
-its path from the clock pin to the port took 371 ps at SS, which left flat
-timing (Pichincha-FEC verification, section Flat timing) 10.7 ps of the
-port's setup, where 25 are kept.
+the core's south edge beside the pin, and clocks it from a buffer of its own
+beside it, fed from the input of the nearest leaf buffer of the tree, as the
+SRAMs are. Left where placement put it, the register sat in the middle of
+the die, 256 um from its pin, and its path from the clock pin to the port
+took 371 ps at SS, which left flat timing (Pichincha-FEC verification,
+section Flat timing) 10.7 ps of the port's setup, where 25 are kept. Hung on
+the leaf's own output, 81 um away, its clock pin saw 62 ps of slew at TT,
+where sign-off allows 60.
 
-The stage also keeps more hold on ``in_data`` in shift. Flat timing counts
-the port budgets from the register nearest the mean clock arrival of all
+The ``eco`` stage keeps more hold on ``in_data``. Flat timing counts the
+port budgets from the register nearest the mean clock arrival of all
 registers, most of them in the tiles, and the tiles' registers are clocked
 earlier than the top's own, from whose mean the layout counts (32 ps on
-average at FF on the layout of commit ce33043). In shift, with its 8 ps of
-clock uncertainty, that left an ``in_data`` path 2.9 ps past hold in flat
-timing while the layout read it as met. The stage repairs shift hold with
-the minimum delay of ``in_data`` counted 40 ps earlier.
+average at FF on the layout of commit ce33043). ``in_data`` paths that the
+layout read as met by 40 ps or more missed hold in flat timing by up to
+6.8 ps. The stage repairs hold, in the functional view and in shift, with
+the minimum delay of ``in_data`` counted 55 ps earlier.
 
 Checks
 ------

@@ -46,6 +46,16 @@ read_full_mode
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 set before_hold [count_cells]
 read_repair_view
+# Flat timing counts the port budgets from the register nearest the mean clock
+# arrival of all registers, the tiles' included, and the tiles' registers are
+# clocked earlier than the top's own, whose mean this session counts from (32
+# ps on average at the fast corner on the layout of commit ce33043; run record
+# Release 1.2). In_data paths that this session read as met by 40 ps or more
+# missed hold in flat timing by up to 6.8 ps in shift and 0.9 ps in full mode.
+# In both views here the minimum delay of in_data counts 55 ps earlier, so that
+# repair pads those paths by that much more.
+set in_data_hold_offset 55
+set_input_delay {*}[at_mean_arrival core_clk] -min -$in_data_hold_offset [get_ports {in_data[*]}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Shift runs at 10 ns, so its hold repair sees no setup limit on the D pins
@@ -53,15 +63,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
 # took an input path 64 ps past setup at 1 GHz. In shift only the ends that
 # miss the smaller shift margin are repaired, with nothing kept in hand.
 read_test_mode shift
-# Flat timing counts the port budgets from the register nearest the mean clock
-# arrival of all registers, the tiles' included, and the tiles' registers are
-# clocked earlier than the top's own, whose mean this session counts from: 32
-# ps on average at the fast corner, with the tiles as netlists (run record
-# Release 1.2). Shift has 8 ps of clock uncertainty, and there an input from
-# the west reached u_input_stage 2.9 ps after hold in flat timing. Here the
-# data inputs' minimum delay counts 40 ps earlier, so that repair pads those
-# paths by that much more.
-set_input_delay {*}[at_mean_arrival core_clk] -min -40 [get_ports {in_data[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -$in_data_hold_offset [get_ports {in_data[*]}]
 set shift_hold_margin 10
 repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only -setup_margin $::env(ECO_SETUP_MARGIN)
 read_full_mode
