@@ -232,15 +232,15 @@ under its pin from the pins stage on. It met flat timing on that port
 registers (mean 618.9 ps at SS), and the final stage's setup fell from +39.2
 to +4.3 ps, on ``in_sow`` into the input stage. It was dropped.
 
-The change kept works on the routed database instead, in the ECO stage, so
-that every stage up to route stays as it was (their DEFs have the same
+The second try worked on the routed database instead, in the ECO stage, so
+that every stage up to route stayed as it was (their DEFs have the same
 bytes as commit ce33043's):
 
 - the register of ``pwr_sw_req`` and the four buffers and inverters between
   it and the port move to the core's edge beside the pin, and the register
-  takes its clock from the nearest leaf of the tree (81.2 um away); their
-  nets are routed again;
-- shift hold on ``in_data`` is repaired against a minimum input delay 40 ps
+  took its clock from the output of the nearest leaf buffer of the tree
+  (81.2 um away); their nets were routed again;
+- shift hold on ``in_data`` was repaired against a minimum input delay 40 ps
   earlier than the constraints give (the shift repair added 511 hold
   buffers).
 
@@ -251,3 +251,72 @@ hold +7.4 ps at FF in shift (``u_input_stage.word_data[249]``) and +9.7 ps
 elsewhere; ``signoff run --only slack,electrical`` in a folder of its own
 passed both (87 and 25 items). The top's Liberty views were written again;
 its LEF, bump map and pin list did not change.
+
+Whole run of commit 7c1642f, stopped
+------------------------------------
+
+Commit 7c1642f (the second try, with the flat-timing row taken out of
+``signoff/pending``) was built and signed off by one ``make signoff`` in a
+clean clone, with ``build/`` linked to an empty folder and the lock in
+place, from 01:01. ``signoff`` was 1.6d. CI ran beside it on the same commit
+and passed, in 2,132 s with the machine shared.
+
+============================= ===================================================
+flows                         21 min; the top's final DEF and netlist and its
+                              views have the same bytes as the second try
+``fec_tile_release11``        **SIGNOFF PASS**: 27 checks passed (lock among
+                              them); n/a: macros, antenna, rebuilt, levels,
+                              goals, faults, record; 51 min. Figures as in the
+                              whole run of ce33043 above.
+``pichincha_fec_release12``   **clocks FAIL**: 28 of 32 items, slew at
+                              ``u_power_control.pwr_sw_req$_SDFFE_PP1P_/CLK``
+                              62.023 ps at TT in every mode, where 60 are
+                              allowed (1 of 9,798 clock pins); 23 other checks
+                              had passed, drc was at 48 of 448 windows
+                              (about one window a minute), mutants had not
+                              started
+============================= ===================================================
+
+The run was stopped at 03:27 by ending its processes, since the top could
+not pass and drc would not have ended within the session. The clock pin hung
+on the leaf's output 81 um away was the cause.
+
+Third try (commit 16635eb)
+--------------------------
+
+The register now gets a clock buffer of its own beside it, fed from the
+input of the nearest leaf buffer, as the SRAMs are in the clock tree stage.
+Done in the ECO stage, on nets whose wires had been taken away, it made that
+stage's hold repair pad the scan path into the register with some 30 hold
+buffers, which missed setup by 516 ps. The move (cells and buffer) now opens
+the global-route stage, on the placement and tree of the earlier stages,
+which are unchanged, so that the repairs of that stage and of the ECO see
+the moved cells on routed estimates. The ECO stage keeps the 40 ps of extra
+shift hold on ``in_data``. The final stage reports setup +40.5 ps and hold
++21.9 ps, with no routing violation; the top's Liberty views were written
+again, and its LEF, bump map and pin list did not change.
+
+Own flat timing on that layout failed, on hold at FF: ``in_data`` into
+``u_input_stage.word_data[369]`` at -6.8 ps in shift and -0.9 ps in full,
+lowpower and mbist, and ``word_data[366]`` at -2.7 ps in shift. Its setup
+and everything else passed (setup +27.6 ps, inside the tiles). The
+sign-off run started on it was stopped, since the layout had to change.
+
+Fourth try (commit 547afe0)
+---------------------------
+
+The ECO stage now repairs ``in_data`` hold against a minimum input delay
+55 ps earlier than the constraints give, in the functional view (margin 20
+ps) and in shift (only what misses, margin 10 ps). The stage added 5,309
+hold buffers. The final stage reports setup +32.2 ps and hold +22.2 ps, with
+no routing violation. ``make flat-timing`` passes (FLAT TIMING PASS, 3.6
+minutes on six threads)::
+
+        mode  corner  setup WNS  hold WNS  tile setup (vs +39.5)  tile hold (vs +9.1 at FF)  across edge
+        full    slow       27.6      31.0           27.6 (-11.9)                       31.0         41.1
+        full    fast          -       9.7                      -                 9.7 (+0.6)         34.9
+       shift    slow      382.7      31.0                 9027.6                       31.0        121.6
+       shift    fast          -       9.7                      -                 9.7 (+0.6)         34.9
+
+(lowpower and mbist read as full). The worst setup and hold of the block are
+inside the tiles again, as on the release 1.1 top.
