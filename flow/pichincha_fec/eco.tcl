@@ -31,9 +31,11 @@ global_route -start_incremental
 # Slew and load limits hold in every mode, so they are repaired with no
 # mode's constants set. Full mode holds the BIST selects at 1, which stops
 # the SRAM write-mask nets, and their 0.40 ns slew at the slow corner was
-# never seen here.
+# never seen here. The ECO's own wires are routed again after this repair,
+# and on the layout of commit 547afe0 one SRAM data net then reached 0.3221
+# ns of slew at SS, where sign-off allows 0.32, so 5% is kept in hand.
 clear_mode_constants
-repair_design
+repair_design -slew_margin 5
 read_full_mode
 
 # The hold repair of the earlier stages, on estimated wires, left some input
