@@ -320,3 +320,21 @@ minutes on six threads)::
 
 (lowpower and mbist read as full). The worst setup and hold of the block are
 inside the tiles again, as on the release 1.1 top.
+
+The sign-off run on that layout (``signoff run --only`` with every check but
+drc and mutants, in its own folder) failed electrical, 21 of 25 items: one
+pin, ``rebuffer626/Y``, a BUFx2 driving SRAM data inputs of bank 12, reached
+0.3221 ns of slew at SS in every mode, where 0.32 is allowed. Lock, rebuilt,
+size, structure, placement, design, equiv, crossings, grid, bench, rtl,
+coverage, power, macros, gatesim, lvs, parasitics, slack, corners and ir had
+passed; the run was stopped before clocks, constrained, sdc, exceptions and
+routing had ended, since the layout had to change.
+
+Fifth try (commit f30bffc)
+--------------------------
+
+The ECO stage's slew repair now keeps 5% in hand (``repair_design
+-slew_margin 5``), which resized six cells. The final stage reports setup
++28.9 ps and hold +22.2 ps, with no routing violation. ``make flat-timing``
+passes with the same figures as the fourth try (FLAT TIMING PASS; across the
+tile edges +41.0 ps setup at SS and +34.9 ps hold at FF).
