@@ -5,16 +5,18 @@ Release 1.2
 -----------
 
 ============================ ==================================================
-version                      1.2 (commit ce33043 with its records, not
-                             tagged yet)
+version                      1.2 (commit f30bffc with its records, not
+                             tagged)
 whole sign-off               ``make signoff`` from a clean checkout of commit
-                             ce33043: ``fec_tile_release11`` SIGNOFF PASS (26
-                             checks; lock had nothing to compare, see below),
-                             ``pichincha_fec_release12`` stopped before
-                             its end (drc at 274 of 448 windows; 26
-                             checks passed, mutants open); own
-                             checks by hand on that build: all passed but
-                             flat timing (two port paths, below)
+                             7c1642f: ``fec_tile_release11`` SIGNOFF PASS
+                             (27 checks); its top failed clocks on one clock
+                             pin and the run was stopped. The top was laid
+                             out again (commit f30bffc) and its sign-off run
+                             with every check but drc and mutants: 21
+                             checks passed, clocks, routing and six more had
+                             not ended when it was stopped. Own checks by
+                             hand on that build: all passed, flat timing
+                             among them; ir-sum could not run.
 release runs                 not made for release 1.2 (see below)
 hand-off package             not collected yet (it needs the top's verdict)
 ============================ ==================================================
@@ -44,23 +46,21 @@ throughput, latency              512 Gb/s, 200 cycles    512 Gb/s, 190 cycles in
 full mode with ``VDD_SW`` left   back in full mode       OFF 64 edges after the request falls,
 on after low power or a dip                              FULL at the next frame start after ARM
                                                          (bench runs lowpower and powerfault)
-setup at SS, every mode          met, 25 ps kept         tile +39.5 ps, top +45.4 ps (slack)
-hold at FF, every mode           met, 5 ps kept          tile +9.1 ps, top +21.8 ps (slack)
-flat timing, every mode          same margins            missed on two top ports: ``pwr_sw_req``
-                                                         setup +10.7 ps, ``in_data`` hold in shift
-                                                         +2.9 ps; inside the tiles +27.6 and +9.7
-                                                         ps (own check)
-static IR, top, workload         at most 2.0%            VDD 1.55%, VDD_SW 0.83%, VSS 1.59% (ir)
+setup at SS, every mode          met, 25 ps kept         tile +39.5 ps, top +32.3 ps (slack)
+hold at FF, every mode           met, 5 ps kept          tile +9.1 ps, top +21.9 ps (slack)
+flat timing, every mode          same margins            pass: +27.6 ps setup and +9.7 ps hold, both
+                                                         inside the tiles (own check)
+static IR, top, workload         at most 2.0%            VDD 1.54%, VSS 1.59%; VDD_SW 0.00% as the
+                                                         check's log reads, not examined (ir)
 DRC, LVS, equivalence            pass                    tile pass; top LVS and equivalence pass,
-                                                         DRC not yet judged
+                                                         DRC not run on the final layout
 mutants                          26 of 30, 14 of 20      tile 28 of 30 and 15 of 20; top 25 of 30
                                                          and 15 of 20 (``make mutants-top``)
 ================================ ======================= ===========================================
 
-The top is not signed off. Its whole run had not ended, its mutant check is
-open as in every release, and flat timing misses its margins on the two port
-paths above, which the next layout run of the top must mend. Release 1.1's
-known limitations stand unchanged.
+The top is not signed off. Its DRC was not run on the final layout, and its
+mutant check is open as in every release. Release 1.1's known limitations
+stand unchanged.
 
 Release 1.1
 -----------

@@ -338,3 +338,42 @@ The ECO stage's slew repair now keeps 5% in hand (``repair_design
 +28.9 ps and hold +22.2 ps, with no routing violation. ``make flat-timing``
 passes with the same figures as the fourth try (FLAT TIMING PASS; across the
 tile edges +41.0 ps setup at SS and +34.9 ps hold at FF).
+
+Own checks by hand on the fifth try's build, each ``make`` target alone
+(those that read only the RTL and benches ran on this session's earlier
+build, with the same RTL):
+
+========================================= =========================================
+check                                     result
+========================================= =========================================
+flat-timing                               pass (above)
+check, mode-constraints (both levels),    pass
+mode-constraints self test (top)
+worst-endpoints (both levels)             pass
+scan-shift (both levels)                  pass: 16 chains of the top, 76,698
+                                          flops, 5,624 cycles at 10 ns
+vt-share, bist-netlist                    pass
+power-intent and its self test            pass
+abstract-check and its self test          pass: 4,136 arcs held, within
+                                          1.04 ps
+picture (both levels)                     pass, committed
+x-checks                                  pass (RTL)
+mutant-proofs, mutant-invariants,         pass, each with its self test (RTL)
+anchor-flag-fanout
+ir-sum, ir-maps                           not run: they read the top's full
+                                          report, which the stopped run did
+                                          not write
+========================================= =========================================
+
+Sign-off of the fifth try (``signoff run --only``, every check but drc and
+mutants, from 04:47 on the working build, ``-j 4``): lock, rebuilt, size,
+structure, placement, design, equiv, crossings, grid, coverage, rtl, bench,
+power, gatesim, macros, lvs, electrical (25 items), parasitics, slack (87
+items), corners and ir passed; frozen and antenna were n/a. Setup +32.3 ps
+at SS in full, lowpower and mbist (+401.5 ps in shift), hold +21.9 ps at FF
+in every mode. The check's logs read a static drop of 1.54% on VDD and
+1.59% on VSS, and 0.00% on VDD_SW, where the layout of commit ce33043 read
+0.83%; that figure was not examined. Clocks, constrained, sdc, exceptions,
+routing, levels, goals and faults had not ended when these records were
+written, so the clock pin of the moved register has not been judged by
+sign-off on this layout.

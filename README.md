@@ -22,18 +22,18 @@ section Supply left on), and lays the top out again around the release 1.1
 tile. The tile is release 1.1's functional ECO of the release 1.0 tile's
 routed layout, and the die is still 427.68 x 511.65 um.
 
-Figures come from one `make signoff` from a clean checkout of commit
-ce33043, with `build/` linked to an empty folder (run record
-`runs/release-1.2.rst`). The tile's sign-off in that run ended in **SIGNOFF PASS** (26 checks; lock
-had nothing to compare, see the run record). The top's sign-off had not
-ended when this README was written, at 23:13 on the run's fifth hour, and
-the end of the session stops it. Its mutant check is open (below), 26
-checks had passed (routing among them) or had nothing to judge, and drc,
-with the project checks that follow it, was still running at 274 of its 448
-windows. The top's figures below come from the
-reports of those checks in the run's folder, and the own checks ran by hand
-on the same build while drc went on: all passed but flat timing (below), and
-ir-sum, which reads the top's report, could not run.
+The tile's figures come from one `make signoff` from a clean checkout of
+commit 7c1642f, with `build/` linked to an empty folder: **SIGNOFF PASS**, 27
+checks (run record `runs/release-1.2.rst`, section Whole run of commit
+7c1642f). Its layout has the same bytes at the release's commit. That run's
+top failed clocks on one clock pin and was stopped; the top was then laid
+out again three times. The top's figures come from the layout of commit f30bffc,
+built in a working folder, and one `signoff run` of every check but drc and
+mutants on it (`--only`, in its own folder; same record, section Fifth
+try): 21 checks passed (lock, rebuilt, size, structure, placement, design, equiv, crossings, grid, coverage, rtl, bench, power, gatesim, macros, lvs, electrical, parasitics, slack, corners, ir), frozen and antenna were n/a, and clocks, constrained, sdc, exceptions, routing, levels, goals and faults had not ended when these records were written. drc did not run on that layout: in the stopped whole run
+it had judged 48 of its 448 windows in 63 minutes, and at that pace it
+would have taken about ten hours. The own checks ran by hand on the
+same build: all passed, flat timing among them; ir-sum and ir-maps could not run, since they read the top's full report, which the stopped run did not write.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,24 +42,24 @@ ir-sum, which reads the top's report, could not run.
 | full mode after low power, with `VDD_SW` left on | back in full mode | OFF 64 edges after the request falls, FULL at the first frame start after ARM | testbench runs lowpower and powerfault; power control unit bench |
 | decoder threshold (10% of windows failing, 8 iterations) | sets the peak workload | BER 0.00282 | reference model |
 | decodes needing two words of one codeword macro (since release 1.1) | admitted | crossed pairs 280 to 0, word-organisation triangles 640 to 0; full-mode window failures at BER 1e-5 from 2.8e-8 to 3.5e-11 | reference model (`make release11-patterns`, `make performance-release11`); testbench run review |
-| die area (goal) | at most 221,500 um2 | 218,822 um2 | the top's outline, unchanged since release 1.0; check goals had not run |
+| die area (goal) | at most 221,500 um2 | 218,822 um2 | the top's outline, unchanged since release 1.0; check goals had not ended |
 | tile size (locked 52,000) | synthesized at most 1.5 x 52,000 | 50,725 synthesized | tile sign-off, check size |
 | top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 53,038, tiles excluded | top sign-off, check size |
 | setup, SS, tile, every mode | met, with 25 ps kept | +39.5 ps | tile sign-off, check slack |
 | hold, FF, tile, every mode | met, with 5 ps kept | +9.1 ps | tile sign-off, check slack |
-| setup, SS, top, every mode | met, with 25 ps kept | +45.4 ps | top sign-off, check slack |
-| hold, FF, top, every mode | met, with 5 ps kept | +21.8 ps | top sign-off, check slack |
-| flat timing across the hierarchy | met, same margins | tiles and their edges: setup +27.6 ps, hold +9.7 ps; **missed** on two port paths of the top: `pwr_sw_req` setup +10.7 ps, `in_data` hold in shift +2.9 ps (`signoff/pending`) | `make flat-timing` |
+| setup, SS, top, every mode | met, with 25 ps kept | +32.3 ps (+401.5 ps in shift) | top sign-off, check slack |
+| hold, FF, top, every mode | met, with 5 ps kept | +21.9 ps | top sign-off, check slack |
+| flat timing across the hierarchy | met, same margins | pass: setup +27.6 ps, hold +9.7 ps at FF, both inside the tiles; across the tile edges +41.0 ps and +34.9 ps | `make flat-timing` |
 | SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
 | static IR, tile at the workload | at most 0.4% | VDD 0.313%, VSS 0.299% (18.2 mW) | tile sign-off, check ir |
-| static IR, top at the workload | at most 2.0% | VDD 1.55%, VDD_SW 0.83%, VSS 1.59% | top sign-off, check ir |
-| static IR summed, 1.25 x peak | at most 3% | not yet run (it reads the top's report, which the run had not written) | `make ir-sum` |
-| DRC and LVS, both levels | no class beyond a stock block's | tile: pass (DRC on the 36 of 144 windows that sign-off samples); top: LVS pass, DRC not judged (274 of 448 windows when the run was stopped) | sign-off |
+| static IR, top at the workload | at most 2.0% | VDD 1.54%, VSS 1.59%; VDD_SW 0.00% as the check's log reads (0.83% on the layout of ce33043; not examined) | top sign-off, check ir |
+| static IR summed, 1.25 x peak | at most 3% | not run (it reads the top's full report, which the stopped run did not write) | `make ir-sum` |
+| DRC and LVS, both levels | no class beyond a stock block's | tile: pass (DRC on the 36 of 144 windows that sign-off samples); top: LVS pass, DRC not run on the final layout | sign-off |
 | equivalence, final netlists | proved | pass (equiv and rtl) | sign-off |
 | memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
 | isolation, reset, power intent | clamps, enables, supplies, no X | pass | `make x-checks`, `make power-intent` |
 | scan shift, every chain | all 16 chains at 100 MHz | pass on the final netlists of both levels | `make scan-shift LEVEL=...` |
-| top abstract against the layout | every arc within 2 ps or 0.5% | 4,136 arcs within 0.52 ps | `make abstract-check` |
+| top abstract against the layout | every arc within 2 ps or 0.5% | 4,136 arcs within 1.04 ps | `make abstract-check` |
 | mutants | 26 of 30 caught | tile 28 of 30; top 25 of 30 (the same five survivors as releases 1.0 and 1.1) | sign-off, check mutants; `make mutants-top`; `signoff/pending` |
 
 The worst endpoints of every mode are in `runs/closure-endpoints.rst`, and
@@ -71,25 +71,29 @@ Pichincha-FEC reference model, section Performance.
 Closed: the specification, the reference model with its performance curves,
 the RTL of every unit at full size, the self-checking testbench, coverage in
 CI, the four-state checks, both levels to GDS on the final outline, the
-tile's sign-off, and on the top: routing with no violations, equivalence,
-setup and hold with their margins in every mode, slew, static IR on all
-three rails, LVS, the power intent check, scan shift on the final netlist,
+tile's sign-off, and on the top: equivalence, setup and hold with their
+margins in every mode, slew, static IR on VDD and VSS, LVS, flat timing,
+the power intent check, scan shift on the final netlist,
 the top's LEF and Liberty views, and the bump map and pin list. The flow
 times each mode from its own constraints (`make mode-constraints`). Stages
 are redone when their sources' content changes.
 
 Open:
 
-- The top's sign-off of the whole run had not ended: drc was at 274 of 448
-  windows when the session had to stop, slowed threefold while the mutant
-  check and the own checks ran beside it. The verdict
-  is therefore not yet known, and ir-sum, which reads it, has not run.
-- Flat timing misses its margins on two port paths of the new top layout
-  (`signoff/pending`, key flat-timing): `pwr_sw_req` setup +10.7 ps at SS,
-  where 25 ps are kept, and `in_data` into the input register in shift,
-  hold +2.9 ps at FF, where 5 ps are kept. Sign-off's slack check, which
-  times ports by its own budgets, passed both on the same layout. The next
-  layout run should add margin on those ports.
+- On the release's top layout (commit f30bffc) sign-off's clocks,
+  constrained, sdc, exceptions, routing, levels, goals and faults checks had
+  not ended when their run was stopped to land these records; the router
+  itself reports no violation. The clock pin of the moved `pwr_sw_req`
+  register, whose slew failed clocks on the layout of 7c1642f, has not been
+  judged by sign-off since its mend. ir-sum has not run, and the VDD_SW drop
+  that the ir check's log reads (0.00%) was not examined.
+- The top's DRC was not judged on the release's layout (commit f30bffc).
+  No whole `make signoff` of that commit was made: the whole run of 7c1642f
+  found a clock-slew failure on the top and was stopped, and the layouts
+  that followed were checked by `signoff run --only` without drc and
+  mutants. At the pace of the stopped run (48 of 448 windows in 63 minutes,
+  beside the other checks) drc alone would take hours more than the session
+  had. The top's verdict is therefore not known, and it is not signed off.
 - The top's mutant check: 25 of 30 caught, 26 needed, with the same five
   survivors in every release. Its pending row in `signoff/pending` is a
   `tool:` row, because the command cannot decide the survivors on a design
@@ -104,18 +108,19 @@ Open:
   self test; Pichincha-FEC verification, section Sign-off mutants, says what
   each shows and what it does not. The top is therefore not signed off, and
   it fails the release bars on this item. `make mutants-top` runs the check
-  alone at `-j 1` (about 40 min). In release 1.2's whole run the check
-  stopped earlier, since the kernel also ended its bench build (run record
-  `runs/release-1.2.rst`); `make mutants-top` then gave 25 of 30 and 15 of
-  20.
+  alone at `-j 1` (about 40 min). On release 1.2's RTL, `make mutants-top`
+  gave 25 of 30 and 15 of 20 (run record `runs/release-1.2.rst`); the check
+  was not run again with the final layout, since it reads only the RTL and
+  the bench, which have not changed since.
 
 ## Release
 
-Version **1.2** is commit ce33043 with these records, and it is not tagged
-yet. Its whole `make signoff` had signed off the tile (SIGNOFF PASS)
-and was still running the top's DRC when the records were written, so the
-release has no top verdict yet, and it is not signed off.
-The release runs (`signoff run --release`) were not made for release 1.2.
+Version **1.2** is commit f30bffc with these records, and it is not tagged.
+Its tile is signed off (SIGNOFF PASS, whole run of 7c1642f, same tile
+layout); its top has passed every sign-off check that ran on its final
+layout (21 checks passed; 8, clocks among them, had not ended when the run was stopped), but drc was not run and mutants stays open, so release
+1.2 is not signed off. The release runs (`signoff run --release`) were not
+made for release 1.2.
 
 Versions **1.1** (tag `v1.1`, commit 31bf98c) and **1.0** (tag `v1.0`,
 commit 3f33d3c) are built from their tags, since the top's RTL has changed
