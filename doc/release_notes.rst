@@ -12,9 +12,9 @@ whole sign-off               ``make signoff`` from a clean checkout of commit
                              (27 checks); its top failed clocks on one clock
                              pin and the run was stopped. The top was laid
                              out again (commit f30bffc) and its sign-off run
-                             with every check but drc and mutants: 21
-                             checks passed, clocks, routing and six more had
-                             not ended when it was stopped. Own checks by
+                             with every check but drc and mutants: 22
+                             checks passed, clocks and six more had not
+                             ended when it was stopped. Own checks by
                              hand on that build: all passed, flat timing
                              among them; ir-sum could not run.
 release runs                 not made for release 1.2 (see below)

@@ -369,11 +369,10 @@ Sign-off of the fifth try (``signoff run --only``, every check but drc and
 mutants, from 04:47 on the working build, ``-j 4``): lock, rebuilt, size,
 structure, placement, design, equiv, crossings, grid, coverage, rtl, bench,
 power, gatesim, macros, lvs, electrical (25 items), parasitics, slack (87
-items), corners and ir passed; frozen and antenna were n/a. Setup +32.3 ps
+items), corners, ir and routing passed; frozen and antenna were n/a. Setup +32.3 ps
 at SS in full, lowpower and mbist (+401.5 ps in shift), hold +21.9 ps at FF
 in every mode. The check's logs read a static drop of 1.54% on VDD and
 1.59% on VSS, and 0.00% on VDD_SW, where the layout of commit ce33043 read
 0.83%; that figure was not examined. Clocks, constrained, sdc, exceptions,
-routing, levels, goals and faults had not ended when these records were
-written, so the clock pin of the moved register has not been judged by
+levels, goals and faults had not ended when these records were written, so the clock pin of the moved register has not been judged by
 sign-off on this layout.

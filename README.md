@@ -30,7 +30,7 @@ top failed clocks on one clock pin and was stopped; the top was then laid
 out again three times. The top's figures come from the layout of commit f30bffc,
 built in a working folder, and one `signoff run` of every check but drc and
 mutants on it (`--only`, in its own folder; same record, section Fifth
-try): 21 checks passed (lock, rebuilt, size, structure, placement, design, equiv, crossings, grid, coverage, rtl, bench, power, gatesim, macros, lvs, electrical, parasitics, slack, corners, ir), frozen and antenna were n/a, and clocks, constrained, sdc, exceptions, routing, levels, goals and faults had not ended when these records were written. drc did not run on that layout: in the stopped whole run
+try): 22 checks passed (lock, rebuilt, size, structure, placement, design, equiv, crossings, grid, coverage, rtl, bench, power, gatesim, macros, lvs, electrical, parasitics, slack, corners, ir, routing), frozen and antenna were n/a, and clocks, constrained, sdc, exceptions, levels, goals and faults had not ended when these records were written. drc did not run on that layout: in the stopped whole run
 it had judged 48 of its 448 windows in 63 minutes, and at that pace it
 would have taken about ten hours. The own checks ran by hand on the
 same build: all passed, flat timing among them; ir-sum and ir-maps could not run, since they read the top's full report, which the stopped run did not write.
@@ -81,9 +81,8 @@ are redone when their sources' content changes.
 Open:
 
 - On the release's top layout (commit f30bffc) sign-off's clocks,
-  constrained, sdc, exceptions, routing, levels, goals and faults checks had
-  not ended when their run was stopped to land these records; the router
-  itself reports no violation. The clock pin of the moved `pwr_sw_req`
+  constrained, sdc, exceptions, levels, goals and faults checks had not
+  ended when their run was stopped to land these records. The clock pin of the moved `pwr_sw_req`
   register, whose slew failed clocks on the layout of 7c1642f, has not been
   judged by sign-off since its mend. ir-sum has not run, and the VDD_SW drop
   that the ir check's log reads (0.00%) was not examined.
@@ -118,7 +117,7 @@ Open:
 Version **1.2** is commit f30bffc with these records, and it is not tagged.
 Its tile is signed off (SIGNOFF PASS, whole run of 7c1642f, same tile
 layout); its top has passed every sign-off check that ran on its final
-layout (21 checks passed; 8, clocks among them, had not ended when the run was stopped), but drc was not run and mutants stays open, so release
+layout (22 checks passed; 7, clocks among them, had not ended when the run was stopped), but drc was not run and mutants stays open, so release
 1.2 is not signed off. The release runs (`signoff run --release`) were not
 made for release 1.2.
 
