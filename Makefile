@@ -168,22 +168,37 @@ bench: eco-rtl
 # than the machine has (see signoff/pending). The tile's runs in CI. CI builds
 # the release 1.0 tile, the release 1.1 tile's ECO on it and the top to
 # placement.
+# After the ECO's RTL, three independent chains run side by side, each at its
+# own pinned thread count (four), so that a run repeats exactly: the RTL's
+# tests and sign-off's RTL checks, the layout and the checks that read it, and
+# the simulations of the own checks. Each chain calls make with -j1, so that
+# steps inside a chain keep their order. The RTL checks write to folders of
+# their own, since make early empties the top's default sign-off folder.
+CI_MAKE = $(MAKE) -j1
+.PHONY: ci-rtl ci-layout ci-sims
 ci:
+	$(CI_MAKE) eco-rtl
+	$(MAKE) -j3 --output-sync=target ci-rtl ci-layout ci-sims
+
+ci-rtl:
 	python3 -m pytest -q tests -p no:cacheprovider
-	$(MAKE) eco-rtl
-	signoff run signoff/$(TOP_LEVEL).toml -j 4 --only lock,design,bench,coverage
-	signoff run signoff/$(TILE_LEVEL).toml -j 4 --only lock,design,bench,coverage,mutants
-	$(MAKE) top
-	$(MAKE) check
-	$(MAKE) early
-	$(MAKE) LEVEL=fec_tile mode-constraints
-	$(MAKE) LEVEL=$(TOP_LEVEL) mode-constraints mode-constraints-selftest
-	$(MAKE) LEVEL=fec_tile equiv
-	$(MAKE) LEVEL=fec_tile scan-shift
-	$(MAKE) LEVEL=$(TOP_LEVEL) scan-shift
-	$(MAKE) x-checks
-	$(MAKE) vt-share
-	$(MAKE) mutant-invariants mutant-invariants-selftest
+	signoff run signoff/$(TOP_LEVEL).toml -j 4 --only lock,design,bench,coverage --out build/signoff/ci-$(TOP_LEVEL)
+	signoff run signoff/$(TILE_LEVEL).toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-$(TILE_LEVEL)
+
+ci-layout:
+	$(CI_MAKE) top
+	$(CI_MAKE) check
+	$(CI_MAKE) early
+	$(CI_MAKE) LEVEL=fec_tile mode-constraints
+	$(CI_MAKE) LEVEL=$(TOP_LEVEL) mode-constraints mode-constraints-selftest
+	$(CI_MAKE) LEVEL=fec_tile equiv
+	$(CI_MAKE) LEVEL=fec_tile scan-shift
+	$(CI_MAKE) LEVEL=$(TOP_LEVEL) scan-shift
+	$(CI_MAKE) vt-share
+
+ci-sims:
+	$(CI_MAKE) x-checks
+	$(CI_MAKE) mutant-invariants mutant-invariants-selftest
 
 # sign-off of both levels from the committed files, then the own checks
 # Every step runs even when one before it failed, and a summary line gives
