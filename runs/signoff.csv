@@ -63,3 +63,20 @@ pichincha_fec_release11,setup_slack_ns,0.041974
 pichincha_fec_release11,synth_cells,51456
 pichincha_fec_release11,timed_endpoints,112610
 pichincha_fec_release11,wire_length_um,2.16152e+06
+pichincha_fec_release12,bench_cycles,1225
+pichincha_fec_release12,bench_latency_cycles,190
+pichincha_fec_release12,bench_throughput_gbps,512
+pichincha_fec_release12,cell_area_um2,10782.8
+pichincha_fec_release12,core_area_um2,90132.2
+pichincha_fec_release12,die_area_um2,218822
+pichincha_fec_release12,excepted_endpoints,658
+pichincha_fec_release12,exceptions,21
+pichincha_fec_release12,hold_slack_ns,0.021879
+pichincha_fec_release12,max_delays_ns,1
+pichincha_fec_release12,multicycles,3
+pichincha_fec_release12,period_ns,1
+pichincha_fec_release12,power_mw,545.976
+pichincha_fec_release12,setup_slack_ns,0.032254
+pichincha_fec_release12,synth_cells,52974
+pichincha_fec_release12,timed_endpoints,112618
+pichincha_fec_release12,wire_length_um,2.14889e+06

@@ -160,7 +160,9 @@ with the floorplan check, the check that every mode's constraints read alone
 in the flow, equivalence of the tile's netlist against the RTL,
 `signoff run --early` on both levels, the scan shift simulation of both levels,
 the four-state checks, and the bench runs with the mutant-invariant checkers
-and their self test. It needs the installed EDA tools described in `tools/README.rst` and
+and their self test. After the ECO's RTL, three chains run side by side,
+each serial and at four threads: the RTL checks, the layout with the checks
+that read it, and the own checks' simulations. It needs the installed EDA tools described in `tools/README.rst` and
 the sign-off command `signoff`, which judges every result; `.ci/run` installs
 the Python packages it uses.
 
