@@ -250,7 +250,9 @@ arcs of the data and control ports moved by 39 ps at the median and by at
 most 147 ps at SS (the clock-to-output of ``out_data``, which grew) and 79 ps
 at FF, and those of the scan and TAP ports by up to 456 ps. The chip must
 therefore time the block with the release 1.2 views. ``make handoff``
-collects release 1.2's package from the release 1.2 levels' runs. Releases
+collects release 1.2's package from the release 1.2 levels' runs; it has not
+been collected yet, since the top's sign-off read the tile from another
+build than its own (Pichincha-FEC release notes, section Release 1.2). Releases
 1.0 and 1.1 are built, and their packages collected, from the tags ``v1.0``
 and ``v1.1``.
 

@@ -5,20 +5,25 @@ Release 1.2
 -----------
 
 ============================ ==================================================
-version                      1.2 (commit f30bffc with its records, not
-                             tagged)
+version                      1.2 (tag ``v1.2``: the design of commit f30bffc
+                             with its records)
 whole sign-off               ``make signoff`` from a clean checkout of commit
                              7c1642f: ``fec_tile_release11`` SIGNOFF PASS
                              (27 checks); its top failed clocks on one clock
                              pin and the run was stopped. The top was laid
-                             out again (commit f30bffc) and its sign-off run
-                             with every check but drc and mutants: 22
-                             checks passed, clocks and six more had not
-                             ended when it was stopped. Own checks by
-                             hand on that build: all passed, flat timing
-                             among them; ir-sum could not run.
-release runs                 not made for release 1.2 (see below)
-hand-off package             not collected yet (it needs the top's verdict)
+                             out again (commit f30bffc), and one ``signoff
+                             run --record`` of every check on that layout,
+                             with the tile from the 7c1642f run's build,
+                             gave ``pichincha_fec_release12`` SIGNOFF OPEN:
+                             29 checks passed, drc among them, mutants open
+                             on its ``tool:`` row. Own checks on that build:
+                             all passed, flat timing and ir-sum among them.
+release runs                 not made for release 1.2
+hand-off package             not collected: the top's run read the tile from
+                             another build folder, and ``make handoff``
+                             refuses a package whose files differ from those
+                             the runs judged (the tile's GDS differs in its
+                             dates)
 ============================ ==================================================
 
 Release 1.2 mends the power sequencer in the top. A regulator may keep
@@ -50,17 +55,17 @@ setup at SS, every mode          met, 25 ps kept         tile +39.5 ps, top +32.
 hold at FF, every mode           met, 5 ps kept          tile +9.1 ps, top +21.9 ps (slack)
 flat timing, every mode          same margins            pass: +27.6 ps setup and +9.7 ps hold, both
                                                          inside the tiles (own check)
-static IR, top, workload         at most 2.0%            VDD 1.54%, VSS 1.59%; VDD_SW 0.00% as the
-                                                         check's log reads, not examined (ir)
-DRC, LVS, equivalence            pass                    tile pass; top LVS and equivalence pass,
-                                                         DRC not run on the final layout
+static IR, top, workload         at most 2.0%            VDD 1.55%, VSS 1.59%, VDD_SW 0.83% (ir);
+                                                         summed with the tile at 1.25 x peak: VDD
+                                                         2.33%, VDD_SW 1.43% of 3% (ir-sum)
+DRC, LVS, equivalence            pass                    pass at both levels (drc, lvs, equiv)
 mutants                          26 of 30, 14 of 20      tile 28 of 30 and 15 of 20; top 25 of 30
                                                          and 15 of 20 (``make mutants-top``)
 ================================ ======================= ===========================================
 
-The top is not signed off. Its DRC was not run on the final layout, and its
-mutant check is open as in every release. Release 1.1's known limitations
-stand unchanged.
+The top's verdict is SIGNOFF OPEN: its mutant check is open as in every
+release, on a ``tool:`` row, and own checks stand in for its five survivors.
+Release 1.1's known limitations stand unchanged.
 
 Release 1.1
 -----------

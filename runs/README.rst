@@ -51,4 +51,8 @@ release-1.2                   top 1.2       GDS            +37.6    0         +1
 release-1.2                   top 1.2       GDS            +39.2    0         +22.6 FF  0         0 router   commit ce33043 (router), 53,038 cells
 release-1.2                   fec_tile 1.1  sign-off PASS  +39.5    0         +9.1 FF   n/a       0          whole make signoff, commit ce33043
 release-1.2                   top 1.2       sign-off       +45.4    0         +21.8 FF  n/a       running    same run, stopped: drc 274 of 448 windows
+release-1.2                   fec_tile 1.1  sign-off PASS  +39.5    0         +9.1 FF   n/a       0          whole make signoff, commit 7c1642f
+release-1.2                   top 1.2       sign-off FAIL  n/a      n/a       n/a       n/a       stopped    same run: clocks, slew 62.0 ps at one pin
+release-1.2                   top 1.2       GDS            +28.9    0         +22.2 FF  0         0 router   commit f30bffc (router), the release's
+release-1.2                   top 1.2       sign-off OPEN  +32.3    0         +21.9 FF  n/a       0          build of f30bffc, --record: mutants open
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================

@@ -373,6 +373,109 @@ items), corners, ir and routing passed; frozen and antenna were n/a. Setup +32.3
 at SS in full, lowpower and mbist (+401.5 ps in shift), hold +21.9 ps at FF
 in every mode. The check's logs read a static drop of 1.54% on VDD and
 1.59% on VSS, and 0.00% on VDD_SW, where the layout of commit ce33043 read
-0.83%; that figure was not examined. Clocks, constrained, sdc, exceptions,
+0.83%; the next section gives the cause, and the whole runs below the
+figures with the tiles' power. Clocks, constrained, sdc, exceptions,
 levels, goals and faults had not ended when these records were written, so the clock pin of the moved register has not been judged by
 sign-off on this layout.
+
+Why the sign-off of the fifth try read 0.00% on VDD_SW
+------------------------------------------------------
+
+Sign-off counts each hardened tile in the top's power, and in its static
+drop, with the power of the tile's own run, which it finds under
+``build/signoff`` by the bytes of the tile's GDS. The tile's report in the
+working build came from the whole run of commit 7c1642f, whose tile GDS was
+streamed in that run's own clean folder. A GDS stream carries the date of
+each structure, so the working build's tile GDS, of the same layout, differs
+from it in 1,480 bytes, all of them dates (``cmp -l``; same size, 89,623,222
+bytes; DEF, netlist, LEF and the three Liberty views equal by SHA-256). The
+run therefore found no report for the tile and counted it at 0 mW: VDD_SW,
+which feeds only tiles 4 to 7, read 0.00%, and the top's power and its VDD
+drop left the tiles out. The same held for a first whole run of this session,
+which printed the note "the power of ... fec_tile is only what Liberty and
+power.macro_mw state"; it was stopped after 31 minutes. The whole runs below
+read the tile from the 7c1642f run's build (``-D tile=``), which that
+report was made on, and printed "each fec_tile counts with the 18.23 mW of
+its own run". ``make signoff`` builds and judges both levels in one folder
+and is not affected.
+
+Whole sign-off of the fifth try
+-------------------------------
+
+Two runs of every check on the working build of commit f30bffc (the top's
+layout of the release; the tile from the build of the 7c1642f whole run),
+each in its own folder, with nothing else running beside them but CI, at the
+lowest priority, during the first 16 minutes of the first::
+
+    signoff run signoff/pichincha_fec_release12.toml -j 12 \
+        -D tile=BUILD_OF_7c1642f/flow/fec_tile_release11 --out build/signoff/release12-whole
+
+(``BUILD_OF_7c1642f`` stands for the build folder of that whole run.)
+
+The first (-j 12, 6,526 s) passed 29 checks and failed one, record, since
+``runs/signoff.csv`` had no row for the level: that row is written by a run
+with ``--record``. The second, the same command at ``-j 14`` with
+``--record``, is the release's run:
+
+    SIGNOFF OPEN pichincha_fec_release12 (not signed off): 29 passed;
+    open: mutants; not applicable: frozen, antenna, faults, record
+    exit 0 after 5233 s
+
+Lock, rebuilt, size, structure, placement, design, equiv, crossings, grid,
+coverage, rtl, bench, gatesim, macros, lvs, electrical, parasitics, slack,
+corners, power, ir, exceptions, clocks, constrained, sdc, routing, drc,
+levels and goals passed; record wrote its 17 figures to ``runs/signoff.csv``.
+The figures, the same in both runs:
+
+=============================== =============================================
+figure                          value
+=============================== =============================================
+setup slack, SS                 +32.3 ps in full, lowpower and mbist; +401.5
+                                ps in shift
+hold slack, FF                  +21.9 ps in every mode
+clock slew, worst pin           44.0 ps (limit 60; the moved ``pwr_sw_req``
+                                register no longer the worst)
+clock skew (the run's figure)   42.6 ps
+power at the workload, TT       546 mW, each tile at the 18.23 mW of its own
+                                run
+static drop                     VDD 1.55%, VSS 1.59%, VDD_SW 0.83% (limit 2%)
+drc                             0 violations on 448 of 2,236 windows (the
+                                kit's deck; 460,603 markers in 16 rules that
+                                stock blocks break too, which sign-off does
+                                not judge); the check ended 5,216 s into the
+                                run, its windows running from 09:41 to 10:36
+synthesized cells               52,974 (tiles excluded)
+die area                        218,822 um2
+=============================== =============================================
+
+The mutant check ran at ``-j 12`` and ``-j 14`` inside these runs: the
+kernel ended its search's and its proof's netlist steps (about 25 GB each)
+once they ran side by side, as recorded for release 1.0, so its row stays a
+``tool:`` row. Its survivors are the five of every release (2, 7, 10, 19,
+27), with 25 of 30 caught.
+
+The exceptions check notes that the multicycle path on ``scan_in`` and the
+false path to ``scan_out`` outside shift (constraints of the top, scan
+section) are not proved by sign-off; the constraints give their proof
+(sign-off's equivalence with ``scan_en`` at 0, and the RTL reads ``scan_in``
+only at the tiles' ports, which the tile leaves unread).
+
+``make ir-sum`` on these reports (the tile's from the 7c1642f run)::
+
+    rail       top %  tile %   sum %  x1.25 %  limit %  result
+    VDD        1.548   0.313   1.861    2.327     3.00  pass
+    VDD_SW     0.833   0.313   1.146    1.433     3.00  pass
+    ir_sum: PASS: both rails within 3% at 1.25 times the peak workload
+
+``make ir-maps`` drew the top's drop maps again from this run (the VDD_SW
+map came out with the same bytes as before). With these two, every own check
+has passed on the release's build (table above).
+
+``tool:`` rows tried again
+--------------------------
+
+With sign-off still at 1.6d, release 1.1's frozen row was run again on its
+build (``signoff run signoff/pichincha_fec_release11.toml --only frozen``):
+it stopped with the same message, "frozen.start is the final layout itself".
+The top's mutant check ran again inside both whole runs above, with the
+outcome its row gives. Both rows stand.

@@ -25,15 +25,16 @@ routed layout, and the die is still 427.68 x 511.65 um.
 The tile's figures come from one `make signoff` from a clean checkout of
 commit 7c1642f, with `build/` linked to an empty folder: **SIGNOFF PASS**, 27
 checks (run record `runs/release-1.2.rst`, section Whole run of commit
-7c1642f). Its layout has the same bytes at the release's commit. That run's
+7c1642f). Its DEF, netlist and views have the same bytes at the release's
+commit. That run's
 top failed clocks on one clock pin and was stopped; the top was then laid
-out again three times. The top's figures come from the layout of commit f30bffc,
-built in a working folder, and one `signoff run` of every check but drc and
-mutants on it (`--only`, in its own folder; same record, section Fifth
-try): 22 checks passed (lock, rebuilt, size, structure, placement, design, equiv, crossings, grid, coverage, rtl, bench, power, gatesim, macros, lvs, electrical, parasitics, slack, corners, ir, routing), frozen and antenna were n/a, and clocks, constrained, sdc, exceptions, levels, goals and faults had not ended when these records were written. drc did not run on that layout: in the stopped whole run
-it had judged 48 of its 448 windows in 63 minutes, and at that pace it
-would have taken about ten hours. The own checks ran by hand on the
-same build: all passed, flat timing among them; ir-sum and ir-maps could not run, since they read the top's full report, which the stopped run did not write.
+out again, and the layout of commit f30bffc is the release's. The top's
+figures come from one `signoff run --record` of every check on that layout,
+built in a working folder, with the tile read from the 7c1642f run's build
+(same record, section Whole sign-off of the fifth try): **SIGNOFF OPEN**, 29
+checks passed, drc among them, and mutants open on its `tool:` row in
+`signoff/pending`; frozen, antenna, faults and record were n/a. The own
+checks ran on the same build, and all passed.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,7 +43,7 @@ same build: all passed, flat timing among them; ir-sum and ir-maps could not run
 | full mode after low power, with `VDD_SW` left on | back in full mode | OFF 64 edges after the request falls, FULL at the first frame start after ARM | testbench runs lowpower and powerfault; power control unit bench |
 | decoder threshold (10% of windows failing, 8 iterations) | sets the peak workload | BER 0.00282 | reference model |
 | decodes needing two words of one codeword macro (since release 1.1) | admitted | crossed pairs 280 to 0, word-organisation triangles 640 to 0; full-mode window failures at BER 1e-5 from 2.8e-8 to 3.5e-11 | reference model (`make release11-patterns`, `make performance-release11`); testbench run review |
-| die area (goal) | at most 221,500 um2 | 218,822 um2 | the top's outline, unchanged since release 1.0; check goals had not ended |
+| die area (goal) | at most 221,500 um2 | 218,822 um2 | top sign-off, check goals; the outline of release 1.0 |
 | tile size (locked 52,000) | synthesized at most 1.5 x 52,000 | 50,725 synthesized | tile sign-off, check size |
 | top size (locked 40,000) | synthesized at most 1.5 x 40,000 | 53,038, tiles excluded | top sign-off, check size |
 | setup, SS, tile, every mode | met, with 25 ps kept | +39.5 ps | tile sign-off, check slack |
@@ -52,9 +53,9 @@ same build: all passed, flat timing among them; ir-sum and ir-maps could not run
 | flat timing across the hierarchy | met, same margins | pass: setup +27.6 ps, hold +9.7 ps at FF, both inside the tiles; across the tile edges +41.0 ps and +34.9 ps | `make flat-timing` |
 | SLVT share, all levels | at most 25% of cells | 0% | `make vt-share` |
 | static IR, tile at the workload | at most 0.4% | VDD 0.313%, VSS 0.299% (18.2 mW) | tile sign-off, check ir |
-| static IR, top at the workload | at most 2.0% | VDD 1.54%, VSS 1.59%; VDD_SW 0.00% as the check's log reads (0.83% on the layout of ce33043; not examined) | top sign-off, check ir |
-| static IR summed, 1.25 x peak | at most 3% | not run (it reads the top's full report, which the stopped run did not write) | `make ir-sum` |
-| DRC and LVS, both levels | no class beyond a stock block's | tile: pass (DRC on the 36 of 144 windows that sign-off samples); top: LVS pass, DRC not run on the final layout | sign-off |
+| static IR, top at the workload | at most 2.0% | VDD 1.55%, VSS 1.59%, VDD_SW 0.83% (546 mW, each tile at its own run's 18.23 mW) | top sign-off, check ir |
+| static IR summed, 1.25 x peak | at most 3% | VDD 2.33%, VDD_SW 1.43% | `make ir-sum` |
+| DRC and LVS, both levels | no class beyond a stock block's | pass: DRC on the windows that sign-off samples (tile 36 of 144, top 448 of 2,236), 0 violations | sign-off |
 | equivalence, final netlists | proved | pass (equiv and rtl) | sign-off |
 | memory BIST, every macro | pass | pass on the RTL and on the top's final netlist | testbench run mbist; `make bist-netlist` |
 | isolation, reset, power intent | clamps, enables, supplies, no X | pass | `make x-checks`, `make power-intent` |
@@ -71,33 +72,22 @@ Pichincha-FEC reference model, section Performance.
 Closed: the specification, the reference model with its performance curves,
 the RTL of every unit at full size, the self-checking testbench, coverage in
 CI, the four-state checks, both levels to GDS on the final outline, the
-tile's sign-off, and on the top: equivalence, setup and hold with their
-margins in every mode, slew, static IR on VDD and VSS, LVS, flat timing,
-the power intent check, scan shift on the final netlist,
-the top's LEF and Liberty views, and the bump map and pin list. The flow
-times each mode from its own constraints (`make mode-constraints`). Stages
-are redone when their sources' content changes.
+tile's sign-off, and on the top every sign-off check but mutants (drc,
+equivalence, setup and hold with their margins in every mode, clocks, slew,
+static IR on all three rails, LVS among them), flat timing, the summed IR
+drop, the power intent check, scan shift on the final netlist, the top's LEF
+and Liberty views, and the bump map and pin list. The flow times each mode
+from its own constraints (`make mode-constraints`). Stages are redone when
+their sources' content changes.
 
 Open:
 
-- On the release's top layout (commit f30bffc) sign-off's clocks,
-  constrained, sdc, exceptions, levels, goals and faults checks had not
-  ended when their run was stopped to land these records. The clock pin of the moved `pwr_sw_req`
-  register, whose slew failed clocks on the layout of 7c1642f, has not been
-  judged by sign-off since its mend. ir-sum has not run, and the VDD_SW drop
-  that the ir check's log reads (0.00%) was not examined.
-- The top's DRC was not judged on the release's layout (commit f30bffc).
-  No whole `make signoff` of that commit was made: the whole run of 7c1642f
-  found a clock-slew failure on the top and was stopped, and the layouts
-  that followed were checked by `signoff run --only` without drc and
-  mutants. At the pace of the stopped run (48 of 448 windows in 63 minutes,
-  beside the other checks) drc alone would take hours more than the session
-  had. The top's verdict is therefore not known, and it is not signed off.
 - The top's mutant check: 25 of 30 caught, 26 needed, with the same five
   survivors in every release. Its pending row in `signoff/pending` is a
   `tool:` row, because the command cannot decide the survivors on a design
-  of this size. At `-j 4` the kernel ends its proof's and search's netlist
-  steps, which run side by side (21 to 26 GB each). At `-j 1`, also with
+  of this size. At `-j 4` and more the kernel ends its proof's and search's
+  netlist steps, which run side by side (21 to 26 GB each); so it did again
+  in release 1.2's whole runs at `-j 12` and `-j 14`. At `-j 1`, also with
   `patience = 30`, both finish, but the search calls the design too large
   and every survivor's proof stops at a CPU limit of 20 s that patience does
   not raise (run record `runs/mutants-patience.rst`). Run by hand with 600 to
@@ -105,21 +95,31 @@ Open:
   stand in for all five: `make mutant-proofs` (2, 10, 27), `make
   mutant-invariants` (7, 19) and `make anchor-flag-fanout` (19), each with a
   self test; Pichincha-FEC verification, section Sign-off mutants, says what
-  each shows and what it does not. The top is therefore not signed off, and
-  it fails the release bars on this item. `make mutants-top` runs the check
-  alone at `-j 1` (about 40 min). On release 1.2's RTL, `make mutants-top`
-  gave 25 of 30 and 15 of 20 (run record `runs/release-1.2.rst`); the check
-  was not run again with the final layout, since it reads only the RTL and
-  the bench, which have not changed since.
+  each shows and what it does not. The top's verdict is therefore SIGNOFF
+  OPEN, not PASS, and it fails the release bars on this item. `make
+  mutants-top` runs the check alone at `-j 1` (about 40 min); on release
+  1.2's RTL it gave 25 of 30 and 15 of 20 (run record `runs/release-1.2.rst`).
+- No whole `make signoff` of the release's commit exists: the top's sign-off
+  ran on a working build, with the tile read from the build of the whole run
+  of 7c1642f, whose report the top's power and IR need. For the same reason
+  the chip team's package of release 1.2 was not collected: `make handoff`
+  refuses it, since the working build's tile GDS differs from the one the
+  tile's run judged, and the top's run read the tile's views from the other
+  folder.
+- A GDS stream carries the date of each structure, so two builds of one
+  commit give GDS files that differ in those bytes (1,480 bytes in the
+  tile's), although the layout is the same. Sign-off finds a block's own run
+  by its GDS's bytes, and did not find the tile's run from another build
+  (run record `runs/release-1.2.rst`, section Why the sign-off of the fifth
+  try read 0.00% on VDD_SW).
+- The release runs (`signoff run --release`) were not made for release 1.2.
 
 ## Release
 
-Version **1.2** is commit f30bffc with these records, and it is not tagged.
-Its tile is signed off (SIGNOFF PASS, whole run of 7c1642f, same tile
-layout); its top has passed every sign-off check that ran on its final
-layout (22 checks passed; 7, clocks among them, had not ended when the run was stopped), but drc was not run and mutants stays open, so release
-1.2 is not signed off. The release runs (`signoff run --release`) were not
-made for release 1.2.
+Version **1.2** is tag `v1.2`: the design of commit f30bffc with these
+records. Its tile is signed off (SIGNOFF PASS, whole run of 7c1642f, same
+tile layout); its top is SIGNOFF OPEN, with 29 checks passed and mutants
+open on its `tool:` row, so release 1.2 is not signed off in full.
 
 Versions **1.1** (tag `v1.1`, commit 31bf98c) and **1.0** (tag `v1.0`,
 commit 3f33d3c) are built from their tags, since the top's RTL has changed
@@ -132,9 +132,12 @@ are no longer built; they run at tag `v1.1`.
 - Rebuilding from a clean checkout: link `build/` to an empty folder and run
   `make signoff`. It builds the release 1.0 tile, the tile's ECO and the
   top (about 15 min for all layouts), then signs off the tile (33 min alone)
-  and the top (1 h 50 min alone), and runs the own checks. Run nothing
-  else beside the top's sign-off: it takes 30 to 45 GB, and its DRC slows
-  down threefold on a shared machine (run record `runs/release-1.2.rst`).
+  and the top, and runs the own checks. The top's sign-off took 87 min at
+  `-j 14` and 109 min at `-j 12` (CI beside it for 16 minutes) on release 1.2, drc most of it (448 windows
+  of the kit's deck in 55 minutes at `-j 14`); `make signoff` runs it at
+  `-j 4`, which takes longer. Run nothing else beside the top's sign-off: it
+  takes 30 to 45 GB, and its DRC slows down on a shared machine (run record
+  `runs/release-1.2.rst`).
   Then `make handoff HANDOFF_FLAGS=--allow-open` collects the package in
   `build/handoff/1.2`, since the top's verdict is at best OPEN.
 - Tools: `signoff` 1.6d, the project's sign-off, where only SIGNOFF PASS
