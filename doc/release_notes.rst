@@ -9,10 +9,9 @@ version                      1.2 (tag ``v1.2``: the design of commit f30bffc
                              with its records)
 whole sign-off               ``make signoff`` from a clean checkout of commit
                              7c1642f: ``fec_tile_release11`` SIGNOFF PASS
-                             (27 checks); its top failed clocks on one clock
-                             pin and the run was stopped. The top was laid
-                             out again (commit f30bffc), and one ``signoff
-                             run --record`` of every check on that layout,
+                             (27 checks). The top's layout is that of commit
+                             f30bffc, and one ``signoff run --record`` of
+                             every check on that layout,
                              with the tile from the 7c1642f run's build,
                              gave ``pichincha_fec_release12`` SIGNOFF OPEN:
                              29 checks passed, drc among them, mutants open

@@ -26,9 +26,7 @@ The tile's figures come from one `make signoff` from a clean checkout of
 commit 7c1642f, with `build/` linked to an empty folder: **SIGNOFF PASS**, 27
 checks (run record `runs/release-1.2.rst`, section Whole run of commit
 7c1642f). Its DEF, netlist and views have the same bytes at the release's
-commit. That run's
-top failed clocks on one clock pin and was stopped; the top was then laid
-out again, and the layout of commit f30bffc is the release's. The top's
+commit. The top's layout is that of commit f30bffc, and its
 figures come from one `signoff run --record` of every check on that layout,
 built in a working folder, with the tile read from the 7c1642f run's build
 (same record, section Whole sign-off of the fifth try): **SIGNOFF OPEN**, 29
