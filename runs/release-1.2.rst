@@ -479,3 +479,14 @@ build (``signoff run signoff/pichincha_fec_release11.toml --only frozen``):
 it stopped with the same message, "frozen.start is the final layout itself".
 The top's mutant check ran again inside both whole runs above, with the
 outcome its row gives. Both rows stand.
+
+CI with three chains side by side
+---------------------------------
+
+``.ci/run`` on a clean clone of commit 9537326, with an empty HOME, passed in
+1,301 s. A tile sign-off run at ``-j 3`` shared the machine with it
+throughout. The same CI, run in the serial order at commit 7c1642f, took
+2,132 s beside a whole sign-off run. In the log, the RTL chain (model tests
+and sign-off's RTL checks of both levels) ended about 16 minutes in; the
+layout chain, from the release 1.0 tile to the top's placement and the
+checks that read them, set the total.
