@@ -196,17 +196,22 @@ margin on those ports.
 Release 1.1's frozen row, tried again
 --------------------------------------
 
-At tag ``v1.1``, in a clone of its own, the release 1.0 levels, the tile's
-ECO and the release 1.1 top were built again, and ``signoff run
+In a clone of its own, the release 1.0 levels, the tile's ECO and the
+release 1.1 top's level were built again, and ``signoff run
 signoff/pichincha_fec_release11.toml --only frozen`` gave the same outcome
 with ``signoff`` 1.6d::
 
     OPEN  frozen       0 of 1 items passed, 33 s
             error run: frozen.start is the final layout itself
 
-It was tried again on 26 December on the same build, with the same
-``signoff`` 1.6d and the same outcome; the release 1.1 sign-off file has not
-changed since the tag.
+The clone was meant to be at tag ``v1.1``, but the tag was missing from the
+repository when it was made, and its checkout left the clone at commit
+ce33043, then the head of main; this was seen only on 26 December. The
+levels were therefore built from that commit's tree, whose top RTL is
+release 1.2's. The check stops on the start and final DEF having the same
+bytes, which the release 1.1 top's level gives by construction in either
+tree, but the run is not one of the tag. It was tried again on 26 December
+on the same build, with the same ``signoff`` 1.6d and the same outcome.
 
 Port paths of the top: the ECO stage (commit 31ffb74)
 ------------------------------------------------------
@@ -474,9 +479,10 @@ has passed on the release's build (table above).
 ``tool:`` rows tried again
 --------------------------
 
-With sign-off still at 1.6d, release 1.1's frozen row was run again on its
-build (``signoff run signoff/pichincha_fec_release11.toml --only frozen``):
-it stopped with the same message, "frozen.start is the final layout itself".
+With sign-off still at 1.6d, release 1.1's frozen row was run again on the
+build of section Release 1.1's frozen row, tried again (made from commit
+ce33043's tree, not from the tag): it stopped with the same message,
+"frozen.start is the final layout itself".
 The top's mutant check ran again inside both whole runs above, with the
 outcome its row gives. Both rows stand.
 
