@@ -17,7 +17,9 @@ whole sign-off               ``make signoff`` from a clean checkout of commit
                              29 checks passed, drc among them, mutants open
                              on its ``tool:`` row. Own checks on that build:
                              all passed, flat timing and ir-sum among them.
-release runs                 not made for release 1.2
+release runs                 ``fec_tile_release11``: SIGNOFF PASS, 28
+                             checks; the top's had not ended when these
+                             notes were written
 hand-off package             not collected: the top's run read the tile from
                              another build folder, and ``make handoff``
                              refuses a package whose files differ from those

@@ -496,3 +496,21 @@ throughout. The same CI, run in the serial order at commit 7c1642f, took
 and sign-off's RTL checks of both levels) ended about 16 minutes in; the
 layout chain, from the release 1.0 tile to the top's placement and the
 checks that read them, set the total.
+
+Release runs
+------------
+
+``signoff run --release`` applies the release bars, under which an open item
+fails. The tile's, on the build of the 7c1642f whole run (``-D results=``),
+at ``-j 3``, beside CI and then beside the top's release run::
+
+    SIGNOFF PASS fec_tile_release11: 28 passed; not applicable: macros,
+    antenna, rebuilt, levels, goals, faults
+    exit 0 after 5671 s
+
+with the figures of its whole run (setup +39.5 ps, hold +9.1 ps, 18.235 mW;
+drc on 36 of 144 windows; mutants passed, record passed on its 17 figures).
+The top's release run, on the same builds as its whole run at ``-j 11``,
+had failed mutants, as the release bars' rule gives for the open item, and
+passed 24 other checks when these records were written; drc was still
+running.
