@@ -18,8 +18,9 @@ whole sign-off               ``make signoff`` from a clean checkout of commit
                              on its ``tool:`` row. Own checks on that build:
                              all passed, flat timing and ir-sum among them.
 release runs                 ``fec_tile_release11``: SIGNOFF PASS, 28
-                             checks; the top's had not ended when these
-                             notes were written
+                             checks; ``pichincha_fec_release12``: SIGNOFF
+                             FAIL, 30 checks passed, mutants failed (the
+                             open item)
 hand-off package             not collected: the top's run read the tile from
                              another build folder, and ``make handoff``
                              refuses a package whose files differ from those

@@ -55,4 +55,6 @@ release-1.2                   fec_tile 1.1  sign-off PASS  +39.5    0         +9
 release-1.2                   top 1.2       sign-off FAIL  n/a      n/a       n/a       n/a       stopped    same run: clocks, slew 62.0 ps at one pin
 release-1.2                   top 1.2       GDS            +28.9    0         +22.2 FF  0         0 router   commit f30bffc (router), the release's
 release-1.2                   top 1.2       sign-off OPEN  +32.3    0         +21.9 FF  n/a       0          build of f30bffc, --record: mutants open
+release-1.2                   fec_tile 1.1  release PASS   +39.5    0         +9.1 FF   n/a       0          --release, build of 7c1642f
+release-1.2                   top 1.2       release FAIL   +32.3    0         +21.9 FF  n/a       0 (drc)    --release: mutants fails
 ============================= ============= ============== ======== ========= ========= ========= ========== =========================

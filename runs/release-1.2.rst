@@ -510,7 +510,12 @@ at ``-j 3``, beside CI and then beside the top's release run::
 
 with the figures of its whole run (setup +39.5 ps, hold +9.1 ps, 18.235 mW;
 drc on 36 of 144 windows; mutants passed, record passed on its 17 figures).
-The top's release run, on the same builds as its whole run at ``-j 11``,
-had failed mutants, as the release bars' rule gives for the open item, and
-passed 24 other checks when these records were written; drc was still
-running.
+The top's release run, on the same builds as its whole run, at ``-j 11``::
+
+    SIGNOFF FAIL pichincha_fec_release12 (not signed off): 30 passed;
+    failed: mutants; not applicable: frozen, antenna, faults
+    exit 1 after 6679 s
+
+It failed only mutants, as the release bars' rule gives for the open item;
+drc, record (19 figures) and every other check passed, with the figures of
+the whole run.

@@ -110,9 +110,9 @@ Open:
   by its GDS's bytes, and did not find the tile's run from another build
   (run record `runs/release-1.2.rst`, section Why the sign-off of the fifth
   try read 0.00% on VDD_SW).
-- The top's release run (`signoff run --release`) had not ended when these
-  records were written; it fails on the open mutant item by the release
-  bars' rule. The tile's passed (SIGNOFF PASS, 28 checks).
+- Release runs (`signoff run --release`): the top's is SIGNOFF FAIL on the
+  open mutant item alone (30 checks passed), since the release bars fail an
+  open item; the tile's is SIGNOFF PASS (28 checks).
 
 ## Release
 
